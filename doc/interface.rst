@@ -309,9 +309,10 @@ Resets
 
 ``rst_core_n`` and ``rst_reg_n`` may be asserted at any time and are
 synchronized inside the engine. ``ing<c>_ready`` and ``reg_ack`` fall at most
-three cycles of their clock after their reset is asserted. Transfers
-completed in those cycles are discarded like every other descriptor in
-flight.
+five cycles of their clock after their reset is asserted (up to two for the
+first synchronizer stage to settle, two more stages, and the ready flop).
+Transfers completed in those cycles are discarded like every other
+descriptor in flight.
 
 ============  ============================  =========================================
 Reset         Minimum low time              What it does

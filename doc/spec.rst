@@ -1,8 +1,99 @@
 LNS session engine: specification
 =================================
 
-.. The sections below fix the internal interfaces and the pipelines. The
-   floorplan, clocking, sizes and margins follow in their own sections.
+The engine terminates L2TP data sessions on a BNG line card behind four
+400GbE subscriber ports. It takes packet descriptors from the parser on four
+ingress channels, finds each packet's session, checks the Ns of sequenced
+sessions and restores their order, counts the packet, and passes the header
+of the inner PPP payload with a verdict to the traffic manager on four egress
+channels. It is built in ASAP7 for a core clock of 1.40625 GHz as one top
+level, ``lns_engine``, that places four copies of the hardened partition
+``lns_slice``.
+
+What a user sees at the ports and registers is defined in the interface
+specification, and this document does not repeat it.
+
+Data flow
+---------
+
+A descriptor enters on ingress channel c. The channel registers it, takes the
+tunnel and session IDs as the 32-bit key, and computes the CRC-16 that gives
+the session's bucket and global lane. A session lives in exactly one of the
+eight lanes, so all packets of a session pass one pipeline. The crossbar
+moves the descriptor to the slice that owns that lane as soon as the lane has
+a credit, and the slice puts it into the lane's queue.
+
+As an example, tunnel 7 and session 18 give the key 0x00070012 and the CRC
+0x3323. The bucket is 0x23 and the global lane is 3, which is lane 1 of
+slice 1, so every packet of this session leaves on egress channel 1.
+
+A lane takes one descriptor every two cycles. It reads the bucket from the
+hash macro and compares its four keys, then reads context and counters of
+the hit way, checks Ns against the expected value, adds the packet to the
+counters and writes context and counters back. Beside the lane, in the
+slice's port band, the header is decoded and the inner header is shifted to
+byte 0. The result (inner header and verdict) leaves the slice on ``res_*``,
+passes through the pool and goes out on the egress channel of its slice.
+Each slice owns one egress channel, so no crossbar is needed on the egress
+side.
+
+Every accepted descriptor yields exactly one result, because the buffer
+manager frees packet buffers on it. The normal path above covers every
+packet except one of a sequenced session that arrives ahead of its turn. The
+lane decides its result at once but sends it to the pool as a hold instead
+of to egress. The pool keeps it until the lane, on a later query, asks for
+it again, and the stored result then goes to egress in the place of the lane
+decision that released it. The rules of that exchange are given under
+"Sequencing rules".
+
+Register accesses to the session tables take a lane slot in place of a
+descriptor and pass the same pipeline, so they see the tables exactly as the
+packets around them do.
+
+Sizes and rates
+---------------
+
+``LANES`` (lanes per slice) is the sizing parameter. It is planned at 2, and
+1 is accepted if the slice does not fit. A lane takes one packet every two
+cycles, which is 703.125 M packets/s at 1.40625 GHz.
+
+========================================  ==============  ==============
+Figure                                    LANES = 2       LANES = 1
+========================================  ==============  ==============
+Lanes in the engine                       8               4
+Sessions (256 buckets x 4 ways a lane)    8,192           4,096
+Peak rate                                 5.625 G/s       2.81 G/s
+Peak descriptors a cycle                  4               2
+Random sessions, crossbar without queues  2.0 a cycle     1.45 a cycle
+                                          (2.8 G/s)       (2.05 G/s)
+Instances a slice, estimate               65,000          about 36,000
+========================================  ==============  ==============
+
+A 400GbE port carries at most 400 Gb/s / (84 x 8 bits) = 595.2 M frames/s at
+84-byte minimum frames (64 bytes with preamble and gap), so four ports need
+2.381 G/s. That is 1.69 descriptors a cycle.
+
+The crossbar moves at most one descriptor out of each ingress channel and
+one into each slice in a cycle. The peak is therefore reached only when each
+cycle's descriptors go to free lanes of different slices, as in the sustained
+workload run. With sessions hashed at random, a channel's oldest descriptor
+often waits for a busy lane, and everything behind it waits too. Without
+queues this head-of-line blocking saturates the crossbar near 2.0
+descriptors a cycle at LANES = 2, only 18% above the line rate before
+replays take their share of the lane slots. Two measures recover the margin.
+Each ingress channel offers its second oldest descriptor when the oldest
+waits for a lane without credit and the two go to different lanes, so one
+busy lane no longer blocks a channel. Packets of one session always share a
+lane, so this never reorders a session. Each lane also has a queue of four
+entries, so the crossbar can deliver a descriptor while the lane is still
+busy with earlier ones, and a lane that gets two descriptors in a row loses
+no slot. The random run of the top-level testbench reports the rate reached
+against the engine's goal of 2.38 G/s. At LANES = 1 the rate without queues
+is already below the line rate, so the random-session rate would be listed
+as a limit if that size were chosen.
+
+A lane must answer within 10 cycles of its slice port accepting the
+descriptor, which the slice testbench measures.
 
 Units
 -----
@@ -30,6 +121,35 @@ lns_lane          one lane: lookup, sequence check, counters, sweep
 lns_decode        L2TP and PPP decode of one header vector
 lns_shifter       byte shifter to the 48-byte inner header
 ================  =====================================================
+
+Memories
+--------
+
+All memories are single-port macros of the kit, each type behind its own
+wrapper. Way w of every table of a lane lives in macro w, so the bucket
+addresses all nine macros of the lane at once and only the hit way's macros
+are read.
+
+===============  ================  ==============  ========  =========  ======
+Memory           Macro             Size (um)       Per lane  Per slice  Engine
+===============  ================  ==============  ========  =========  ======
+Hash keys        fakeram_256x128   16.72 x 84      1         2          8
+Context          fakeram_256x64    16.72 x 42      4         8          32
+Counters         fakeram_256x128   16.72 x 84      4         8          32
+Pool bank        fakeram7_64x256   33.25 x 46.8              2 in top   8
+===============  ================  ==============  ========  =========  ======
+
+A slice holds 18 macros with an area of 10 x 16.72 x 84 + 8 x 16.72 x 42 =
+19,660 um2. The pool's eight macros (12,450 um2) sit in the east half of the
+spine, two for each slice's bank. The two macros of a bank stand side by
+side and give 64 slots of 512 bits, so the engine holds 256 results in all.
+The engine has 80 macros.
+
+The kit ships LEF and Liberty for all three macros, but its Verilog for
+fakeram7_64x256 is an empty stub, so the pool's simulation model is the
+project's own, written to the pins of the Liberty view. Every macro has only
+a typical timing view. Timing and power figures that rest on the macros are
+therefore estimates, and the run records mark them so.
 
 Slice ports
 -----------
@@ -87,11 +207,12 @@ Its bucket comes on ``dsc_bucket``.
 Lane queues and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has a queue of three entries, and the top holds three credits for
-it after reset. A credit takes five cycles to come back (crossbar register,
-slice input register, queue write, pop and credit register, top counter), so
-two entries would sustain only 0.4 descriptors a cycle against the lane's
-0.5. Replays use the same queue and credits as packets.
+Each lane has a queue of four entries, and the top holds four credits for
+it after reset. A credit takes six cycles to come back (crossbar register,
+slice input register, queue write, pop at a slot boundary, slice credit
+register, top credit register), so at 0.5 descriptors a cycle three entries
+are in flight and the fourth covers the slot alignment of the pop. Replays
+use the same queue and credits as packets.
 
 Lane pipeline
 -------------
@@ -200,6 +321,211 @@ when all four ingress flags and egress flag s are set and at least
 ``POOL_TICK_CYCLES`` cycles have passed since its last tick. A tick clears
 the flags that it used.
 
+Sequencing rules
+----------------
+
+The lane owns the expected value E and decides every packet with the table
+of d in the interface specification (section "Sequencing"). The pool only
+stores results and finds them again, and it never decides order. The eight
+rules below keep the exchange between lane and pool free of lost packets,
+duplicate results and deadlock. Each is given with the case that makes it
+necessary.
+
+1. **Credits exactly once.** A lane holds a packet only with a pool credit of
+   its slice, and drops it with reason 3 when it has none. The slice's count
+   of free slots falls with every hold and rises with every ``pool_credit``
+   pulse, and the pool sends that pulse only when an answer deliver or drop
+   frees a slot that is valid and in flight. Each slot therefore returns its
+   credit once, and a hold never reaches a full bank. A second credit for one
+   slot would let a lane hold into a bank that has no room.
+
+2. **Queries.** Every delivery that leaves the session's held count above
+   zero, forced deliveries included, carries a query for the new E
+   (``res_query`` with ``res_ns``). The query waits in its slice's query
+   queue and is dropped only when that queue is full. Nothing in the pool can
+   stall a slice's result stream. A stall there would back up into the lanes,
+   which would then take no replays, and the pool would wait on itself. A
+   dropped query costs only time, since aging later forces the session's
+   lowest held packet.
+
+3. **Chained search.** A query that finds its Ns sets that slot in flight,
+   queues a replay, and searches again for Ns + 1 until the first miss. The
+   bank compares one Ns with all 64 tags in a cycle and launches the lowest
+   matching slot in the next, and a launch waits while the replay queue is
+   full. Held packets of a run therefore go back to the lane one after
+   another. One replay per round trip through the lane (about 14 to 16
+   cycles) would drain a session only at about 100 M packets/s, and a
+   sequenced session at the full lane rate would never catch up after a
+   single swap.
+
+4. **In-flight bits.** A slot in flight matches no search, does not age and
+   is never forced, and the pool acts on an answer only while its slot is
+   valid and in flight. A slot thus has at most one replay outstanding.
+   Without the bit, a forced replay and a query for the same Ns could both
+   replay one slot. The first answer would free it, another session could
+   take it, and the second answer would release the new occupant early and
+   return a second credit.
+
+5. **Answers.** The lane checks a replay like a packet, against the context
+   that it reads in L1 with forwarding, and answers deliver, drop or keep.
+   For deliver and drop the pool reads the slot and sends the stored result
+   to egress in the answer's place in the slice's stream, with replayed set
+   (and forced, if it was). Egress order is therefore the lane's decision
+   order. Keep is the answer to a replay that is not yet due. It only clears
+   the in-flight bit, and the slot waits for a later query or for aging.
+
+6. **Generations.** Each held entry carries the session's generation from the
+   context, and a query matches only entries of its own generation. The lane
+   drops a replay with reason 6 when its generation differs from the
+   context's or its key is no longer installed. Software changes the
+   generation at every install, so packets held for a removed session never
+   join the order of the session installed in its place.
+
+7. **Aging and forcing.** Slots age in ticks of progress, as given under
+   "Aging". A channel sets its flag whenever its oldest descriptor moves, so
+   a lane that is merely overloaded keeps every bank aging. Only a stopped
+   ingress channel holds back every bank, and an egress channel that is not
+   ready holds back its own. Back-pressure alone therefore never forces a
+   packet out.
+
+   When a slot reaches the hold limit or the bank runs low, the pool forces
+   the trigger session's entry with the lowest Ns in serial order, not the
+   oldest entry. The scanner reads that slot once more before it launches the
+   replay, and launches it only if it is still not in flight. Forcing the
+   oldest could deliver a later Ns first, move E past the entries still held,
+   and have each of them dropped as behind when it came out. The lane
+   delivers a forced packet that is not behind E and skips the gap, and the
+   query it carries drains the run that follows.
+
+   A packet beyond the window whose session has packets held is held too,
+   with force, and the session's lowest entry is forced at once. Delivering
+   such a packet directly, as for a session with nothing held, would move E
+   past every held packet and have them all dropped with reason 2. Held
+   instead, it leaves in turn after the packets ahead of it. The scanner
+   keeps one such force pending. A second that finds one pending is dropped,
+   and its session forces again with its next packet beyond the window, or by
+   age.
+
+8. **Reset.** A core reset discards every descriptor, result and held packet
+   without producing a result, empties the pool and restores the credits, and
+   the sweep that follows zeroes every context. No held count can then
+   outlive the entries it counts. A session whose context still counted held
+   packets after they were lost would query forever.
+
+Top-level units
+---------------
+
+The east half of the spine is ``lns_pool``. It takes the four slices'
+result streams, holds bank s of the pool for slice s, and drives the four
+egress channels. Its ports besides clock, reset and test mode:
+
+=========================  ===  ==============  ===========================================
+Port                       Dir  Width           Function
+=========================  ===  ==============  ===========================================
+``res_*[s]``               in   as the slice    slice s's result stream, with ``res_ready``
+                                                out; this side of the slice boundary
+``egr<s>_*``               out  as the engine   egress channel s
+``replay_valid[s]``        out  1               replay for slice s
+``replay_ready[s]``        in   1               the crossbar takes it
+``replay_lane[s]``         out  1               lane
+``replay_bucket[s]``       out  8               bucket
+``replay_meta[s]``         out  64              replay fields as on ``dsc_meta``
+``pool_credit[s]``         out  1               a slot of bank s was freed, registered
+``ingress_progress[c]``    in   4               channel c is empty or moved its oldest
+                                                descriptor in this cycle
+``hold_limit``             in   4               ``POOL_HOLD_LIMIT``
+``low_slots``              in   7               ``POOL_LOW_SLOTS``
+``tick_cycles``            in   16              ``POOL_TICK_CYCLES``
+``free_slots[s]``          out  7               free slots of bank s
+=========================  ===  ==============  ===========================================
+
+The west half holds four ``lns_ingress`` channels and ``lns_crossbar``. An
+ingress channel registers the transfer (stage 1), extracts the key (2),
+computes the CRC and lane (3) and keeps its two oldest descriptors in a
+window (4). The crossbar offers each slice the replay at the head of its
+replay queue first, then one descriptor from the channels in round-robin
+order. A channel offers its oldest descriptor, or its second when the oldest
+waits for a lane without credit and the two go to different lanes. Each
+channel moves at most one descriptor a cycle and each slice takes at most
+one. The crossbar output to each slice is a register.
+
+Clocking
+--------
+
+The engine has two clocks, and each clock domain shifts its own scan chains
+in test.
+
+=============  ===============================  ===============  ==============================
+Clock          Function mode                    Shift mode       Logic
+=============  ===============================  ===============  ==============================
+``clk_core``   711.111 ps (1.40625 GHz)         10 ns (100 MHz)  everything but the register
+                                                                 side of the crossing
+``clk_reg``    4 ns (250 MHz), asynchronous     10 ns (100 MHz)  register port and its half of
+                                                                 the crossing
+=============  ===============================  ===============  ==============================
+
+The core clock is nine times the 156.25 MHz Ethernet reference, so the line
+card derives it from the reference it already has. Timing is checked at SS
+(0.63 V, 100 C) with 5% OCV, and hold also at FF. Every clock has a setup
+uncertainty of 21 ps and a hold uncertainty of 10 ps.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the north edge above the channel between the two north
+slices, runs down that channel to the centre of the spine, and a balanced
+tree in the spine drives the four slice clock pins and the top's own leaves.
+The insertion delay from the port to every flop and macro is limited to
+650 ps, and the budget is split between the levels.
+
+==========================================  ======  ========
+Part                                        Layer   Budget
+==========================================  ======  ========
+Trunk, port to each slice clock pin         M7      250 ps
+Slice tree, pin to every flop and macro     M5      380 ps
+Sum                                                 630 ps
+Margin to the 650 ps limit                          20 ps
+==========================================  ======  ========
+
+Both parts use strong LVT buffers, and the extraction uses the wire RC of
+the layer that each part is routed on. A stock tree would not do. The trunk
+takes about 230 ps, and a stock tree in a block of 52,000 cells has reached
+480 ps, which together are 60 ps over the limit. The top's leaves are
+balanced to the slices' pin arrival plus their tree delay, and the skew at
+every flop and macro of the engine must stay within 120 ps. The four slices are identical,
+so their trees match and the skew between slices comes from the trunk.
+
+The parser's and traffic manager's trees are balanced to the same 650 ps.
+A path from the parser is launched 20 ps later than our tree's 630 ps
+capture, and a path to the traffic manager is captured 20 ps later, so the
+input paths lose the margin and the output paths gain it.
+
+=======================  ============  =============================================
+Ports                    Budget        Left inside after the 21 ps uncertainty
+                         outside
+=======================  ============  =============================================
+``ing*``                 285 ps        405 ps, less 20 ps of tree difference on inputs
+``egr*``                 355 ps        335 ps, plus 20 ps on outputs
+``reg_*``                1.8 ns        2.18 ns
+=======================  ============  =============================================
+
+Paths across the slice boundary are launched and captured by trees that part
+at the spine, so OCV acts on most of each insertion delay. At 5% of roughly
+500 ps on each side this costs about 50 ps, and with the 120 ps skew and the
+uncertainty about 520 ps is left for clock to output, the wire and setup.
+Both sides of every slice port are registered for this reason, so that only
+wire lies between the two flops.
+
+Crossing
+~~~~~~~~
+
+Only the register port crosses between the clocks, with the levels and
+synchronizers described under "Register bus". Address, write data and read
+data are held stable in flops while the levels cross, so they are not
+synchronized. Their paths are constrained with a maximum delay of one period
+of the receiving clock instead of being cut, and the reason stands beside
+each constraint.
+
 Register bus
 ------------
 
@@ -226,3 +552,275 @@ synchronized reset is used synchronously, because the scan flops have no
 reset pin. Ready and acknowledge outputs are flops that the synchronized
 reset clears. They stay low during the reset and, for ingress, during the
 memory sweep after it.
+
+A reset takes effect at clock edges only. Counting from the first edge of
+its clock at which the raw reset is sampled low, the synchronized reset is
+low after the third edge, and every flop that it clears, ready and
+acknowledge included, is cleared at the fourth. Flops behind a clock gate
+hold only data and have no reset, so every flop that the reset clears sees
+every edge. A slice takes its ``rst_n`` from the top's synchronized reset.
+When that path passes k register stages, a slice is cleared k edges after
+the top and leaves reset k edges after it.
+
+=============  ============================================================
+Reset alone    What happens
+=============  ============================================================
+rst_core_n     Every valid bit of the core is cleared. Descriptors in the
+               ingress channels, crossbar, lane queues and pipelines,
+               results in the output queues, egress stages and skid
+               buffers, the replay and query queues and every pool tag are
+               discarded. The top's lane credits return to four, the
+               slices' free-slot counts to 64, and the register master
+               forgets an access in progress, with acknowledge and busy
+               low. After the reset each lane sweeps its macros for 256
+               cycles. Ingress stays not ready and register accesses wait
+               until every lane is done. The register side is not reset.
+               Its request level stays high for an access that was
+               waiting, and the core serves it after the sweep.
+rst_reg_n      The register port returns to idle with its request level
+               and ``reg_ack`` low. The core finishes an access it has in
+               progress (a write lands, read data is not used) and lowers
+               acknowledge and busy once it sees the request low. The
+               register side takes a new request only when both
+               synchronized levels are low. Core traffic is not affected.
+=============  ============================================================
+
+Reset lengths
+~~~~~~~~~~~~~
+
+A raw reset that is low for n cycles is sampled low at n edges. The first
+of them may be lost to a metastable first stage, so the synchronized reset
+is low for at least n - 1 cycles.
+
+**rst_core_n, 16 clk_core cycles.** A flop is cleared at one edge, so the
+logic itself needs one cycle of synchronized reset. The longer need comes
+from the slice boundary. A slice whose reset passes k register stages keeps
+running for k edges after the top is cleared, and the credits and results
+that it sends in those edges reach the top's input registers up to k edges
+later. The top must still be in reset then, or it would count a credit
+twice or take a result of the old traffic. That needs k + 1 cycles of
+synchronized reset and k + 2 of raw reset. At 16 cycles the synchronized
+reset lasts at least 15, so up to 14 stages fit, which leaves placement
+free to pipeline the reset's fanout into the slices. The register side
+needs nothing from this length. After a core reset the core holds
+acknowledge and busy low through the 256-cycle sweep (182 ns, 45 clk_reg
+cycles), so the register side always sees them low.
+
+**rst_reg_n, 4 clk_reg cycles.** The register side may have raised a
+request at the last edge before its synchronized reset acts, and the first
+edge of the reset clears it again. The core catches even this one-cycle
+request, because 4 ns is more than five core cycles. It raises busy within
+three core cycles (2.1 ns) and so before the next clk_reg edge, and the
+register side's two-flop synchronizer shows busy two edges later. The
+synchronizers of acknowledge and busy have no reset and keep sampling
+during the reset. Three cycles of synchronized reset (one to clear the
+request and two for the synchronizer) are therefore enough for the register
+side to leave reset already seeing every access that the core still has in
+progress. Adding the cycle that a metastable first stage may lose gives 4.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is drawn here in its R0 orientation, with its pin edge, the edge
+that faces the spine, at the bottom. A port band runs along that edge, and
+the ten macro columns stand above it, five for each lane, lane 0 in the west
+half and lane 1 in the east. A way column stacks the way's counter macro
+(84 um) on its context macro (42 um), 126 um in all, and the hash macro
+stands alone in the fifth column of each lane.
+
+Macro pins are on one vertical edge, on M4, so the columns face each other
+in pairs across channels of about 18 um, and neighbouring pairs stand back
+to back. From west to east the pairs are ways 0 and 1 and ways 2 and 3 of
+lane 0, the two hash columns, and ways 0 and 1 and ways 2 and 3 of lane 1.
+Each channel holds the address and read registers of its two columns, and
+the 128-bit read and write buses run down it on M3 and M5 to the lane's
+counter and context datapaths in the band.
+
+The macros block M1 to M4, and M5, the only signal layer above them, is
+vertical. Every horizontal wire of the slice therefore runs in the port
+band, on M2 and M4, and the band is sized from its tracks and flops rather
+than from what the columns leave. Each lane's descriptor fields (about 620
+bits) and results (about 510 bits) run along the band between the lane and
+the port pins, some 1,200 wires with the register bus. A band of 36 um has
+750 M4 tracks and 1,000 M2 tracks, of which about half are free of cell
+pins, so about 1,250 in all. The band also holds about 14,600 flops: the
+input and output port registers (1,220), the result skid buffer (510), the
+lane queues of four entries in and out (9,060) and the header delay lines
+(3,800). As SDFHx1 cells (0.36 um2) they take 5,300 um2, and decode,
+shifters and datapaths add roughly 1,200 um2, so the band is about 65% full
+at 36 um. Its depth is the first figure to check against the synthesis.
+
+The 1,232 slice pins are on the pin edge only, on M5 at two tracks
+(0.096 um), which takes 118 um of the 277 um edge. An 18 um channel with
+2 um halos leaves rows of 14 um, the shortest that the tap insertion fills.
+Every row carries taps, a script adds them to any shorter row, and the
+floorplan check in CI counts them.
+
+Top
+~~~
+
+The top is a 1.2:1 rectangle of about 566 x 472 um. The four slices sit
+2 x 2 around a horizontal spine, the north ones placed R0 and the south ones
+MX, so every slice's pin edge faces the spine and the west-to-east order of
+its columns is the same in all four. The channel between the west and east
+slices is 12 um wide at most and holds no cells. The register port and both
+clock pins sit on the north edge above the north channel, and the wires
+that run down the channels are buffered in the spine.
+
+Data flows from west to east. Ingress enters at the west end of the spine
+with 2,312 pins on M4 and M6. At two tracks apart M4 gives 10.4 pin slots a
+micrometre and M6 gives 7.8, about 18 per um together, so the pins need
+127 um. A spine of about 140 um leaves 10% spare, where 120 um would have
+given only 2,187 slots. The west half holds the ingress channels, their hash
+units and the crossbar. Its wiring sets the spine's height more than its
+cells do, because about 2,300 crossbar bits and 1,000 result bits run
+lengthwise there, against about 2,900 M4 and 2,200 M6 tracks. The east half
+holds the pool's eight macros, in two rows of four (133 x 94 um), and the
+egress stages, and egress leaves at the east end with 1,800 pins.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+==============  ===============  ==================================================
+Level           Signal layers    Power
+==============  ===============  ==================================================
+``lns_slice``   M1 to M5         grid up to M6, with the supply pins on M6
+``lns_engine``  M1 to M7         M7 straps onto the slices' M6 pins, under an M8
+                                 and M9 mesh
+==============  ===============  ==================================================
+
+Main sizes and margins
+----------------------
+
+The sizes below are plan figures. They rest on estimated instance counts
+(65,000 a slice and 35,000 for the top's own logic), and are set again from
+the first synthesis.
+Utilization is counted as the sign-off tool counts it, as the area of
+standard cells (taps included) and macros over the core area, at the first
+placement of the scan netlist. The partition target is 62%.
+
+========================  ===================================  =================
+Figure                    Derivation                           Plan
+========================  ===================================  =================
+Slice macro area          10 x 16.72 x 84 + 8 x 16.72 x 42     19,660 um2
+Slice cell area           65,000 instances, estimate           9,000 um2
+Slice core area           (19,660 + 9,000) / 0.62              about 46,000 um2
+Slice core                277 x 166 um                         45,980 um2
+Columns and channels      10 x 16.72 + 5 x 18 um               257 um of 277
+Slice height              126 column + 36 band + 4             166 um
+Spine height              2,312 pins / 18.2 a um, + 10%        140 um
+Top width                 2 x 277 + 12                         566 um
+Top height                2 x 166 + 140                        472 um
+Top aspect ratio          566 / 472                            1.2
+Clock insertion           250 + 380 ps                         20 ps under 650
+IR drop                   1% slice + 2% top                    3%
+========================  ===================================  =================
+
+The 20 um of the slice's width that the columns leave go to the two end
+rows and the halos at the outer columns. The 4 um over the band and columns
+in the slice's height carry the halo at the far edge.
+
+Figures from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This table is filled from the first synthesis and placement of the full
+design, and the plan figures above are then set again.
+
+=====================================  ===============  ==================
+Figure                                 Plan             First synthesis
+=====================================  ===============  ==================
+Slice instances                        65,000
+Slice cell area                        9,000 um2
+Slice flops                            about 16,000
+Slice core at 62%                      277 x 166 um
+Port band depth                        36 um
+Top instances (own logic)              35,000
+Top core                               566 x 472 um
+Spine height                           140 um
+SLVT share of instances                at most 25%
+=====================================  ===============  ==================
+
+Power grid and IR drop
+----------------------
+
+The static IR drop may reach 3% per rail, and because the drops of the two
+levels add, the limit is split between them.
+
+==============  =======  =====================================================
+Level           Share    Grid
+==============  =======  =====================================================
+``lns_slice``   1%       M1 rails, straps up to M6, supply pins on M6
+``lns_engine``  2%       M7 straps onto the slice pins, M8 and M9 mesh, fed
+                         from the chip grid
+Total           3%
+==============  =======  =====================================================
+
+The macros are taken at 4 mW for each 256x128 or 64x256 macro and 2.5 mW
+for each 256x64. A slice's ten 256x128 and eight 256x64 macros draw 60 mW,
+1.3 W/mm2 over its 46,000 um2, and with the cells the slices run at about
+2.7 W/mm2. The pool's eight macros add 32 mW in the spine.
+
+At that density the top meets its 2% only with feeds close together. We
+take the engine to be fed from the chip's grid at a pitch of 40 um for each
+rail, about 14 x 12 feeds over the top, each feed a set of source points
+along 16 um of M9 strap, and size the straps for that. At a 50 um pitch
+with the same points the top reads about 2.2%, and the drop scales with the
+square of the pitch, so 40 um gives about 1.4% and leaves 0.6% of the
+share. A single point for each feed would read about twice as much, which
+is why each feed is spread along the strap.
+
+Modes and test
+--------------
+
+The design has two modes, ``func`` and ``shift``. In ``shift`` both clocks
+run at 10 ns and each domain shifts its own chains.
+
+Every flop is a scan flop (SDFH). Chains run within one clock domain, so no
+shift path crosses between the clocks, and no chain ends on the first stage
+of a synchronizer. That stage may go metastable in function mode and must
+drive only the second stage, so it never reaches a scan output. Clock
+gates (ICGx1) sit behind the gate wrapper, whose test input is tied
+to ``test_mode``, so every gate is transparent in test.
+
+The scan ports are declared in the RTL at both levels.
+
+===============  ===  ============  =============  ===================================
+Port             Dir  Slice width   Engine width   Function
+===============  ===  ============  =============  ===================================
+``scan_en``      in   1             1              shift enable, buffered as a tree
+``test_mode``    in   1             1              opens every clock gate
+``scan_in``      in   4             20             chain inputs
+``scan_out``     out  4             20             chain outputs
+===============  ===  ============  =============  ===================================
+
+A slice has four chains, all in ``clk_core``. The engine has 20: the 16
+chains of the four slices, three chains of the top's core logic and one
+chain in ``clk_reg`` for the register side.
+
+ECO room
+--------
+
+The planned ECO makes the byte counter saturate at all ones instead of
+wrapping, forwarded value included, and sets a sticky bit per lane in a
+spare bit of the slice's status register. It adds about 110 gates and two
+flops to a slice, about 55 gates and one flop beside each lane's counter
+datapath, or some 5 um2. Macro placement, outline, pins, clock tree and top
+level are frozen for it, and at most 2% of the placed cells may move.
+
+The base layout therefore keeps placement room beside each counter
+datapath. A region of about 20 x 10 um next to it is held at half density
+by a partial placement blockage, which leaves about 100 um2 free, twenty
+times the ECO's cells, so the new cells land within a few micrometres of
+the adder without moving their neighbours. The two new flops join the
+existing clock leaves and scan chains of that region.
+
+Models
+------
+
+Two Murphi models check the exchange between lane and pool before the RTL:
+the message model (``model/lns_messages.m``) and the pipeline model
+(``model/lns_pipeline.m``). What each checks, at which size, and what it
+leaves out will be given here.

@@ -1,0 +1,217 @@
+LNS session engine: design review
+=================================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported only faults that they could show. Findings R1 to R14 come from that
+review, and S1 to S5 from a second review of the plan. The specification
+and the interface specification hold the plan as fixed, and no requirement
+was eased.
+
+Tests are named by their run: ``lns_engine_tb`` and ``lns_slice_tb`` with the
+run's name, the four-state run ``lns_xcheck_tb``, and the message and
+pipeline models. The last column says whether the test exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Exists
+   * - R1
+     - A forced replay of a slot is in flight when a query for the same Ns
+       replays the slot again. The first answer frees it, another session
+       takes it, and the second answer releases the new occupant early and
+       returns a second credit.
+     - serious
+     - In-flight bit per slot. A slot in flight matches no search, does not
+       age and is never forced, and an answer acts only on a valid slot in
+       flight.
+     - message model, ``lns_engine_tb`` sequence and pool
+     - planned
+   * - R2
+     - E is 5, packet 5 is lost, and 9, 8, 7 and 6 arrive and are held.
+       Forcing the oldest delivers 9 and moves E to 10, so 8, 7 and 6 are
+       dropped as behind. No query follows a forced delivery, so the rest
+       waits for aging.
+     - serious
+     - Forcing takes the session's lowest Ns in serial order, and every
+       delivery that leaves packets held carries a query, forced ones
+       included.
+     - message model, ``lns_engine_tb`` sequence, ``lns_slice_tb``
+       sequence
+     - planned
+   * - R3
+     - Aging counted cycles under back-pressure. An egress stall longer than
+       the hold limit forces held packet 6 out, and packet 5, waiting at
+       ingress behind the stall, is then dropped although it was never lost.
+     - serious
+     - Aging advances only with progress at every ingress channel and at the
+       bank's egress channel (in its final form after S2).
+     - ``lns_engine_tb`` backpressure
+     - planned
+   * - R4
+     - Nothing initialized the macros. A lookup just after power-on reads
+       unwritten words and leaves the outputs unknown, and after a core
+       reset alone the contexts count held packets that the pool has lost,
+       so those sessions query forever.
+     - serious
+     - After a core reset each lane writes zero to all 256 words of its
+       macros, and ingress is not ready until every lane is done. A core
+       reset discards held packets without results.
+     - ``lns_xcheck_tb``, ``lns_engine_tb`` reset_core
+     - planned
+   * - R5
+     - A port completed a transfer in the cycle its reset asserted, because
+       ready is a flop output, and the parser counted a descriptor that the
+       reset then discarded. ``reg_ack`` behaved the same.
+     - serious
+     - The plan's fix (the raw reset clears ready) was replaced by that of
+       S3. The interface specification bounds when ready and acknowledge
+       fall, and the transfers before that are discarded with every
+       descriptor in flight.
+     - ``lns_engine_tb`` reset_phase
+     - planned
+   * - R6
+     - Head-of-line blocking at the crossbar. Random sessions saturate it
+       near 1.45 descriptors a cycle at LANES = 1 (2.05 G/s against the
+       2.38 G/s line rate) and near 2.0 at LANES = 2, a margin that replays
+       use up.
+     - serious at 1, moderate at 2
+     - Two-descriptor window per ingress channel and a lane queue of four
+       entries filled by credit. At LANES = 1 a rate below 2.38 G/s is a
+       listed limit.
+     - ``lns_engine_tb`` random (rate reported) and workload
+     - planned
+   * - R7
+     - No buffering for egress back-pressure. About 13 results are
+       committed when ``egr_ready`` falls, and only the two boundary
+       registers can hold them.
+     - moderate
+     - The lane stalls as a whole for whole slots, read data is caught in
+       read registers, each lane has an output queue of four messages, and
+       every registered valid/ready boundary has a skid buffer.
+     - pipeline model, ``lns_engine_tb`` backpressure, ``lns_slice_tb``
+       stalls
+     - planned
+   * - R8
+     - One held packet drained per round trip of 14 to 16 cycles, so a
+       sequenced session above about 100 M packets/s never caught up after
+       one swap. A query lost when four slices queried at once stalled its
+       session for a whole hold limit.
+     - moderate
+     - Chained search for Ns + 1 until a miss, a query queue of four per
+       slice, and the keep answer for a replay not yet due.
+     - message model, ``lns_engine_tb`` sequence (drain time)
+     - planned
+   * - R9
+     - The slice outline could not hold its columns. Ten 16.72 um columns
+       and five 15 um channels need 242 um in a 240 um core, and the 14 um
+       band that 126 um columns leave in a 140 um core cannot carry the
+       slice's horizontal wiring.
+     - serious
+     - Outline set from the columns, 18 um channels and a 36 um port band
+       sized from flops and tracks, with utilization counted as the sign-off
+       tool counts it. Slice about 277 x 166 um, top about 566 x 472 um.
+     - trial floorplan with global route, CI floorplan check
+     - planned
+   * - R10
+     - Channel rows too short for taps. A 15 um channel with 2 um halos
+       leaves 11 um rows, which get no taps, so its cells break the tap
+       rule. The top's 12 um channel is worse.
+     - serious
+     - Channels of about 18 um (14 um rows), taps added by script to any
+       shorter row, and no cells in the top's channel.
+     - ``signoff run --early`` at both levels, CI floorplan check
+     - planned
+   * - R11
+     - 2,312 ingress pins on a 120 um spine end need 2,312 slots, and M4
+       and M6 at two tracks apart give 2,187.
+     - moderate
+     - Spine of about 140 um (about 2,550 slots), with ingress pins on M4
+       and M6 at a stated pitch.
+     - trial floorplan with global route at the west edge, CI floorplan
+       check (pin sides)
+     - planned
+   * - R12
+     - The top's 2% share of IR drop fails at about 2.7 W/mm2 with feeds
+       50 um apart (4.5% with one point per feed, 2.2% with points along
+       16 um).
+     - moderate
+     - Feeds at a 40 um pitch per rail, each along 16 um of M9 strap (about
+       1.4%). The split stays 1% in a slice and 2% at the top.
+     - sign-off ``ir`` at both levels
+     - planned
+   * - R13
+     - Clock insertion with stock trees. The trunk takes about 230 ps and a
+       stock slice tree up to 480 ps, 710 ps against the 650 ps limit.
+     - moderate
+     - Trunk 250 ps on M7 and slice tree 380 ps on M5, with strong LVT
+       buffers and the wire RC of each layer, leaving 20 ps.
+     - own flat clock script for insertion and skew at every flop and macro
+     - open, not built yet
+   * - R14
+     - The plan said the kit had no model of fakeram7_64x256. It has LEF
+       and Liberty, and only its Verilog is an empty stub.
+     - minor
+     - Wording fixed. The project writes the simulation model only, and
+       figures that rest on the pool are marked as estimates.
+     - sign-off ``macros``
+     - planned
+   * - S1
+     - A packet beyond the hold window whose session had packets held was
+       delivered at once. E moved past every held packet, and each was
+       dropped with reason 2 when it came out.
+     - serious
+     - Such a packet is held with force, and the session's lowest held
+       packet is forced at once, so the held packets leave ahead of it.
+     - message model, ``lns_engine_tb`` sequence, ``lns_slice_tb``
+       sequence
+     - planned
+   * - S2
+     - One overloaded lane kept its ingress channel waiting in every cycle.
+       Aging only in cycles with no channel waiting then stopped aging for
+       the whole pool, and held packets of every session stayed until the
+       pool filled.
+     - serious
+     - Aging by progress, with a flag per ingress channel set when it is
+       empty or moves its oldest descriptor, a flag per egress channel set
+       when it is ready, and at most one tick per ``POOL_TICK_CYCLES``
+       (specification, section "Aging").
+     - ``lns_engine_tb`` pool and backpressure
+     - planned
+   * - S3
+     - The raw reset cleared ready and acknowledge asynchronously, so these
+       outputs could change anywhere in the cycle at the parser and the
+       register requester, which keep running, and break their setup and
+       hold.
+     - serious
+     - Ready and acknowledge are flops cleared by the synchronized reset.
+       Transfers in the few cycles before they fall are discarded like every
+       descriptor in flight.
+     - ``lns_engine_tb`` reset_phase, reset_core and reset_min,
+       ``lns_xcheck_tb``
+     - planned
+   * - S4
+     - After a register-domain reset, an old access that a lane stall held
+       in the core completed and its acknowledge answered the first new
+       request, with the old read data.
+     - serious
+     - Busy level from the core, high from its sampling of a request until
+       it lowers the acknowledge. The register side raises a new request
+       only while acknowledge and busy are both low.
+     - ``lns_engine_tb`` reset_reg, reset_min and registers
+     - planned
+   * - S5
+     - With the offset field, the inner header can start beyond byte 16,
+       and then its 48 bytes do not fit in the 64-byte vector. An offset
+       size taken with fewer bits can also wrap to a small value.
+     - moderate
+     - Control-plane verdict with reason 9 when the inner offset exceeds 16,
+       computed with the full 16-bit offset size.
+     - ``lns_engine_tb`` malformed, ``lns_slice_tb`` workload
+     - planned
