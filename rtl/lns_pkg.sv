@@ -105,4 +105,18 @@ package lns_pkg;
   localparam logic [6:0] DEFAULT_LOW_SLOTS = 7'd4;
   localparam logic [15:0] DEFAULT_TICK_CYCLES = 16'd64;
 
+  // reorder pool
+  localparam int POOL_WORD_BITS = 512;
+  localparam int FREE_BITS = SLOT_BITS + 1;
+  localparam int AGE_BITS = 4;
+  localparam int TICK_BITS = 16;
+  localparam int LENGTH_BITS = 16;
+  localparam int REASON_BITS = 4;
+  localparam int POOL_QUEUE_DEPTH = 4;
+
+  // slot word fields
+  localparam int W_LENGTH = 0;
+  localparam int W_VERDICT = 64;
+  localparam int W_HDR = 128;
+
 endpackage

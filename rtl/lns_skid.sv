@@ -1,0 +1,92 @@
+// Two-entry skid buffer: registered ready towards the sender, registered
+// valid and data towards the receiver. Both data registers sit behind clock
+// gates, because ASAP7 flops have no enable and a multiplexer per bit costs
+// more than the gate.
+module lns_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic [WIDTH-1:0] spare_data;
+  logic             spare_valid;
+  logic             spare_next;
+  logic             take;
+  logic             give;
+  logic             out_load;
+  logic             spare_load;
+  logic             out_clk;
+  logic             spare_clk;
+
+  assign take = in_valid & in_ready;
+  assign give = out_valid & out_ready;
+  assign out_load = (!out_valid | give) & (spare_valid | take);
+  assign spare_load = take & out_valid & !give;
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (!out_valid | give) begin
+      out_valid <= spare_valid | take;
+    end
+  end
+
+  lns_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_mode(test_mode),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= spare_valid ? spare_data : in_data;
+  end
+
+  // spare entry, filled when the output is held
+  always_comb begin
+    spare_next = spare_valid;
+    if (!out_valid | give) begin
+      spare_next = 1'b0;
+    end else if (take) begin
+      spare_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= spare_next;
+    end
+  end
+
+  lns_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_load),
+    .test_mode(test_mode),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
+  end
+
+  // ready only while the spare entry is free
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= !spare_next;
+    end
+  end
+
+endmodule
