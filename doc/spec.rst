@@ -274,9 +274,10 @@ Reorder pool
 Bank s of the pool (two fakeram7_64x256 macros side by side, 64 slots of 512
 bits) belongs to slice s. Every operation on it comes from slice s's result
 stream, one a cycle, so the banks never conflict. A slot stores the inner
-header (511:128), the verdict (127:64) and the packet length (15:0). Its tag
-is kept in flops: valid, in flight, lane, bucket, way, Ns, generation and a
-four-bit age.
+header (511:128), the verdict (127:64) and the packet length (15:0). For the
+scanner it also stores the Ns (31:16) and the session key, that is lane,
+bucket, way and generation (48:32). Its tag is kept in flops: valid, in
+flight, lane, bucket, way, Ns, generation and a four-bit age.
 
 ========================  ===============================================================
 Message from the slice    Pool action
@@ -303,13 +304,22 @@ A slot in flight matches no search, does not age and is never forced. An
 answer names its slot, and the pool acts on it only while that slot is valid
 and in flight.
 
-A scanner per bank looks at one slot a cycle. It picks a trigger: a slot
-whose age has reached ``POOL_HOLD_LIMIT``, or, while the bank's free slots
-are below ``POOL_LOW_SLOTS``, the first valid slot that is not in flight. A
-hold with force is a trigger too, and takes precedence. The scanner then
-passes over all 64 slots once more to find the trigger session's entry with
-the lowest Ns in serial order, where a is lower than b when (b - a) mod 2^16
-is below 2^15, and sends it as a forced replay.
+A scanner per bank looks at the flags of one slot a cycle. It picks a
+trigger: a slot whose age has reached ``POOL_HOLD_LIMIT``, or, while the
+bank's free slots are below ``POOL_LOW_SLOTS``, the first valid slot that is
+not in flight. A hold with force is a trigger too, and takes precedence. The
+scanner then walks over all 64 slots once to find the trigger session's
+entry with the lowest Ns in serial order, where a is lower than b when
+(b - a) mod 2^16 is below 2^15, and sends it as a forced replay.
+
+The walk reads every valid slot that is not in flight from the bank's
+memory and compares the key and Ns stored in its word. It reads only in a
+cycle when no hold or answer waits at the head of the slice's stream and
+neither a replay launch nor egress needs the port, so it never delays the
+stream. For an aged or low-room trigger the first word read is the trigger
+slot's own, which gives the session, and the pass ends if that slot has
+meanwhile gone in flight. With the port free, a walk takes 64 cycles plus
+one for each slot read.
 
 Aging
 ~~~~~
@@ -390,12 +400,12 @@ necessary.
 
    When a slot reaches the hold limit or the bank runs low, the pool forces
    the trigger session's entry with the lowest Ns in serial order, not the
-   oldest entry. The scanner reads that slot once more before it launches the
-   replay, and launches it only if it is still not in flight. Forcing the
-   oldest could deliver a later Ns first, move E past the entries still held,
-   and have each of them dropped as behind when it came out. The lane
-   delivers a forced packet that is not behind E and skips the gap, and the
-   query it carries drains the run that follows.
+   oldest entry. The scanner launches the replay only if that slot is still
+   valid and not in flight, and no hold has filled it again since its word
+   was read. Forcing the oldest could deliver a later Ns first, move E past
+   the entries still held, and have each of them dropped as behind when it
+   came out. The lane delivers a forced packet that is not behind E and skips
+   the gap, and the query it carries drains the run that follows.
 
    A packet beyond the window whose session has packets held is held too,
    with force, and the session's lowest entry is forced at once. Delivering
@@ -440,14 +450,21 @@ Port                       Dir  Width           Function
 =========================  ===  ==============  ===========================================
 
 The west half holds four ``lns_ingress`` channels and ``lns_crossbar``. An
-ingress channel registers the transfer (stage 1), extracts the key (2),
-computes the CRC and lane (3) and keeps its two oldest descriptors in a
-window (4). The crossbar offers each slice the replay at the head of its
-replay queue first, then one descriptor from the channels in round-robin
-order. A channel offers its oldest descriptor, or its second when the oldest
-waits for a lane without credit and the two go to different lanes. Each
-channel moves at most one descriptor a cycle and each slice takes at most
-one. The crossbar output to each slice is a register.
+ingress channel registers the transfer in a port register and keeps its two
+oldest descriptors in a window of two slots. The key is picked by the L bit
+and hashed to the bucket and global lane on the way from the port register
+into a slot, so a slot is written with header, metadata, key, bucket and
+lane in one step. The window also acts as the second entry that the
+registered ``ing<c>_ready`` needs, so a channel holds three descriptors and
+still takes one every cycle while the crossbar keeps moving them. Separate
+key and hash stages and a spare port register would add about 1,850 flops a
+channel, which the engine's cell limit does not allow. The crossbar offers
+each slice the replay at the head of its replay queue first, then one
+descriptor from the channels in round-robin order. A channel offers its
+oldest descriptor, or its second when the oldest waits for a lane without
+credit and the two go to different lanes. Each channel moves at most one
+descriptor a cycle and each slice takes at most one. The crossbar output to
+each slice is a register.
 
 Clocking
 --------

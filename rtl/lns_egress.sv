@@ -114,7 +114,7 @@ module lns_egress
     end
   end
 
-  // length and spare bits of the slot word are read by the replay path
+  // length and spare bits of the slot word are read by the bank
   logic [W_VERDICT-1:0] unused_read;
   assign unused_read = read_data[W_VERDICT-1:0];
 

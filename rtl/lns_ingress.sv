@@ -1,9 +1,9 @@
-// Ingress channel. Stage 1 is the skid buffer behind the parser port, stage 2
-// picks the session key, stage 3 hashes it to a bucket and a global lane, and
-// stage 4 is a window of two slots that the crossbar reads. The CRC is linear
-// in the key, so stage 2 already sums one part per key byte and stage 3 only
-// combines the four parts. Slots never move once written, so only the valid
-// and head flops depend on the crossbar's grant, which comes late.
+// Ingress channel. A port register takes the transfer from the parser, and a
+// window of two slots behind it holds the two oldest descriptors for the
+// crossbar. The key is picked and hashed to a bucket and a global lane on the
+// way from the port register into a slot, so a slot is written complete in
+// one step. The window also serves as the second entry that a registered
+// ready needs, so the port has no spare register.
 module lns_ingress
   import lns_pkg::*;
 (
@@ -27,7 +27,6 @@ module lns_ingress
   output logic                                 progress
 );
 
-  localparam int PORT_BITS = HDR_BITS + META_BITS;
   localparam int GLOBAL_LANE_BITS = $clog2(GLOBAL_LANES);
   localparam int HASH_BITS = BUCKET_BITS + GLOBAL_LANE_BITS;
 
@@ -47,143 +46,74 @@ module lns_ingress
   endfunction
 
   logic                        port_rst_n;
-  logic                        stage1_valid;
-  logic                        stage1_ready;
-  logic [PORT_BITS-1:0]        stage1_data;
-  logic [HDR_BITS-1:0]         stage1_hdr;
-  logic [META_BITS-1:0]        stage1_meta;
-  logic                        length_present;
-  logic [KEY_BITS-1:0]         stage1_key;
-  logic [3:0][HASH_BITS-1:0]   short_parts;
-  logic [3:0][HASH_BITS-1:0]   long_parts;
-  logic [3:0][HASH_BITS-1:0]   stage1_parts;
+  logic                        port_valid;
+  logic                        port_valid_next;
+  logic                        port_load;
+  logic                        port_clk;
+  logic                        all_full;
+  logic [HDR_BITS-1:0]         port_hdr;
+  logic [META_BITS-1:0]        port_meta;
+  logic [KEY_BITS-1:0]         port_key;
+  logic [HASH_BITS-1:0]        port_hash;
+  logic [GLOBAL_LANES-1:0]     port_target;
 
-  logic                        stage2_valid;
-  logic                        stage2_ready;
-  logic [KEY_BITS-1:0]         stage2_key;
-  logic [HDR_BITS-1:0]         stage2_hdr;
-  logic [META_BITS-1:0]        stage2_meta;
-  logic [3:0][HASH_BITS-1:0]   stage2_parts;
-  logic [HASH_BITS-1:0]        stage2_hash;
-  logic [GLOBAL_LANE_BITS-1:0] stage2_global;
-
-  logic                        stage3_valid;
-  logic                        stage3_ready;
-  logic [GLOBAL_LANES-1:0]     stage3_target;
-  logic [BUCKET_BITS-1:0]      stage3_bucket;
-  logic [KEY_BITS-1:0]         stage3_key;
-  logic [HDR_BITS-1:0]         stage3_hdr;
-  logic [META_BITS-1:0]        stage3_meta;
-
-  logic                        stage2_load;
-  logic                        stage2_clk;
-  logic                        stage3_load;
-  logic                        stage3_clk;
   logic                        window_room;
   logic                        window_write;
   logic                        write_slot;
   logic [1:0]                  valid_next;
 
-  // stage 1, port register
+  // port register
   // The port stays closed while the core is in reset and until the sweep ends.
   assign port_rst_n = rst_n & enable;
+  assign port_load = in_valid & in_ready;
 
-  lns_skid #(
-    .WIDTH(PORT_BITS)
-  ) u_port (
+  lns_clock_gate u_port_gate (
     .clk(clk_core),
-    .rst_n(port_rst_n),
+    .enable(port_load),
     .test_mode(test_mode),
-    .in_valid(in_valid),
-    .in_ready(in_ready),
-    .in_data({in_hdr, in_meta}),
-    .out_valid(stage1_valid),
-    .out_ready(stage1_ready),
-    .out_data(stage1_data)
+    .gated_clk(port_clk)
   );
 
-  // stall chain, from the window's state at the start of the cycle
+  always_ff @(posedge port_clk) begin
+    port_hdr <= in_hdr;
+    port_meta <= in_meta;
+  end
+
+  // a port entry moves on whenever the window has room at the start of the cycle
   assign window_room = !(window_valid[0] & window_valid[1]);
-  assign stage3_ready = !stage3_valid | window_room;
-  assign stage2_ready = !stage2_valid | stage3_ready;
-  assign stage1_ready = stage2_ready;
-
-  // stage 2, key extraction
-  assign stage1_hdr = stage1_data[PORT_BITS-1 -: HDR_BITS];
-  assign stage1_meta = stage1_data[META_BITS-1:0];
-  assign length_present = stage1_hdr[HDR_BITS-2];
-  assign stage1_key = length_present ? stage1_hdr[HDR_BITS-33 -: KEY_BITS] : stage1_hdr[HDR_BITS-17 -: KEY_BITS];
-
-  // CRC part of each key byte, the other bytes taken as zero
-  // Both key positions are hashed and the L bit picks one at the end, because
-  // it reaches every bit of the key.
-  always_comb begin
-    for (int part = 0; part < 4; part++) begin
-      short_parts[part] = HASH_BITS'(key_crc(stage1_hdr[HDR_BITS-17 -: KEY_BITS] & (KEY_BITS'(8'hff) << (8 * part))));
-      long_parts[part] = HASH_BITS'(key_crc(stage1_hdr[HDR_BITS-33 -: KEY_BITS] & (KEY_BITS'(8'hff) << (8 * part))));
-    end
-  end
-
-  assign stage1_parts = length_present ? long_parts : short_parts;
+  assign window_write = port_valid & window_room;
+  assign port_valid_next = port_load | (port_valid & !window_room);
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      stage2_valid <= 1'b0;
-    end else if (stage2_ready) begin
-      stage2_valid <= stage1_valid;
+    if (!port_rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= port_valid_next;
     end
   end
 
-  assign stage2_load = stage2_ready & stage1_valid;
-
-  lns_clock_gate u_stage2_gate (
-    .clk(clk_core),
-    .enable(stage2_load),
-    .test_mode(test_mode),
-    .gated_clk(stage2_clk)
-  );
-
-  always_ff @(posedge stage2_clk) begin
-    stage2_key <= stage1_key;
-    stage2_parts <= stage1_parts;
-    stage2_hdr <= stage1_hdr;
-    stage2_meta <= stage1_meta;
-  end
-
-  // stage 3, hash to bucket and global lane
-  // The four parts each hold the CRC of the zero key once too, so one more
-  // copy restores it. Bucket from CRC bits 7:0, global lane from the bits above.
-  assign stage2_hash = stage2_parts[0] ^ stage2_parts[1] ^ stage2_parts[2] ^ stage2_parts[3] ^ HASH_BITS'(key_crc('0));
-  assign stage2_global = stage2_hash[BUCKET_BITS +: GLOBAL_LANE_BITS];
+  // Ready is registered, so it drops one cycle ahead when the port and both
+  // slots would all be full. A take always leaves a slot free, so the late
+  // take only enters at the last gate.
+  assign all_full = port_valid_next & ((window_valid[0] & window_valid[1]) | ((window_valid[0] | window_valid[1]) & window_write));
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      stage3_valid <= 1'b0;
-    end else if (stage3_ready) begin
-      stage3_valid <= stage2_valid;
+    if (!port_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= !all_full | (|window_take);
     end
   end
 
-  assign stage3_load = stage3_ready & stage2_valid;
+  // key and hash
+  // The key follows the tunnel length when the L bit is set. Bucket from CRC
+  // bits 7:0, global lane from the bits above.
+  assign port_key = port_hdr[HDR_BITS-2] ? port_hdr[HDR_BITS-33 -: KEY_BITS] : port_hdr[HDR_BITS-17 -: KEY_BITS];
+  assign port_hash = HASH_BITS'(key_crc(port_key));
+  assign port_target = GLOBAL_LANES'(1) << port_hash[BUCKET_BITS +: GLOBAL_LANE_BITS];
 
-  lns_clock_gate u_stage3_gate (
-    .clk(clk_core),
-    .enable(stage3_load),
-    .test_mode(test_mode),
-    .gated_clk(stage3_clk)
-  );
-
-  always_ff @(posedge stage3_clk) begin
-    stage3_target <= GLOBAL_LANES'(1) << stage2_global;
-    stage3_bucket <= stage2_hash[BUCKET_BITS-1:0];
-    stage3_key <= stage2_key;
-    stage3_hdr <= stage2_hdr;
-    stage3_meta <= stage2_meta;
-  end
-
-  // stage 4, window
+  // window
   // With one slot valid it is always the head, so a new entry goes behind it.
-  assign window_write = stage3_valid & window_room;
   assign write_slot = window_valid[window_head] ? !window_head : window_head;
 
   always_comb begin
@@ -203,12 +133,9 @@ module lns_ingress
     end
   end
 
-  // the pair may pass each other only when their lanes differ
-  always_ff @(posedge clk_core) begin
-    if (window_write) begin
-      window_distinct <= !(|(stage3_target & window_target[window_head]));
-    end
-  end
+  // The pair may pass each other only when their lanes differ. This is formed
+  // from the slots rather than registered, to keep the hash path short.
+  assign window_distinct = !(|(window_target[0] & window_target[1]));
 
   for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
     logic                    slot_clk;
@@ -226,11 +153,11 @@ module lns_ingress
     );
 
     always_ff @(posedge slot_clk) begin
-      target <= stage3_target;
-      bucket <= stage3_bucket;
-      key <= stage3_key;
-      hdr <= stage3_hdr;
-      meta <= stage3_meta;
+      target <= port_target;
+      bucket <= port_hash[BUCKET_BITS-1:0];
+      key <= port_key;
+      hdr <= port_hdr;
+      meta <= port_meta;
     end
 
     assign window_target[slot] = target;

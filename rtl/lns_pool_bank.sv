@@ -2,8 +2,9 @@
 // result stream are taken in order, one a cycle: results pass to the egress
 // stage, holds write a free slot and its tag, and answers read their slot out
 // to egress, free it and return a pool credit. Queries feed the query chain,
-// holds with force and aged or low-room slots feed the scanner. Both launch
-// replays, which take the memory port for one cycle to read the packet
+// holds with force and aged or low-room slots feed the scanner, which reads
+// slot words in cycles that the stream leaves the memory port free. Both
+// launch replays, which take the port for one cycle to read the packet
 // length and enter the replay queue in the next.
 module lns_pool_bank
   import lns_pkg::*;
@@ -64,6 +65,12 @@ module lns_pool_bank
 
   localparam int LAUNCH_WIDTH = LANE_BITS + BUCKET_BITS + SLOT_BITS + NS_BITS + GEN_BITS + 1 + WAY_BITS;
   localparam int REPLAY_WIDTH = LAUNCH_WIDTH + LENGTH_BITS;
+  localparam int KEY_WIDTH = LANE_BITS + BUCKET_BITS + WAY_BITS + GEN_BITS;
+
+  // session key and Ns in the spare bits of the slot word, for the scanner
+  localparam int W_NS = W_LENGTH + LENGTH_BITS;
+  localparam int W_KEY = W_NS + NS_BITS;
+  localparam int W_SPARE = W_KEY + KEY_WIDTH;
 
   // tags
   logic [POOL_SLOTS-1:0]                  tag_valid;
@@ -106,7 +113,6 @@ module lns_pool_bank
   logic                       chain_busy;
   logic                       chain_launching;
   logic                       chain_launch;
-  logic [POOL_SLOTS-1:0]      chain_grant;
   logic [SLOT_BITS-1:0]       chain_slot;
   logic [LANE_BITS-1:0]       chain_lane;
   logic [BUCKET_BITS-1:0]     chain_bucket;
@@ -121,12 +127,15 @@ module lns_pool_bank
   logic [GEN_BITS-1:0]        scan_generation;
   logic [NS_BITS-1:0]         scan_ns;
   logic                       scan_pushing;
+  logic                       scan_read;
+  logic [SLOT_BITS-1:0]       scan_read_slot;
+  logic                       port_free;
   logic [POOL_SLOTS-1:0]      launch;
   logic                       launching;
   logic [SLOT_BITS-1:0]       launch_slot;
   logic [LAUNCH_WIDTH-1:0]    launch_data;
   logic                       push;
-  logic [LAUNCH_WIDTH-1:0]    push_data;
+  logic                       push_chain;
   logic [POOL_QUEUE_DEPTH-1:0] occupancy;
   logic                       room;
   logic                       claim;
@@ -150,8 +159,10 @@ module lns_pool_bank
   assign is_answer = (message_kind == RES_ANSWER);
 
   // An answer acts only on a slot that is valid and in flight. Any other
-  // answer is stale and leaves no result.
-  assign answer_live = tag_valid[message_slot] & tag_in_flight[message_slot];
+  // answer is stale and leaves no result. A slot is launched only while
+  // valid and is freed only by an answer that also clears its in-flight bit,
+  // so the in-flight bit alone tells.
+  assign answer_live = tag_in_flight[message_slot];
   assign release_slot = accept & is_answer & answer_live
                         & ((message_answer == ANSWER_DELIVER) | (message_answer == ANSWER_DROP));
   assign keep_slot = accept & is_answer & answer_live & (message_answer == ANSWER_KEEP);
@@ -221,18 +232,23 @@ module lns_pool_bank
     end
   end
 
-  // Memory port: the egress stage's read again, a launch, or the stream. The
-  // enable and the address use registered choices only, so that neither the
+  // Memory port: the egress stage's read again, a launch, the stream, or the
+  // scanner. The address uses registered choices only, so that neither the
   // answer's tag check nor the chain's pick sits in front of the macro pins.
   // A read for an answer that turns out stale or keeps its slot is unused.
+  // The scanner reads only while no hold or answer waits at the stream head,
+  // so it never delays the stream.
+  assign port_free = !reread & !claim & !(message_valid & !is_result);
   assign write_enable = hold;
-  assign chip_enable = hold | (accept & is_answer) | reread | claim;
+  assign chip_enable = hold | (accept & is_answer) | reread | claim | scan_read;
 
   always_comb begin
     if (reread) begin
       address = reread_slot;
     end else if (claim) begin
       address = launch_slot;
+    end else if (port_free) begin
+      address = scan_read_slot;
     end else if (is_hold) begin
       address = free_slot;
     end else begin
@@ -245,7 +261,8 @@ module lns_pool_bank
     .chip_enable(chip_enable),
     .write_enable(write_enable),
     .address(address),
-    .write_data({message_hdr, message_verdict, (W_VERDICT - W_LENGTH - LENGTH_BITS)'(0), message_length}),
+    .write_data({message_hdr, message_verdict, (W_VERDICT - W_SPARE)'(0),
+                 message_lane, message_bucket, message_way, message_generation, message_ns, message_length}),
     .read_data(read_data)
   );
 
@@ -282,6 +299,7 @@ module lns_pool_bank
   lns_pool_chain u_chain (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .query(accept & message_query & !is_hold),
     .query_lane(message_lane),
     .query_bucket(message_bucket),
@@ -299,7 +317,6 @@ module lns_pool_bank
     .busy(chain_busy),
     .launching(chain_launching),
     .launch(chain_launch),
-    .launch_grant(chain_grant),
     .launch_slot(chain_slot),
     .launch_lane(chain_lane),
     .launch_bucket(chain_bucket),
@@ -308,10 +325,11 @@ module lns_pool_bank
     .launch_ns(chain_ns)
   );
 
-  // force scanner, held off while the chain runs
+  // force scanner, whose launch waits while the chain runs
   lns_pool_scan u_scan (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .force_request(hold & message_force),
     .force_lane(message_lane),
     .force_bucket(message_bucket),
@@ -322,11 +340,13 @@ module lns_pool_bank
     .valid(tag_valid),
     .in_flight(tag_in_flight),
     .age(tag_age),
-    .lane(tag_lane),
-    .bucket(tag_bucket),
-    .way(tag_way),
-    .ns(tag_ns),
-    .generation(tag_generation),
+    .fill(hold),
+    .fill_slot(free_slot),
+    .port_free(port_free),
+    .read(scan_read),
+    .read_slot(scan_read_slot),
+    .read_key(read_data[W_KEY +: KEY_WIDTH]),
+    .read_ns(read_data[W_NS +: NS_BITS]),
     .allow(room & !reread & !chain_busy),
     .pushing(scan_pushing),
     .launch(scan_launch),
@@ -338,9 +358,11 @@ module lns_pool_bank
     .launch_ns(scan_ns)
   );
 
-  assign launch = chain_launch ? chain_grant : ({POOL_SLOTS{scan_launch}} & (POOL_SLOTS'(1) << scan_slot));
+  // The scanner launches only while the chain is idle, so the chosen slot
+  // alone gives the launch vector.
   assign launching = chain_launch | scan_launch;
   assign launch_slot = chain_launching ? chain_slot : scan_slot;
+  assign launch = {POOL_SLOTS{launching}} & (POOL_SLOTS'(1) << launch_slot);
 
   // A launch may leave one push pending, so room counts it. The port claim
   // uses registered state only, and only with room, so a full replay queue
@@ -348,26 +370,24 @@ module lns_pool_bank
   assign room = !occupancy[POOL_QUEUE_DEPTH-1] & !(occupancy[POOL_QUEUE_DEPTH-2] & push);
   assign claim = (chain_launching | (scan_pushing & !chain_busy)) & room;
 
-  always_comb begin
-    if (chain_launching) begin
-      launch_data = {chain_lane, chain_bucket, chain_slot, chain_ns, chain_generation, 1'b0, chain_way};
-    end else begin
-      launch_data = {scan_lane, scan_bucket, scan_slot, scan_ns, scan_generation, 1'b1, scan_way};
-    end
-  end
-
-  // launch fields wait a cycle for the length from the macro
+  // Launch fields wait a cycle for the length from the macro. They are taken
+  // from the launching unit's own registers, which hold them through that
+  // cycle, because two launches are always at least two cycles apart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push <= 1'b0;
+      push_chain <= 1'b0;
     end else begin
       push <= launching;
+      push_chain <= chain_launch;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (launching) begin
-      push_data <= launch_data;
+  always_comb begin
+    if (push_chain) begin
+      launch_data = {chain_lane, chain_bucket, chain_slot, chain_ns, chain_generation, 1'b0, chain_way};
+    end else begin
+      launch_data = {scan_lane, scan_bucket, scan_slot, scan_ns, scan_generation, 1'b1, scan_way};
     end
   end
 
@@ -378,8 +398,9 @@ module lns_pool_bank
   ) u_replay (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(push),
-    .push_data({push_data, read_data[W_LENGTH +: LENGTH_BITS]}),
+    .push_data({launch_data, read_data[W_LENGTH +: LENGTH_BITS]}),
     .pop(replay_ready),
     .head_valid(replay_valid),
     .head_data(head_data),

@@ -9,6 +9,7 @@ module lns_pool_chain
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   test_mode,
 
   // queries from the result stream
   input  logic                                   query,
@@ -32,7 +33,6 @@ module lns_pool_chain
   output logic                                   busy,
   output logic                                   launching,
   output logic                                   launch,
-  output logic [POOL_SLOTS-1:0]                  launch_grant,
   output logic [SLOT_BITS-1:0]                   launch_slot,
   output logic [LANE_BITS-1:0]                   launch_lane,
   output logic [BUCKET_BITS-1:0]                 launch_bucket,
@@ -60,10 +60,16 @@ module lns_pool_chain
   logic [NS_BITS-1:0]     search_ns;
   logic [POOL_SLOTS-1:0]  match;
   logic [POOL_SLOTS-1:0]  grant;
+  logic                   step;
+  logic                   key_clk;
+  logic                   ns_clk;
+  logic                   match_clk;
+  logic                   pick_clk;
   logic [SLOT_BITS-1:0]   index;
   logic                   hit;
 
   logic [POOL_QUEUE_DEPTH-1:0] unused_occupancy;
+  logic [POOL_SLOTS-1:0]       unused_grant;
 
   // query queue
   lns_pool_queue #(
@@ -72,6 +78,7 @@ module lns_pool_chain
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(query),
     .push_data({query_lane, query_bucket, query_way, query_generation, query_ns}),
     .pop(start),
@@ -116,13 +123,28 @@ module lns_pool_chain
   end
 
   // search key, Ns steps on once a match is picked
-  always_ff @(posedge clk) begin
-    if (start) begin
-      key <= head_data[QUERY_WIDTH-1:NS_BITS];
-      search_ns <= head_data[NS_BITS-1:0];
-    end else if ((state == CHAIN_SELECT) & hit) begin
-      search_ns <= search_ns + NS_BITS'(1);
-    end
+  assign step = (state == CHAIN_SELECT) & hit;
+
+  lns_clock_gate u_key_gate (
+    .clk(clk),
+    .enable(start),
+    .test_mode(test_mode),
+    .gated_clk(key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    key <= head_data[QUERY_WIDTH-1:NS_BITS];
+  end
+
+  lns_clock_gate u_ns_gate (
+    .clk(clk),
+    .enable(start | step),
+    .test_mode(test_mode),
+    .gated_clk(ns_clk)
+  );
+
+  always_ff @(posedge ns_clk) begin
+    search_ns <= start ? head_data[NS_BITS-1:0] : search_ns + NS_BITS'(1);
   end
 
   // The compare for Ns + 1 runs beside the launch of Ns, and again in every
@@ -130,11 +152,16 @@ module lns_pool_chain
   // cannot match.
   assign compare = (state == CHAIN_COMPARE) | (state == CHAIN_LAUNCH);
 
-  always_ff @(posedge clk) begin
-    if (compare) begin
-      for (int i = 0; i < POOL_SLOTS; i++) begin
-        match[i] <= valid[i] & !in_flight[i] & ({lane[i], bucket[i], way[i], generation[i]} == key) & (ns[i] == search_ns);
-      end
+  lns_clock_gate u_match_gate (
+    .clk(clk),
+    .enable(compare),
+    .test_mode(test_mode),
+    .gated_clk(match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    for (int i = 0; i < POOL_SLOTS; i++) begin
+      match[i] <= valid[i] & !in_flight[i] & ({lane[i], bucket[i], way[i], generation[i]} == key) & (ns[i] == search_ns);
     end
   end
 
@@ -148,13 +175,19 @@ module lns_pool_chain
   );
 
   // picked slot, registered ahead of the memory address
-  always_ff @(posedge clk) begin
-    if ((state == CHAIN_SELECT) & hit) begin
-      launch_grant <= grant;
-      launch_slot <= index;
-      launch_ns <= search_ns;
-    end
+  lns_clock_gate u_pick_gate (
+    .clk(clk),
+    .enable(step),
+    .test_mode(test_mode),
+    .gated_clk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    launch_slot <= index;
+    launch_ns <= search_ns;
   end
+
+  assign unused_grant = grant;
 
   assign busy = (state != CHAIN_IDLE);
   assign launching = (state == CHAIN_LAUNCH);

@@ -6,6 +6,7 @@ module lns_pool_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -50,23 +51,39 @@ module lns_pool_queue #(
     end
   end
 
-  // entries shift towards the head
+  // Entries shift towards the head behind clock gates. An entry takes the
+  // push data whenever the entry above it is empty, so the data select uses
+  // flops only and the pop reaches the gates alone. An entry that is left
+  // empty may then hold a copy of the push data, which nobody reads.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             gated_clk;
+    logic [WIDTH-1:0] value;
+
     if (i < DEPTH - 1) begin : g_inner
-      always_ff @(posedge clk) begin
-        if (place[i]) begin
-          entry[i] <= push_data;
-        end else if (leave) begin
-          entry[i] <= entry[i+1];
-        end
+      lns_clock_gate u_gate (
+        .clk(clk),
+        .enable(place[i] | leave),
+        .test_mode(test_mode),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        value <= occupied[i+1] ? entry[i+1] : push_data;
       end
     end else begin : g_tail
-      always_ff @(posedge clk) begin
-        if (place[i]) begin
-          entry[i] <= push_data;
-        end
+      lns_clock_gate u_gate (
+        .clk(clk),
+        .enable(place[i]),
+        .test_mode(test_mode),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        value <= push_data;
       end
     end
+
+    assign entry[i] = value;
   end
 
   assign head_valid = occupied[0];

@@ -1,94 +1,104 @@
-// Force scanner of one pool bank. It reads one slot a cycle and looks for a
+// Force scanner of one pool bank. It looks at one slot's flags a cycle for a
 // trigger: a pending force from a hold, a slot at the hold limit, or any idle
-// slot while free slots are low. It then passes over all 64 slots to find the
-// trigger session's idle entry with the lowest Ns in serial order, reads that
-// slot again and launches it as a forced replay if it is still idle.
+// slot while free slots are low. It then walks the 64 slots once, reading
+// each idle one from the bank's memory in a cycle that the stream leaves the
+// port free, and keeps the trigger session's entry with the lowest Ns in
+// serial order. That slot is launched as a forced replay if it is still idle
+// and has not been held again since it was read.
 module lns_pool_scan
   import lns_pkg::*;
 (
-  input  logic                                   clk,
-  input  logic                                   rst_n,
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                test_mode,
 
   // force from a hold
-  input  logic                                   force_request,
-  input  logic [LANE_BITS-1:0]                   force_lane,
-  input  logic [BUCKET_BITS-1:0]                 force_bucket,
-  input  logic [WAY_BITS-1:0]                    force_way,
-  input  logic [GEN_BITS-1:0]                    force_generation,
+  input  logic                                force_request,
+  input  logic [LANE_BITS-1:0]                force_lane,
+  input  logic [BUCKET_BITS-1:0]              force_bucket,
+  input  logic [WAY_BITS-1:0]                 force_way,
+  input  logic [GEN_BITS-1:0]                 force_generation,
 
   // thresholds
-  input  logic [AGE_BITS-1:0]                    hold_limit,
-  input  logic                                   low,
+  input  logic [AGE_BITS-1:0]                 hold_limit,
+  input  logic                                low,
 
-  // tags
-  input  logic [POOL_SLOTS-1:0]                  valid,
-  input  logic [POOL_SLOTS-1:0]                  in_flight,
-  input  logic [POOL_SLOTS-1:0][AGE_BITS-1:0]    age,
-  input  logic [POOL_SLOTS-1:0][LANE_BITS-1:0]   lane,
-  input  logic [POOL_SLOTS-1:0][BUCKET_BITS-1:0] bucket,
-  input  logic [POOL_SLOTS-1:0][WAY_BITS-1:0]    way,
-  input  logic [POOL_SLOTS-1:0][NS_BITS-1:0]     ns,
-  input  logic [POOL_SLOTS-1:0][GEN_BITS-1:0]    generation,
+  // tag flags
+  input  logic [POOL_SLOTS-1:0]               valid,
+  input  logic [POOL_SLOTS-1:0]               in_flight,
+  input  logic [POOL_SLOTS-1:0][AGE_BITS-1:0] age,
+
+  // holds, which may refill the chosen slot
+  input  logic                                fill,
+  input  logic [SLOT_BITS-1:0]                fill_slot,
+
+  // slot reads through the memory port
+  input  logic                                port_free,
+  output logic                                read,
+  output logic [SLOT_BITS-1:0]                read_slot,
+  input  logic [LANE_BITS+BUCKET_BITS+WAY_BITS+GEN_BITS-1:0] read_key,
+  input  logic [NS_BITS-1:0]                  read_ns,
 
   // replay launch
-  input  logic                                   allow,
-  output logic                                   pushing,
-  output logic                                   launch,
-  output logic [SLOT_BITS-1:0]                   launch_slot,
-  output logic [LANE_BITS-1:0]                   launch_lane,
-  output logic [BUCKET_BITS-1:0]                 launch_bucket,
-  output logic [WAY_BITS-1:0]                    launch_way,
-  output logic [GEN_BITS-1:0]                    launch_generation,
-  output logic [NS_BITS-1:0]                     launch_ns
+  input  logic                                allow,
+  output logic                                pushing,
+  output logic                                launch,
+  output logic [SLOT_BITS-1:0]                launch_slot,
+  output logic [LANE_BITS-1:0]                launch_lane,
+  output logic [BUCKET_BITS-1:0]              launch_bucket,
+  output logic [WAY_BITS-1:0]                 launch_way,
+  output logic [GEN_BITS-1:0]                 launch_generation,
+  output logic [NS_BITS-1:0]                  launch_ns
 );
 
   localparam int KEY_WIDTH = LANE_BITS + BUCKET_BITS + WAY_BITS + GEN_BITS;
 
   typedef enum logic [2:0] {
     SCAN_SEARCH,
-    SCAN_PASS,
+    SCAN_READ,
+    SCAN_CHECK,
     SCAN_LOAD,
-    SCAN_FETCH,
     SCAN_PUSH
   } scan_state_t;
 
   scan_state_t           state;
   logic [SLOT_BITS-1:0]  pointer;
-
-  // slot read one cycle ago
-  logic [SLOT_BITS-1:0]  read_slot;
-  logic                  read_valid;
-  logic                  read_in_flight;
-  logic [AGE_BITS-1:0]   read_age;
-  logic [KEY_WIDTH-1:0]  read_key;
-  logic [NS_BITS-1:0]    read_ns;
+  logic [SLOT_BITS-1:0]  count;
+  logic                  slot_valid;
+  logic                  slot_in_flight;
+  logic [AGE_BITS-1:0]   slot_age;
+  logic                  slot_idle;
 
   logic                  pending;
   logic [KEY_WIDTH-1:0]  pending_key;
   logic [KEY_WIDTH-1:0]  key;
+  logic                  keyed;
   logic                  force_pass;
-  logic [SLOT_BITS-1:0]  pass_count;
   logic                  best_valid;
   logic [SLOT_BITS-1:0]  best_slot;
   logic [NS_BITS-1:0]    best_ns;
+  logic                  stale;
 
   logic                  accept_force;
   logic                  take_pending;
   logic                  trigger;
-  logic                  candidate;
+  logic                  walking;
+  logic                  skip;
+  logic                  step;
+  logic                  last;
   logic [NS_BITS-1:0]    distance;
   logic                  lower;
+  logic                  better;
   logic                  still_idle;
+  logic                  pending_clk;
+  logic                  key_clk;
+  logic                  best_clk;
 
-  // slot read
-  always_ff @(posedge clk) begin
-    read_slot <= pointer;
-    read_valid <= valid[pointer];
-    read_in_flight <= in_flight[pointer];
-    read_age <= age[pointer];
-    read_key <= {lane[pointer], bucket[pointer], way[pointer], generation[pointer]};
-    read_ns <= ns[pointer];
-  end
+  // flags of the slot under the pointer, live
+  assign slot_valid = valid[pointer];
+  assign slot_in_flight = in_flight[pointer];
+  assign slot_age = age[pointer];
+  assign slot_idle = slot_valid & !slot_in_flight;
 
   // One force waits at a time, and a force that finds it taken is dropped.
   // Its session forces again with its next packet beyond the window, or by
@@ -105,25 +115,41 @@ module lns_pool_scan
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept_force) begin
-      pending_key <= {force_lane, force_bucket, force_way, force_generation};
-    end
+  lns_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(accept_force),
+    .test_mode(test_mode),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_key <= {force_lane, force_bucket, force_way, force_generation};
   end
 
   // triggers, a pending force first
-  assign take_pending = pending & ((state == SCAN_SEARCH) | ((state == SCAN_PASS) & !force_pass));
-  assign trigger = read_valid & !read_in_flight & ((read_age >= hold_limit) | low);
+  assign walking = (state == SCAN_READ) | (state == SCAN_CHECK);
+  assign take_pending = pending & ((state == SCAN_SEARCH) | (walking & !force_pass));
+  assign trigger = slot_idle & ((slot_age >= hold_limit) | low);
 
-  // candidate of the pass, compared in serial order
-  assign candidate = read_valid & !read_in_flight & (read_key == key);
+  // The walk reads an idle slot when the port is free and checks the word a
+  // cycle later. A slot that is not idle is stepped over without a read,
+  // except the trigger slot of an aged or low-room pass, whose word gives the
+  // session. If that slot has become busy the pass ends.
+  assign read = (state == SCAN_READ) & !take_pending & slot_idle & port_free;
+  assign read_slot = pointer;
+  assign skip = (state == SCAN_READ) & !take_pending & !slot_idle & keyed;
+  assign step = skip | ((state == SCAN_CHECK) & !take_pending);
+  assign last = (count == '1);
+
+  // candidate of the walk, compared in serial order
   assign distance = best_ns - read_ns;
   assign lower = !distance[NS_BITS-1] & (distance != '0);
+  assign better = (state == SCAN_CHECK) & !take_pending
+                  & (!keyed | ((read_key == key) & (!best_valid | lower)));
 
-  // The slot is read once more before launch, and its in-flight flag is
-  // taken live because the query chain may have launched it meanwhile.
-  assign still_idle = (read_slot == best_slot) & read_valid & !read_in_flight & !in_flight[best_slot]
-                      & (read_key == key) & (read_ns == best_ns);
+  // The launch checks the slot's flags live, because the query chain may
+  // have launched it meanwhile, and a hold into the slot marks it stale.
+  assign still_idle = slot_idle & !stale;
   assign pushing = (state == SCAN_PUSH);
   assign launch = pushing & still_idle & allow;
 
@@ -135,23 +161,35 @@ module lns_pool_scan
       case (state)
         SCAN_SEARCH: begin
           if (take_pending | trigger) begin
-            state <= SCAN_PASS;
+            state <= SCAN_READ;
           end
         end
-        SCAN_PASS: begin
-          if (!take_pending & (pass_count == '1)) begin
+        SCAN_READ: begin
+          if (take_pending) begin
+            state <= SCAN_READ;
+          end else if (!slot_idle & !keyed) begin
+            state <= SCAN_SEARCH;
+          end else if (skip & last) begin
             state <= SCAN_LOAD;
+          end else if (read) begin
+            state <= SCAN_CHECK;
+          end
+        end
+        SCAN_CHECK: begin
+          if (take_pending) begin
+            state <= SCAN_READ;
+          end else if (last) begin
+            state <= SCAN_LOAD;
+          end else begin
+            state <= SCAN_READ;
           end
         end
         SCAN_LOAD: begin
           if (best_valid) begin
-            state <= SCAN_FETCH;
+            state <= SCAN_PUSH;
           end else begin
             state <= SCAN_SEARCH;
           end
-        end
-        SCAN_FETCH: begin
-          state <= SCAN_PUSH;
         end
         SCAN_PUSH: begin
           if (launch | !still_idle) begin
@@ -168,42 +206,75 @@ module lns_pool_scan
   // pass bookkeeping
   always_ff @(posedge clk) begin
     if (take_pending) begin
-      key <= pending_key;
+      keyed <= 1'b1;
       force_pass <= 1'b1;
     end else if ((state == SCAN_SEARCH) & trigger) begin
-      key <= read_key;
+      keyed <= 1'b0;
       force_pass <= 1'b0;
+    end else if (better) begin
+      keyed <= 1'b1;
     end
+  end
+
+  lns_clock_gate u_key_gate (
+    .clk(clk),
+    .enable(take_pending | (better & !keyed)),
+    .test_mode(test_mode),
+    .gated_clk(key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    key <= take_pending ? pending_key : read_key;
   end
 
   always_ff @(posedge clk) begin
     if (take_pending | (state == SCAN_SEARCH)) begin
-      pass_count <= '0;
+      count <= '0;
       best_valid <= 1'b0;
-    end else if (state == SCAN_PASS) begin
-      pass_count <= pass_count + SLOT_BITS'(1);
-      if (candidate & (!best_valid | lower)) begin
+    end else begin
+      if (step) begin
+        count <= count + SLOT_BITS'(1);
+      end
+      if (better) begin
         best_valid <= 1'b1;
       end
     end
   end
 
+  lns_clock_gate u_best_gate (
+    .clk(clk),
+    .enable(better),
+    .test_mode(test_mode),
+    .gated_clk(best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_slot <= pointer;
+    best_ns <= read_ns;
+  end
+
+  // A chosen slot can only be refilled after a replay and an answer freed
+  // it, and its word then belongs to another packet.
   always_ff @(posedge clk) begin
-    if ((state == SCAN_PASS) & !take_pending & candidate & (!best_valid | lower)) begin
-      best_slot <= read_slot;
-      best_ns <= read_ns;
+    if (better) begin
+      stale <= 1'b0;
+    end else if (fill & (fill_slot == best_slot)) begin
+      stale <= 1'b1;
     end
   end
 
-  // pointer runs on, and stays on the best slot from the load to the launch
+  // The pointer runs on, and stays on the best slot from the load to the
+  // launch. It also waits on a slot whose read waits for the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
     end else if (state == SCAN_LOAD) begin
       pointer <= best_slot;
-    end else if ((state == SCAN_FETCH) | (state == SCAN_PUSH)) begin
-      pointer <= pointer;
-    end else begin
+    end else if ((state == SCAN_SEARCH) & !take_pending & !trigger) begin
+      pointer <= pointer + SLOT_BITS'(1);
+    end else if (step) begin
+      pointer <= pointer + SLOT_BITS'(1);
+    end else if ((state == SCAN_READ) & !take_pending & !slot_idle & !keyed) begin
       pointer <= pointer + SLOT_BITS'(1);
     end
   end
