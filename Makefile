@@ -1,0 +1,68 @@
+# LNS session engine: synthesis, checks and layout of lns_slice and lns_engine
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+
+BUILD := build
+SLICE_DIR := $(BUILD)/lns_slice
+ENGINE_DIR := $(BUILD)/lns_engine
+
+include tools/tools.mk
+
+# RTL lists come from each level's design file, so synthesis, lint and
+# sign-off read the same sources in the same order.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+SLICE_RTL := $(call design_files,lns_slice)
+ENGINE_RTL := $(call design_files,lns_engine)
+
+.PHONY: help synth synth-slice synth-engine lint eqcheck-slice eqcheck-engine model
+.PHONY: early-slice early-engine signoff-sources ci
+
+help:
+	@echo "targets: synth-slice synth-engine lint eqcheck-slice eqcheck-engine model bench xcheck"
+	@echo "         early-slice early-engine signoff-sources ci"
+
+# synthesis
+synth: synth-slice synth-engine
+
+synth-slice: $(SLICE_DIR)/synth.v
+
+synth-engine: $(ENGINE_DIR)/synth.v
+
+$(SLICE_DIR)/synth.v: $(SLICE_RTL) constraints/lns_slice.func.sdc designs/lns_slice.json tools/synth.tcl
+	$(call synthesize,lns_slice,$(SLICE_DIR),$(SLICE_RTL),constraints/lns_slice.func.sdc,)
+
+# The slices are hardened blocks, so the top is built around their ports.
+$(ENGINE_DIR)/synth.v: $(ENGINE_RTL) constraints/lns_engine.func.sdc designs/lns_engine.json tools/synth.tcl
+	$(call synthesize,lns_engine,$(ENGINE_DIR),$(ENGINE_RTL),constraints/lns_engine.func.sdc,lns_slice)
+
+# checks
+lint:
+	$(call lint_rtl,lns_engine,$(ENGINE_RTL),sim/fakeram7_64x256.sv)
+
+eqcheck-slice: $(SLICE_DIR)/synth.v
+	$(call equivalence,lns_slice,$(SLICE_DIR),clk_core)
+
+eqcheck-engine: $(ENGINE_DIR)/synth.v
+	$(call equivalence,lns_engine,$(ENGINE_DIR),clk_core clk_reg)
+
+model:
+	$(MAKE) -C model model
+
+# sign-off on the sources, and early sign-off of the constraints on the
+# synthesized netlists until a level is placed
+signoff-sources:
+	signoff run signoff/lns_slice.toml --only lock,design,bench --out $(BUILD)/signoff_slice_sources
+	signoff run signoff/lns_engine.toml --only lock,design,bench --out $(BUILD)/signoff_engine_sources
+
+early-slice: $(SLICE_DIR)/synth.v
+	signoff run signoff/lns_slice.toml --early $< --out $(BUILD)/signoff_slice_early
+
+early-engine: $(ENGINE_DIR)/synth.v
+	signoff run signoff/lns_engine.toml --early $< --out $(BUILD)/signoff_engine_early
+
+ci: lint signoff-sources eqcheck-slice eqcheck-engine early-slice early-engine
+
+# testbench (bench, xcheck) and layout
+-include tb/tb.mk
+-include flow/flow.mk

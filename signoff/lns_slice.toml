@@ -1,0 +1,43 @@
+# lns_slice as built: files, modes, macros and the slice's own port budgets
+
+include = "signoff/lns_slice.limits.toml"
+design = "designs/lns_slice.json"
+
+[files]
+synth = "build/lns_slice/synth.v"
+def = "build/lns_slice/final.def"
+gds = "build/lns_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lns_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lns_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Both sides of every slice port are registered. The top gets 400 ps of each
+# cycle for its flop and the wire along the spine, and the slice the rest. The
+# same budgets stand in shift, where they are easily met.
+[[timing.port]]
+name = ["rst_n", "dsc_*", "res_*", "pool_credit", "rbus_*", "scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched after the floorplan"
