@@ -33,7 +33,7 @@ name = "fakeram_256x64"
 name = "lns_slice"
 lef = "build/lns_slice/lns_slice.lef"
 gds = "build/lns_slice/final.gds"
-lib = { slow = "build/lns_slice/lns_slice_slow.lib", fast = "build/lns_slice/lns_slice_fast.lib" }
+lib = { slow = "build/lns_slice/lns_slice_slow.lib", typical = "build/lns_slice/lns_slice_typical.lib", fast = "build/lns_slice/lns_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,155 @@
+# Shared procedures of both levels
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc block_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# Area in um2 of the standard cells (each plain flop counted as its scan twin)
+# and of the macros, for sizing the core before the flops are swapped.
+proc netlist_area {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + [$master getWidth] * [$master getHeight]}]
+    } else {
+      set cells [expr {$cells + [scan_twin_area $master]}]
+    }
+  }
+  set scale [expr {pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+  return [list [expr {$cells / $scale}] [expr {$macros / $scale}]]
+}
+
+# Cells, taps and macros over the core, in percent, as sign-off counts it.
+proc utilization_figures {} {
+  set block [ord::get_db_block]
+  set scale [expr {pow([$block getDbUnitsPerMicron], 2)}]
+  set cells 0.0
+  set taps 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $scale}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set taps [expr {$taps + $area}]
+    } elseif {![string match *FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $scale}]
+  set utilization [expr {100.0 * ($cells + $taps + $macros) / $core_area}]
+  return [dict create cells $cells taps $taps macros $macros core $core_area utilization $utilization]
+}
+
+proc report_utilization {label} {
+  set figures [utilization_figures]
+  puts [format "%s: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2, utilization %.2f%%" \
+    $label [dict get $figures cells] [dict get $figures taps] [dict get $figures macros] \
+    [dict get $figures core] [dict get $figures utilization]]
+}
+
+# Rows that tapcell left without a tap, such as short pieces beside a macro,
+# get one tap at each end so that no cell in them is beyond the tap distance.
+proc add_short_row_taps {tap_master_name tap_distance} {
+  set block [ord::get_db_block]
+  set tap_master [[ord::get_db] findMaster $tap_master_name]
+  set tap_width [$tap_master getWidth]
+  set taps_by_row [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
+  set added 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set has_tap 0
+    if {[dict exists $taps_by_row [$box yMin]]} {
+      foreach span [dict get $taps_by_row [$box yMin]] {
+        if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+          set has_tap 1
+          break
+        }
+      }
+    }
+    if {$has_tap} {
+      continue
+    }
+    set positions [list [$box xMin]]
+    if {[$box dx] > [dbu $tap_distance]} {
+      lappend positions [expr {[$box xMax] - $tap_width}]
+    }
+    foreach x $positions {
+      set tap [odb::dbInst_create $block $tap_master "ROWTAP_[incr added]"]
+      $tap setOrient [$row getOrient]
+      $tap setLocation $x [$box yMin]
+      $tap setPlacementStatus FIXED
+    }
+  }
+  puts "taps: $added added by script in rows that tapcell left without one"
+  return $added
+}
+
+# Close a channel between macros to cells: taps inside its rows go, save those
+# at the row ends, and a blockage covers the rest. The rows stay, so the core
+# keeps its outline and every row its taps. Returns the number of row pieces.
+proc close_channel {x0 y0 x1 y1 tap_master_name} {
+  set block [ord::get_db_block]
+  lassign [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]] x0 y0 x1 y1
+  set tap_width [[[ord::get_db] findMaster $tap_master_name] getWidth]
+  set open_x0 $x0
+  set open_x1 $x1
+  set rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      set open_x0 [expr {max($open_x0, [$box xMin] + $tap_width)}]
+      set open_x1 [expr {min($open_x1, [$box xMax] - $tap_width)}]
+      incr rows
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] >= $open_x0 && [$box xMax] <= $open_x1 \
+        && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  create_blockage -region [list [microns $open_x0] [microns $y0] [microns $open_x1] [microns $y1]]
+  return $rows
+}
+
+proc save_stage {stage} {
+  set build_dir $::env(BUILD_DIR)
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}

@@ -1,0 +1,95 @@
+# Layout of lns_slice and lns_engine, from floorplan to a placed trial
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# The place-and-route command comes from the tools include. Databases pass
+# between the stages in its own format, and to pictures and sign-off as DEF.
+PNR ?= openroad
+PNR_THREADS ?= 4
+OPENROAD ?= openroad
+BUILD_ROOT ?= $(ROOT_DIR)/build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SLICE_BUILD := $(BUILD_ROOT)/lns_slice
+ENGINE_BUILD := $(BUILD_ROOT)/lns_engine
+SLICE_SDC ?= $(ROOT_DIR)/constraints/lns_slice.func.sdc
+ENGINE_SDC ?= $(ROOT_DIR)/constraints/lns_engine.func.sdc
+IMAGE_DIR ?= $(ROOT_DIR)/doc/images
+
+COMMON_SCRIPTS := $(wildcard $(FLOW_DIR)/common/*.tcl) $(wildcard $(FLOW_DIR)/scan/*.tcl)
+SLICE_SCRIPTS := $(COMMON_SCRIPTS) $(wildcard $(FLOW_DIR)/lns_slice/*.tcl)
+ENGINE_SCRIPTS := $(COMMON_SCRIPTS) $(wildcard $(FLOW_DIR)/lns_engine/*.tcl)
+SLICE_VIEWS := $(SLICE_BUILD)/lns_slice.lef $(SLICE_BUILD)/lns_slice_slow.lib $(SLICE_BUILD)/lns_slice_fast.lib \
+  $(SLICE_BUILD)/lns_slice_typical.lib
+
+# run_layout LEVEL_BUILD SCRIPT LOG NETLIST SDC [more environment]
+define run_layout
+	@mkdir -p $(1)/logs
+	env BUILD_DIR=$(1) NETLIST=$(4) SDC_FILE=$(5) THREADS=$(PNR_THREADS) $(6) \
+	  $(PNR) -exit -no_init -threads $(PNR_THREADS) $(2) > $(1)/logs/$(3).log 2>&1 \
+	  || { tail -40 $(1)/logs/$(3).log; exit 1; }
+	@grep -E "^(outline|floorplan|place|scan|taps|groute|timing)" $(1)/logs/$(3).log || true
+endef
+
+ENGINE_VIEW_ENV = BLOCK_LEFS=$(SLICE_BUILD)/lns_slice.lef \
+  BLOCK_LIBS_SLOW=$(SLICE_BUILD)/lns_slice_slow.lib BLOCK_LIBS_FAST=$(SLICE_BUILD)/lns_slice_fast.lib
+
+.PHONY: floorplan-slice place-slice groute-slice views-slice
+.PHONY: floorplan-engine place-engine groute-engine pictures check-floorplan
+
+floorplan-slice: $(SLICE_BUILD)/floorplan.odb
+place-slice: $(SLICE_BUILD)/place.odb
+groute-slice: $(SLICE_BUILD)/groute.rpt
+views-slice: $(SLICE_VIEWS)
+floorplan-engine: $(ENGINE_BUILD)/floorplan.odb
+place-engine: $(ENGINE_BUILD)/place.odb
+groute-engine: $(ENGINE_BUILD)/groute.rpt
+
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_SCRIPTS)
+	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/lns_slice/floorplan.tcl,floorplan,$<,$(SLICE_SDC))
+
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb
+	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/lns_slice/place.tcl,place,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),CORNERS=slow)
+
+$(SLICE_BUILD)/groute.rpt: $(SLICE_BUILD)/place.odb
+	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/common/global_route.tcl,groute,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),BLOCK_SETTINGS=$(FLOW_DIR)/lns_slice/settings.tcl)
+
+# Each timing view is written in a session of its own, with only its corner
+# loaded, so that no corner's delays leak into another's view.
+$(SLICE_BUILD)/lns_slice.lef: $(SLICE_BUILD)/place.odb
+	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/lns_slice/abstract.tcl,abstract,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),VIEW=lef CORNERS=slow)
+
+$(SLICE_BUILD)/lns_slice_%.lib: $(SLICE_BUILD)/place.odb
+	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/lns_slice/abstract.tcl,abstract_$*,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),VIEW=lib CORNERS=$*)
+
+$(ENGINE_BUILD)/floorplan.odb: $(ENGINE_BUILD)/synth.v $(ENGINE_SDC) $(SLICE_VIEWS) $(ENGINE_SCRIPTS)
+	$(call run_layout,$(ENGINE_BUILD),$(FLOW_DIR)/lns_engine/floorplan.tcl,floorplan,$<,$(ENGINE_SDC),$(ENGINE_VIEW_ENV))
+
+$(ENGINE_BUILD)/place.odb: $(ENGINE_BUILD)/floorplan.odb
+	$(call run_layout,$(ENGINE_BUILD),$(FLOW_DIR)/lns_engine/place.tcl,place,$(ENGINE_BUILD)/synth.v,$(ENGINE_SDC),$(ENGINE_VIEW_ENV) CORNERS=slow)
+
+$(ENGINE_BUILD)/groute.rpt: $(ENGINE_BUILD)/place.odb
+	$(call run_layout,$(ENGINE_BUILD),$(FLOW_DIR)/common/global_route.tcl,groute,$(ENGINE_BUILD)/synth.v,$(ENGINE_SDC),$(ENGINE_VIEW_ENV) BLOCK_SETTINGS=$(FLOW_DIR)/lns_engine/settings.tcl)
+
+# pictures: the layout by OpenROAD's own viewer from the DEF, and the
+# congestion of the trial global route drawn from the router's report
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+SLICE_MAP_LEFS = --lef $(LEF_DIR)/fakeram_256x128.lef --lef $(LEF_DIR)/fakeram_256x64.lef
+ENGINE_MAP_LEFS = --lef $(LEF_DIR)/fakeram7_64x256.lef --lef $(SLICE_BUILD)/lns_slice.lef
+
+pictures: $(SLICE_BUILD)/groute.rpt $(ENGINE_BUILD)/groute.rpt
+	@mkdir -p $(IMAGE_DIR)
+	env QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(IMAGE_DIR) LEVEL=lns_slice BUILD_DIR=$(SLICE_BUILD) \
+	  $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) $(FLOW_DIR)/common/pictures.tcl > $(SLICE_BUILD)/logs/pictures.log 2>&1
+	env QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(IMAGE_DIR) LEVEL=lns_engine BUILD_DIR=$(ENGINE_BUILD) BLOCK_LEFS=$(SLICE_BUILD)/lns_slice.lef \
+	  $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) $(FLOW_DIR)/common/pictures.tcl > $(ENGINE_BUILD)/logs/pictures.log 2>&1
+	python3 $(FLOW_DIR)/common/congestion_map.py --def $(SLICE_BUILD)/place.def $(SLICE_MAP_LEFS) \
+	  --report $(SLICE_BUILD)/reports/groute_congestion.rpt --output $(IMAGE_DIR)/lns_slice_congestion.png
+	python3 $(FLOW_DIR)/common/congestion_map.py --def $(ENGINE_BUILD)/place.def $(ENGINE_MAP_LEFS) \
+	  --report $(ENGINE_BUILD)/reports/groute_congestion.rpt --output $(IMAGE_DIR)/lns_engine_congestion.png
+
+check-floorplan: $(SLICE_BUILD)/place.odb $(ENGINE_BUILD)/place.odb
+	env BUILD_DIR=$(SLICE_BUILD) LEVEL=lns_slice $(PNR) -exit -no_init $(FLOW_DIR)/check/floorplan_check.tcl
+	env BUILD_DIR=$(ENGINE_BUILD) LEVEL=lns_engine $(ENGINE_VIEW_ENV) $(PNR) -exit -no_init $(FLOW_DIR)/check/floorplan_check.tcl

@@ -1,0 +1,19 @@
+# lns_engine pins: ingress west and egress east on the spine, the rest north
+# above the channel between the two north slices
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set spine_range [format "%.3f-%.3f" $spine_bottom $spine_top]
+set channel_range [format "%.3f-%.3f" [expr {$die_margin + $slice_width}] $east_slice_x]
+
+set ingress_ports [get_ports {ing*}]
+set egress_ports [get_ports {egr*}]
+set north_ports [get_ports {clk_core clk_reg rst_core_n rst_reg_n reg_* scan_* test_mode}]
+set_io_pin_constraint -pin_names $ingress_ports -region left:$spine_range
+set_io_pin_constraint -pin_names $egress_ports -region right:$spine_range
+set_io_pin_constraint -pin_names $north_ports -region top:$channel_range
+
+# Ingress and egress use both horizontal pin layers; two tracks apart they give
+# about 18 pins per um of edge.
+place_pins -hor_layers [lsort -unique [concat $ingress_layers $egress_layers]] -ver_layers $north_layers \
+  -min_distance $pin_pitch_tracks -min_distance_in_tracks

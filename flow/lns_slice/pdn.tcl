@@ -1,0 +1,25 @@
+# lns_slice power grid, M1 rails to M6 straps, supply pins on M6
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_top_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# M5 straps stand 10.8 um apart, twice the platform's pitch: each M2 to M5 via
+# stack blocks M4 tracks, and the band's horizontal wiring needs them.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM supply pins are M4 bars, reached from the core's M5 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,51 @@
+# lns_slice layout settings
+
+set design lns_slice
+
+# outline
+set target_utilization 62.0
+set repair_allowance 0.05
+set column_height 126.0
+set min_channel_width 18.0
+
+# The band holds nearly all the logic and all horizontal wiring. 40.5 um is the
+# most that still leaves the top a 140 um spine at 1.2:1 with the slice at 62%.
+set port_band_height 40.5
+
+set die_margin_bottom 1.08
+
+# The columns reach the die's top edge, so no route can cross over them there.
+set die_margin_top 0.0
+set die_margin_side 0.432
+
+# Rows and M4 tracks share a 2.16 um step, so the macro columns hung from the
+# core's top edge keep their M4 pins on track.
+set outline_step_y 2.16
+set outline_step_x 0.432
+
+# Tap area per um2 of free row area, measured on the first floorplan.
+set tap_share 0.0064
+
+# macros
+set macro_halo 2.0
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+set channel_buffer_master BUFx4_ASAP7_75t_R
+
+# ports
+set pin_layer M5
+set pin_pitch_tracks 3
+set pin_edge bottom
+
+# layers
+set signal_layers M2-M5
+set clock_layers M4-M5
+set grid_top_layer M6
+set max_routing_layer M5
+
+# placement
+set place_density 0.60
+set eco_room_density 50
+set eco_room_size {24.0 8.0}
+set setup_margin 0
+set upper_layer_resistance {}
