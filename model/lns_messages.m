@@ -1,0 +1,838 @@
+-- Lane and reorder pool messages of one sequenced session, scaled down to a
+-- six-value Ns range and two pool slots.
+--
+-- Every Ns is kept relative to the expected value E, which therefore always
+-- reads 0. Every rule compares Ns values only by difference, so this is
+-- exact and saves a factor of six. A generation is kept as a stale flag
+-- against the installed context, which assumes that software never gives a
+-- session a generation that a held packet still carries.
+
+const
+  NS_RANGE : 6;
+  HALF : 3;
+  WINDOW : 1;
+  SLOTS : 2;
+  PACKETS : 3;
+  LANE_DEPTH : 1;
+  OUT_DEPTH : 1;
+  REPLAY_DEPTH : 1;
+  QUERY_DEPTH : 1;
+  FORCE_DEPTH : 1;
+  SESSION_CHANGES : 1;
+
+type
+  ns_t : 0..NS_RANGE-1;
+  packet_t : scalarset(PACKETS);
+  slot_t : scalarset(SLOTS);
+  slots_t : 0..SLOTS;
+
+  reason_t : enum { NONE, NO_SESSION, SEQUENCE, NO_ROOM, STALE };
+  desc_kind_t : enum { PACKET, REPLAY };
+  msg_kind_t : enum { RESULT, HOLD, ANSWER };
+  answer_t : enum { ANSWER_DELIVER, ANSWER_DROP, ANSWER_KEEP };
+
+  -- lane queue entry
+  desc_t : record
+    kind : desc_kind_t;
+    packet : packet_t;
+    ns : ns_t;
+    slot : slot_t;
+    stale : boolean;
+    forced : boolean;
+  end;
+
+  -- slice result stream; counted is a ghost field
+  msg_t : record
+    kind : msg_kind_t;
+    packet : packet_t;
+    ns : ns_t;
+    deliver : boolean;
+    reason : reason_t;
+    stale : boolean;
+    force : boolean;
+    slot : slot_t;
+    answer : answer_t;
+    counted : boolean;
+    query : boolean;
+    query_ns : ns_t;
+  end;
+
+  tag_t : record
+    valid : boolean;
+    in_flight : boolean;
+    forced : boolean;
+    ns : ns_t;
+    stale : boolean;
+    packet : packet_t;
+  end;
+
+var
+  -- ghost: packets between ingress and egress
+  live : array [packet_t] of boolean;
+
+  -- ghost: last delivery seen at egress
+  order_valid : boolean;
+  order_last : ns_t;
+
+  -- ghost: a query was dropped at a full queue
+  lost_query : boolean;
+
+  drain : boolean;
+
+  -- lane and context
+  lane : array [0..LANE_DEPTH-1] of desc_t;
+  lane_count : 0..LANE_DEPTH;
+  installed : boolean;
+  held : slots_t;
+  lane_credit : boolean;
+  slice_free : slots_t;
+
+  out : array [0..OUT_DEPTH-1] of msg_t;
+  out_count : 0..OUT_DEPTH;
+
+  -- pool bank
+  pool : array [slot_t] of tag_t;
+  credit_return : slots_t;
+  queries : array [0..QUERY_DEPTH-1] of ns_t;
+  query_count : 0..QUERY_DEPTH;
+  search_active : boolean;
+  search_ns : ns_t;
+  replays : array [0..REPLAY_DEPTH-1] of desc_t;
+  replay_count : 0..REPLAY_DEPTH;
+  forces : array [0..FORCE_DEPTH-1] of boolean;
+  force_count : 0..FORCE_DEPTH;
+
+-- serial order
+function ahead(a : ns_t; b : ns_t) : ns_t;
+begin
+  return (a + NS_RANGE - b) % NS_RANGE;
+end;
+
+function lower(a : ns_t; b : ns_t) : boolean;
+begin
+  return ahead(b, a) > 0 & ahead(b, a) < HALF;
+end;
+
+-- queues
+procedure lane_push(d : desc_t);
+begin
+  lane[lane_count] := d;
+  lane_count := lane_count + 1;
+end;
+
+procedure lane_pop();
+begin
+  for i : 0..LANE_DEPTH-1 do
+    if i + 1 < lane_count then
+      lane[i] := lane[i+1];
+    else
+      undefine lane[i];
+    end;
+  end;
+  lane_count := lane_count - 1;
+end;
+
+procedure out_push(m : msg_t);
+begin
+  assert out_count < OUT_DEPTH "result stream overrun";
+  out[out_count] := m;
+  out_count := out_count + 1;
+end;
+
+procedure out_pop();
+begin
+  for i : 0..OUT_DEPTH-1 do
+    if i + 1 < out_count then
+      out[i] := out[i+1];
+    else
+      undefine out[i];
+    end;
+  end;
+  out_count := out_count - 1;
+end;
+
+procedure replay_push(d : desc_t);
+begin
+  replays[replay_count] := d;
+  replay_count := replay_count + 1;
+end;
+
+procedure replay_pop();
+begin
+  for i : 0..REPLAY_DEPTH-1 do
+    if i + 1 < replay_count then
+      replays[i] := replays[i+1];
+    else
+      undefine replays[i];
+    end;
+  end;
+  replay_count := replay_count - 1;
+end;
+
+procedure query_push(ns : ns_t);
+begin
+  if query_count < QUERY_DEPTH then
+    queries[query_count] := ns;
+    query_count := query_count + 1;
+  else
+    cover "query dropped" true;
+    lost_query := true;
+  end;
+end;
+
+procedure query_pop();
+begin
+  for i : 0..QUERY_DEPTH-1 do
+    if i + 1 < query_count then
+      queries[i] := queries[i+1];
+    else
+      undefine queries[i];
+    end;
+  end;
+  query_count := query_count - 1;
+end;
+
+-- A force that finds the queue full is dropped. Aging covers it.
+procedure force_push(stale : boolean);
+begin
+  if force_count < FORCE_DEPTH then
+    forces[force_count] := stale;
+    force_count := force_count + 1;
+  end;
+end;
+
+procedure force_pop();
+begin
+  for i : 0..FORCE_DEPTH-1 do
+    if i + 1 < force_count then
+      forces[i] := forces[i+1];
+    else
+      undefine forces[i];
+    end;
+  end;
+  force_count := force_count - 1;
+end;
+
+-- egress checks
+procedure egress(p : packet_t; ns : ns_t; deliver : boolean; stale : boolean);
+begin
+  assert live[p] "second result for one packet";
+  if deliver & !stale then
+    if order_valid then
+      assert ahead(ns, order_last) >= 1 & ahead(ns, order_last) <= HALF "delivery out of Ns order";
+    end;
+    order_valid := true;
+    order_last := ns;
+  end;
+  live[p] := false;
+end;
+
+procedure free_slot(s : slot_t);
+begin
+  undefine pool[s];
+  pool[s].valid := false;
+  credit_return := credit_return + 1;
+end;
+
+procedure send_replay(s : slot_t; forced : boolean);
+var d : desc_t;
+begin
+  pool[s].in_flight := true;
+  pool[s].forced := forced;
+  undefine d;
+  d.kind := REPLAY;
+  d.packet := pool[s].packet;
+  d.ns := pool[s].ns;
+  d.slot := s;
+  d.stale := pool[s].stale;
+  d.forced := forced;
+  replay_push(d);
+end;
+
+-- E moves to n + 1: shift every Ns of the installed generation
+procedure advance(n : ns_t);
+var k : ns_t;
+begin
+  k := (n + 1) % NS_RANGE;
+  if order_valid then
+    order_last := ahead(order_last, k);
+  end;
+  for i : 0..LANE_DEPTH-1 do
+    if i < lane_count then
+      if lane[i].kind = PACKET | !lane[i].stale then
+        lane[i].ns := ahead(lane[i].ns, k);
+      end;
+    end;
+  end;
+  for i : 0..OUT_DEPTH-1 do
+    if i < out_count then
+      if out[i].kind != ANSWER & !out[i].stale then
+        out[i].ns := ahead(out[i].ns, k);
+      end;
+      if out[i].kind != HOLD then
+        if out[i].query then
+          out[i].query_ns := ahead(out[i].query_ns, k);
+        end;
+      end;
+    end;
+  end;
+  for s : slot_t do
+    if pool[s].valid & !pool[s].stale then
+      pool[s].ns := ahead(pool[s].ns, k);
+    end;
+  end;
+  for i : 0..QUERY_DEPTH-1 do
+    if i < query_count then
+      queries[i] := ahead(queries[i], k);
+    end;
+  end;
+  if search_active then
+    search_ns := ahead(search_ns, k);
+  end;
+  for i : 0..REPLAY_DEPTH-1 do
+    if i < replay_count & !replays[i].stale then
+      replays[i].ns := ahead(replays[i].ns, k);
+    end;
+  end;
+end;
+
+-- A new generation makes every held packet stale. Their Ns no longer
+-- matter, because they can only leave with reason stale, so they are set
+-- to 0. Queries of the old generation are dropped, which leaves their
+-- packets to aging.
+procedure retire();
+begin
+  order_valid := false;
+  undefine order_last;
+  lost_query := false;
+  for i : 0..LANE_DEPTH-1 do
+    if i < lane_count & lane[i].kind = REPLAY then
+      lane[i].stale := true;
+      lane[i].ns := 0;
+    end;
+  end;
+  for i : 0..OUT_DEPTH-1 do
+    if i < out_count then
+      out[i].stale := true;
+      if out[i].kind != ANSWER then
+        out[i].ns := 0;
+      end;
+      if out[i].kind != HOLD then
+        out[i].query := false;
+        undefine out[i].query_ns;
+      end;
+    end;
+  end;
+  for s : slot_t do
+    if pool[s].valid then
+      pool[s].stale := true;
+      pool[s].ns := 0;
+    end;
+  end;
+  undefine queries;
+  query_count := 0;
+  search_active := false;
+  undefine search_ns;
+  for i : 0..REPLAY_DEPTH-1 do
+    if i < replay_count then
+      replays[i].stale := true;
+      replays[i].ns := 0;
+    end;
+  end;
+  for i : 0..FORCE_DEPTH-1 do
+    if i < force_count then
+      forces[i] := true;
+    end;
+  end;
+end;
+
+function candidate(s : slot_t; stale : boolean) : boolean;
+begin
+  return pool[s].valid & !pool[s].in_flight & pool[s].stale = stale;
+end;
+
+function lowest(s : slot_t; stale : boolean) : boolean;
+begin
+  return candidate(s, stale)
+    & !exists t : slot_t do t != s & candidate(t, stale) & lower(pool[t].ns, pool[s].ns) end;
+end;
+
+startstate
+begin
+  for p : packet_t do
+    live[p] := false;
+  end;
+  order_valid := false;
+  undefine order_last;
+  lost_query := false;
+  drain := false;
+
+  undefine lane;
+  lane_count := 0;
+  installed := true;
+  held := 0;
+  lane_credit := false;
+  slice_free := SLOTS;
+
+  undefine out;
+  out_count := 0;
+
+  undefine pool;
+  for s : slot_t do
+    pool[s].valid := false;
+  end;
+  credit_return := 0;
+  undefine queries;
+  query_count := 0;
+  search_active := false;
+  undefine search_ns;
+  undefine replays;
+  replay_count := 0;
+  undefine forces;
+  force_count := 0;
+end;
+
+-- ingress: any Ns, so loss, duplicates and any order
+ruleset p : packet_t; n : ns_t do
+  rule "packet arrives"
+    !drain & !live[p] & lane_count < LANE_DEPTH & replay_count = 0
+  ==>
+  var d : desc_t;
+  begin
+    live[p] := true;
+    undefine d;
+    d.kind := PACKET;
+    d.packet := p;
+    d.ns := n;
+    lane_push(d);
+  end;
+end;
+
+-- crossbar: replays ahead of packets
+rule "replay to lane"
+  replay_count > 0 & lane_count < LANE_DEPTH
+==>
+begin
+  lane_push(replays[0]);
+  replay_pop();
+end;
+
+rule "lane takes a pool credit"
+  !lane_credit & slice_free > 0
+==>
+begin
+  lane_credit := true;
+  slice_free := slice_free - 1;
+end;
+
+rule "pool credit returns"
+  credit_return > 0
+==>
+begin
+  credit_return := credit_return - 1;
+  slice_free := slice_free + 1;
+end;
+
+-- lane: sequence check of a packet, where d is Ns itself
+rule "lane checks packet"
+  lane_count > 0 & lane[0].kind = PACKET & out_count < OUT_DEPTH
+==>
+var m : msg_t; n : ns_t; moved : boolean;
+begin
+  n := lane[0].ns;
+  moved := false;
+  undefine m;
+  m.kind := RESULT;
+  m.packet := lane[0].packet;
+  m.ns := n;
+  m.stale := false;
+  m.deliver := false;
+  m.query := false;
+  if !installed then
+    m.reason := NO_SESSION;
+  elsif n = 0 | (n > WINDOW & n < HALF & held = 0) then
+    cover "resync past a gap" n > 0;
+    m.deliver := true;
+    m.reason := NONE;
+    moved := true;
+    if held > 0 then
+      m.query := true;
+      m.query_ns := (n + 1) % NS_RANGE;
+      lost_query := false;
+    end;
+  elsif n < HALF then
+    if lane_credit then
+      m.kind := HOLD;
+      m.force := n > WINDOW;
+      cover "hold with force" m.force;
+      undefine m.deliver;
+      undefine m.query;
+      lane_credit := false;
+      held := held + 1;
+    else
+      cover "no room" true;
+      m.reason := NO_ROOM;
+    end;
+  else
+    m.reason := SEQUENCE;
+  end;
+  lane_pop();
+  out_push(m);
+  if moved then
+    advance(n);
+  end;
+end;
+
+-- lane: sequence check of a replay
+rule "lane checks replay"
+  lane_count > 0 & lane[0].kind = REPLAY & out_count < OUT_DEPTH
+==>
+var m : msg_t; n : ns_t; moved : boolean;
+begin
+  n := lane[0].ns;
+  moved := false;
+  undefine m;
+  m.kind := ANSWER;
+  m.packet := lane[0].packet;
+  m.slot := lane[0].slot;
+  m.stale := false;
+  m.query := false;
+  m.counted := false;
+  if !installed | lane[0].stale then
+    cover "stale after reinstall" installed;
+    cover "stale after removal" !installed;
+    m.answer := ANSWER_DROP;
+    m.reason := STALE;
+  elsif n >= HALF then
+    cover "held packet late" true;
+    m.answer := ANSWER_DROP;
+    m.reason := SEQUENCE;
+    m.counted := true;
+    held := held - 1;
+  elsif n = 0 | lane[0].forced then
+    cover "forced past a gap" n > 0;
+    m.answer := ANSWER_DELIVER;
+    m.counted := true;
+    held := held - 1;
+    moved := true;
+    if held > 0 then
+      m.query := true;
+      m.query_ns := (n + 1) % NS_RANGE;
+      lost_query := false;
+    end;
+  else
+    cover "keep" true;
+    m.answer := ANSWER_KEEP;
+  end;
+  lane_pop();
+  out_push(m);
+  if moved then
+    advance(n);
+  end;
+end;
+
+-- pool: result stream, one message at a time
+rule "pool passes result"
+  out_count > 0 & out[0].kind = RESULT
+==>
+begin
+  egress(out[0].packet, out[0].ns, out[0].deliver, out[0].stale);
+  if out[0].query then
+    query_push(out[0].query_ns);
+  end;
+  out_pop();
+end;
+
+ruleset s : slot_t do
+  rule "pool writes hold"
+    out_count > 0 & out[0].kind = HOLD & !pool[s].valid
+  ==>
+  begin
+    pool[s].valid := true;
+    pool[s].in_flight := false;
+    pool[s].forced := false;
+    pool[s].ns := out[0].ns;
+    pool[s].stale := out[0].stale;
+    pool[s].packet := out[0].packet;
+    if out[0].force then
+      force_push(out[0].stale);
+    end;
+    out_pop();
+  end;
+end;
+
+rule "hold finds no free slot"
+  out_count > 0 & out[0].kind = HOLD & forall s : slot_t do pool[s].valid end
+==>
+begin
+  error "hold without a free slot";
+end;
+
+rule "pool takes answer"
+  out_count > 0 & out[0].kind = ANSWER
+==>
+var s : slot_t;
+begin
+  s := out[0].slot;
+  assert pool[s].valid & pool[s].in_flight "answer for a slot not in flight";
+  assert pool[s].packet = out[0].packet "answer names another packet's slot";
+  if out[0].answer = ANSWER_KEEP then
+    pool[s].in_flight := false;
+    pool[s].forced := false;
+  else
+    egress(pool[s].packet, pool[s].ns, out[0].answer = ANSWER_DELIVER, out[0].stale);
+    free_slot(s);
+    if out[0].query then
+      query_push(out[0].query_ns);
+    end;
+  end;
+  out_pop();
+end;
+
+-- pool: query search and chain
+ruleset s : slot_t do
+  rule "query hits"
+    !search_active & query_count > 0 & replay_count < REPLAY_DEPTH
+    & candidate(s, false) & pool[s].ns = queries[0]
+  ==>
+  begin
+    send_replay(s, false);
+    search_active := true;
+    search_ns := (queries[0] + 1) % NS_RANGE;
+    query_pop();
+  end;
+
+  rule "chain hits"
+    search_active & replay_count < REPLAY_DEPTH
+    & candidate(s, false) & pool[s].ns = search_ns
+  ==>
+  begin
+    cover "chain" true;
+    send_replay(s, false);
+    search_ns := (search_ns + 1) % NS_RANGE;
+  end;
+end;
+
+rule "query misses"
+  !search_active & query_count > 0
+  & !exists s : slot_t do candidate(s, false) & pool[s].ns = queries[0] end
+==>
+begin
+  query_pop();
+end;
+
+rule "chain ends"
+  search_active & !exists s : slot_t do candidate(s, false) & pool[s].ns = search_ns end
+==>
+begin
+  search_active := false;
+  undefine search_ns;
+end;
+
+-- pool: scanner, a hold with force ahead of aging
+ruleset s : slot_t do
+  rule "force request served"
+    force_count > 0 & lowest(s, forces[0]) & replay_count < REPLAY_DEPTH
+  ==>
+  begin
+    send_replay(s, true);
+    force_pop();
+  end;
+end;
+
+rule "force request finds nothing"
+  force_count > 0 & !exists s : slot_t do candidate(s, forces[0]) end
+==>
+begin
+  force_pop();
+end;
+
+-- Age is left free, so slot t may reach the hold limit at any time. This
+-- covers the low-slots trigger too.
+ruleset s : slot_t; t : slot_t do
+  rule "slot ages out"
+    force_count = 0 & candidate(t, pool[t].stale) & lowest(s, pool[t].stale)
+    & replay_count < REPLAY_DEPTH
+  ==>
+  begin
+    send_replay(s, true);
+  end;
+end;
+
+-- software: the held count is rewritten at install, so it is left
+-- undefined while the key is zero
+rule "session removed"
+  SESSION_CHANGES = 1 & !drain & installed
+==>
+begin
+  installed := false;
+  undefine held;
+  lost_query := false;
+end;
+
+rule "session installed"
+  SESSION_CHANGES = 1 & !drain
+==>
+begin
+  installed := true;
+  held := 0;
+  retire();
+end;
+
+-- liveness: from any state, stopping traffic must drain the pool
+rule "drain starts"
+  !drain
+==>
+begin
+  drain := true;
+end;
+
+rule "drain ends"
+  drain & forall p : packet_t do !live[p] end
+==>
+begin
+  drain := false;
+end;
+
+-- ownership
+function references(s : slot_t) : 0..LANE_DEPTH+REPLAY_DEPTH+OUT_DEPTH;
+var n : 0..LANE_DEPTH+REPLAY_DEPTH+OUT_DEPTH;
+begin
+  n := 0;
+  for i : 0..LANE_DEPTH-1 do
+    if i < lane_count & lane[i].kind = REPLAY then
+      if lane[i].slot = s then
+        n := n + 1;
+      end;
+    end;
+  end;
+  for i : 0..REPLAY_DEPTH-1 do
+    if i < replay_count then
+      if replays[i].slot = s then
+        n := n + 1;
+      end;
+    end;
+  end;
+  for i : 0..OUT_DEPTH-1 do
+    if i < out_count & out[i].kind = ANSWER then
+      if out[i].slot = s then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function places(p : packet_t) : 0..LANE_DEPTH+OUT_DEPTH+SLOTS;
+var n : 0..LANE_DEPTH+OUT_DEPTH+SLOTS;
+begin
+  n := 0;
+  for i : 0..LANE_DEPTH-1 do
+    if i < lane_count & lane[i].kind = PACKET then
+      if lane[i].packet = p then
+        n := n + 1;
+      end;
+    end;
+  end;
+  for i : 0..OUT_DEPTH-1 do
+    if i < out_count & out[i].kind != ANSWER then
+      if out[i].packet = p then
+        n := n + 1;
+      end;
+    end;
+  end;
+  for s : slot_t do
+    if pool[s].valid then
+      if pool[s].packet = p then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function holds_in_stream() : 0..OUT_DEPTH;
+var n : 0..OUT_DEPTH;
+begin
+  n := 0;
+  for i : 0..OUT_DEPTH-1 do
+    if i < out_count & out[i].kind = HOLD then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function occupied() : slots_t;
+var n : slots_t;
+begin
+  n := 0;
+  for s : slot_t do
+    if pool[s].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- held count that the context should show
+function held_owed() : 0..OUT_DEPTH+SLOTS;
+var n : 0..OUT_DEPTH+SLOTS;
+begin
+  n := 0;
+  for i : 0..OUT_DEPTH-1 do
+    if i < out_count & out[i].kind = HOLD & !out[i].stale then
+      n := n + 1;
+    end;
+  end;
+  for s : slot_t do
+    if pool[s].valid & !pool[s].stale then
+      n := n + 1;
+    end;
+  end;
+  for i : 0..OUT_DEPTH-1 do
+    if i < out_count & out[i].kind = ANSWER & out[i].counted then
+      if !pool[out[i].slot].stale then
+        n := n - 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+invariant "slot owned once"
+  forall s : slot_t do
+    (pool[s].valid & pool[s].in_flight -> references(s) = 1)
+    & (!(pool[s].valid & pool[s].in_flight) -> references(s) = 0)
+  end;
+
+invariant "replay names its slot's packet"
+  (forall i : 0..LANE_DEPTH-1 do
+    (i < lane_count & lane[i].kind = REPLAY) -> pool[lane[i].slot].packet = lane[i].packet
+  end)
+  & (forall i : 0..REPLAY_DEPTH-1 do
+    i < replay_count -> pool[replays[i].slot].packet = replays[i].packet
+  end);
+
+invariant "packet in one place"
+  forall p : packet_t do
+    live[p] -> places(p) = 1
+  end;
+
+invariant "credits add up"
+  slice_free + (lane_credit ? 1 : 0) + holds_in_stream() + occupied() + credit_return = SLOTS;
+
+invariant "held count matches pool"
+  installed -> held = held_owed();
+
+-- A due packet waits for aging only after a query was dropped.
+invariant "due packet has a query"
+  !(installed & !lost_query
+    & (exists s : slot_t do candidate(s, false) & pool[s].ns = 0 end)
+    & !(exists s : slot_t do pool[s].valid & pool[s].in_flight & !pool[s].stale & pool[s].ns = 0 end)
+    & !(exists i : 0..OUT_DEPTH-1 do i < out_count & out[i].kind != HOLD & out[i].query & out[i].query_ns = 0 end)
+    & !(exists i : 0..QUERY_DEPTH-1 do i < query_count & queries[i] = 0 end)
+    & !(search_active & search_ns = 0));
+
+liveness "pool drains"
+  !drain | forall p : packet_t do !live[p] end;

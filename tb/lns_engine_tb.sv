@@ -1,0 +1,2129 @@
+// Self-checking testbench of lns_engine
+`timescale 1ns/1ps
+module lns_engine_tb;
+  import lns_ref_pkg::*;
+
+  // clocks and resets
+  real    period_ns;
+  real    reg_period_ns;
+  logic   clk_core;
+  logic   clk_reg;
+  logic   rst_core_n;
+  logic   rst_reg_n;
+  longint cycle;
+  longint reg_cycle;
+
+  // ports
+  logic         ing_valid [4];
+  logic         ing_ready [4];
+  logic [511:0] ing_hdr [4];
+  logic [63:0]  ing_meta [4];
+  logic         egr_valid [4];
+  logic         egr_ready [4];
+  logic [383:0] egr_hdr [4];
+  logic [63:0]  egr_verdict [4];
+  logic         reg_req;
+  logic         reg_write;
+  logic [23:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic         test_mode;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  lns_engine dut (
+    .clk_core(clk_core),
+    .clk_reg(clk_reg),
+    .rst_core_n(rst_core_n),
+    .rst_reg_n(rst_reg_n),
+    .ing0_valid(ing_valid[0]),
+    .ing0_ready(ing_ready[0]),
+    .ing0_hdr(ing_hdr[0]),
+    .ing0_meta(ing_meta[0]),
+    .ing1_valid(ing_valid[1]),
+    .ing1_ready(ing_ready[1]),
+    .ing1_hdr(ing_hdr[1]),
+    .ing1_meta(ing_meta[1]),
+    .ing2_valid(ing_valid[2]),
+    .ing2_ready(ing_ready[2]),
+    .ing2_hdr(ing_hdr[2]),
+    .ing2_meta(ing_meta[2]),
+    .ing3_valid(ing_valid[3]),
+    .ing3_ready(ing_ready[3]),
+    .ing3_hdr(ing_hdr[3]),
+    .ing3_meta(ing_meta[3]),
+    .egr0_valid(egr_valid[0]),
+    .egr0_ready(egr_ready[0]),
+    .egr0_hdr(egr_hdr[0]),
+    .egr0_verdict(egr_verdict[0]),
+    .egr1_valid(egr_valid[1]),
+    .egr1_ready(egr_ready[1]),
+    .egr1_hdr(egr_hdr[1]),
+    .egr1_verdict(egr_verdict[1]),
+    .egr2_valid(egr_valid[2]),
+    .egr2_ready(egr_ready[2]),
+    .egr2_hdr(egr_hdr[2]),
+    .egr2_verdict(egr_verdict[2]),
+    .egr3_valid(egr_valid[3]),
+    .egr3_ready(egr_ready[3]),
+    .egr3_hdr(egr_hdr[3]),
+    .egr3_verdict(egr_verdict[3]),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  engine_scoreboard sb;
+  string test_name;
+  int seed;
+  int bench_errors;
+
+  // ingress drivers
+  packet_c txq [4][$];
+  packet_c presented [4];
+  int      presented_index [4];
+  bit      taken [4];
+  int      gap_percent [4];
+  int      change_percent [4];
+
+  // egress control
+  int      ready_percent [4];
+  bit      egress_stall [4];
+
+  // measurement
+  bit      measuring;
+  longint  measure_results;
+  longint  lane_count [GLOBAL_LANES];
+  longint  lane_first [GLOBAL_LANES];
+  longint  lane_last [GLOBAL_LANES];
+  longint  last_result_cycle;
+  longint  measure_accepted [4];
+
+  // reset tracking
+  bit      core_reset_on;
+  int      core_edges;
+  int      core_release_edges;
+  bit      core_sweeping;
+  bit      reg_reset_on;
+  int      reg_edges;
+  bit      out_of_reset;
+  bit      ready_early_seen [4];
+  bit      ready_late_seen [4];
+  bit      ack_late_seen;
+  realtime reg_released_at;
+  int      reg_reset_seen;
+  realtime core_released_at;
+
+  // register port
+  bit      reg_last_ack;
+  bit      reg_last_request;
+  bit      reg_request_before;
+  int      reg_timeout_cycles;
+
+  // configuration written by the bench
+  logic [3:0]  hold_limit;
+  logic [6:0]  low_slots;
+  logic [15:0] tick_cycles;
+  logic [5:0]  next_generation;
+  bit          key_used [logic [31:0]];
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 100) begin
+      $display("CHECK FAILED at %0t: %s", $realtime, text);
+    end
+  endfunction
+
+  // clocks
+  initial begin
+    real core_high;
+    real core_low;
+    clk_core = 1'b0;
+    clk_reg = 1'b0;
+    period_ns = 0.711111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    reg_period_ns = 4.0;
+    core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low = period_ns - core_high;
+    fork
+      forever begin
+        #(core_low) clk_core = 1'b1;
+        #(core_high) clk_core = 1'b0;
+      end
+      begin
+        #(1.37);
+        forever begin
+          #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
+        end
+      end
+    join_none
+  end
+
+  // watchdog
+  initial begin
+    longint limit_cycles;
+    limit_cycles = 400000;
+    void'($value$plusargs("max_cycles=%d", limit_cycles));
+    wait (cycle >= limit_cycles);
+    $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, cycle);
+    $error("watchdog");
+    $finish;
+  end
+
+  // ingress and egress monitor, sampled before the edge updates the design
+  always @(posedge clk_core) begin
+    packet_c p;
+    cycle++;
+    if (core_reset_on) begin
+      core_edges++;
+      if (core_edges == 6) begin
+        sb.core_reset();
+      end
+    end
+    if (core_sweeping) begin
+      core_release_edges++;
+      if (core_release_edges > 256) begin
+        core_sweeping = 0;
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (out_of_reset && $isunknown(ing_ready[c])) begin
+        fail($sformatf("ing%0d_ready unknown", c));
+      end
+      if (ing_ready[c] === 1'b1 && core_reset_on && core_edges >= 4 && !ready_late_seen[c]) begin
+        ready_late_seen[c] = 1;
+        fail($sformatf("ing%0d_ready still high %0d edges after rst_core_n fell", c, core_edges));
+      end
+      if (ing_ready[c] === 1'b1 && core_sweeping && !ready_early_seen[c]) begin
+        ready_early_seen[c] = 1;
+        fail($sformatf("ing%0d_ready high %0d edges after rst_core_n rose, before a 256-cycle sweep could end", c,
+                       core_release_edges - 1));
+      end
+      if (ing_valid[c] && ing_ready[c] === 1'b1) begin
+        p = presented[c];
+        sb.accept(p, cycle);
+        taken[c] = 1;
+        if (measuring) begin
+          measure_accepted[c]++;
+        end
+        if (core_reset_on) begin
+          p.state = PKT_DISCARDED;
+          sb.outstanding--;
+          sb.discarded++;
+        end
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (out_of_reset && $isunknown(egr_valid[s])) begin
+        fail($sformatf("egr%0d_valid unknown", s));
+      end
+      if (egr_valid[s] === 1'b1 && egr_ready[s]) begin
+        sb.result(s, egr_hdr[s], egr_verdict[s], cycle, 0);
+        last_result_cycle = cycle;
+        if (measuring && sb.packets.exists(int'(egr_verdict[s][37:14]))) begin
+          int g;
+          measure_results++;
+          g = sb.packets[int'(egr_verdict[s][37:14])].lane;
+          if (lane_count[g] == 0) begin
+            lane_first[g] = cycle;
+          end
+          lane_count[g]++;
+          lane_last[g] = cycle;
+        end
+      end
+    end
+  end
+
+  // ingress and egress drivers
+  always @(negedge clk_core) begin
+    for (int c = 0; c < 4; c++) begin
+      if (taken[c]) begin
+        txq[c].delete(presented_index[c]);
+        presented[c] = null;
+        taken[c] = 0;
+      end
+      presented_index[c] = 0;
+      if (txq[c].size() > 0 && $urandom_range(99) >= gap_percent[c]) begin
+        if (presented[c] != null && txq[c].size() > 1 && $urandom_range(99) < change_percent[c]) begin
+          if (txq[c][1].dec.key != txq[c][0].dec.key) begin
+            presented_index[c] = 1;
+          end
+        end
+        presented[c] = txq[c][presented_index[c]];
+        ing_valid[c] = 1'b1;
+        ing_hdr[c] = presented[c].hdr;
+        ing_meta[c] = presented[c].meta;
+      end else begin
+        presented[c] = null;
+        ing_valid[c] = 1'b0;
+        ing_hdr[c] = {16{$urandom}};
+        ing_meta[c] = {2{$urandom}};
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (egress_stall[s]) begin
+        egr_ready[s] = 1'b0;
+      end else if (ready_percent[s] >= 100) begin
+        egr_ready[s] = 1'b1;
+      end else begin
+        egr_ready[s] = $urandom_range(99) < ready_percent[s];
+      end
+    end
+  end
+
+  // register port monitor
+  always @(posedge clk_reg) begin
+    reg_cycle++;
+    if (reg_reset_on) begin
+      reg_edges++;
+    end
+    reg_reset_seen = !rst_reg_n ? 3 : (reg_reset_seen > 0 ? reg_reset_seen - 1 : 0);
+    if (out_of_reset && $isunknown(reg_ack)) begin
+      fail("reg_ack unknown");
+    end
+    if (reg_ack === 1'b1 && reg_reset_on && reg_edges >= 4 && !ack_late_seen) begin
+      ack_late_seen = 1;
+      fail($sformatf("reg_ack high %0d edges into a register reset", reg_edges));
+    end
+    // the port samples the request in a flop, so its answer follows the request of two edges back
+    if (reg_ack === 1'b1 && !reg_last_ack && !reg_request_before && !reg_reset_on && rst_reg_n && reg_reset_seen == 0) begin
+      fail($sformatf("reg_ack rose without a request (register reset released at %0t, core reset released at %0t)",
+                     reg_released_at, core_released_at));
+    end
+    if (reg_ack === 1'b0 && reg_last_ack && reg_request_before && reg_last_request && rst_reg_n && !reg_reset_on) begin
+      fail("reg_ack fell while the request was still high");
+    end
+    reg_last_ack = reg_ack === 1'b1;
+    reg_request_before = reg_last_request;
+    reg_last_request = reg_req;
+  end
+
+  // register accesses: four-phase, driven and sampled on the falling edge
+  task automatic reg_serve(input bit write, input logic [23:0] address, input logic [31:0] data,
+                           output logic [31:0] rdata, output bit done);
+    int waited;
+    done = 0;
+    rdata = '0;
+    @(negedge clk_reg);
+    waited = 0;
+    while (reg_ack !== 1'b0 || !rst_reg_n) begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > reg_timeout_cycles) begin
+        fail($sformatf("reg_ack stuck high before access to %06h", address));
+        return;
+      end
+    end
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge clk_reg);
+      if (!rst_reg_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1) begin
+        break;
+      end
+      waited++;
+      if (waited > reg_timeout_cycles) begin
+        fail($sformatf("no acknowledge for %s of %06h", write ? "write" : "read", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    forever begin
+      @(negedge clk_reg);
+      if (!rst_reg_n) begin
+        return;
+      end
+      if (reg_ack === 1'b0) begin
+        break;
+      end
+      waited++;
+      if (waited > reg_timeout_cycles) begin
+        fail($sformatf("acknowledge of %06h never fell", address));
+        return;
+      end
+    end
+    done = 1;
+  endtask
+
+  // requests queue up for the one process that drives the port
+  bit          request_write [$];
+  logic [23:0] request_address [$];
+  logic [31:0] request_data [$];
+  logic [31:0] answer_data [longint];
+  bit          answer_done [longint];
+  longint      requests_taken;
+  longint      requests_served;
+
+  initial begin
+    logic [31:0] rdata;
+    bit done;
+    requests_taken = 0;
+    requests_served = 0;
+    forever begin
+      wait (request_write.size() > 0);
+      reg_serve(request_write[0], request_address[0], request_data[0], rdata, done);
+      answer_data[requests_served + 1] = rdata;
+      answer_done[requests_served + 1] = done;
+      void'(request_write.pop_front());
+      void'(request_address.pop_front());
+      void'(request_data.pop_front());
+      requests_served++;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [23:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit done);
+    longint ticket;
+    requests_taken++;
+    ticket = requests_taken;
+    request_write.push_back(write);
+    request_address.push_back(address);
+    request_data.push_back(data);
+    wait (requests_served >= ticket);
+    rdata = answer_data[ticket];
+    done = answer_done[ticket];
+  endtask
+
+  task automatic reg_wr(input logic [23:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    reg_access(1, address, data, unused, done);
+    if (!done) begin
+      fail($sformatf("write of %06h did not complete", address));
+    end
+  endtask
+
+  task automatic reg_rd(input logic [23:0] address, output logic [31:0] data);
+    bit done;
+    reg_access(0, address, 32'd0, data, done);
+    if (!done) begin
+      fail($sformatf("read of %06h did not complete", address));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [23:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_rd(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: %06h reads %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  // configuration
+  task automatic configure(input logic [3:0] limit, input logic [6:0] low, input logic [15:0] tick);
+    hold_limit = limit;
+    low_slots = low;
+    tick_cycles = tick;
+    reg_wr(A_HOLD_LIMIT, {28'd0, limit});
+    reg_wr(A_LOW_SLOTS, {25'd0, low});
+    reg_wr(A_TICK_CYCLES, {16'd0, tick});
+  endtask
+
+  task automatic set_window(input int slice, input logic [7:0] window);
+    reg_wr(slice_address(slice, S_HOLD_WINDOW), {24'd0, window});
+    sb.window[slice] = window;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_sent(input int limit);
+    int waited;
+    waited = 0;
+    while (txq[0].size() + txq[1].size() + txq[2].size() + txq[3].size() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail("ingress queues did not drain");
+        return;
+      end
+    end
+  endtask
+
+  // until nothing is queued and no result has left for a while
+  task automatic wait_quiet(input int still);
+    longint drained;
+    wait_sent(40000);
+    drained = cycle;
+    while (cycle - drained < still || cycle - last_result_cycle < still) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_outstanding(input int limit, input string where);
+    int waited;
+    wait_sent(40000);
+    waited = 0;
+    while (sb.outstanding > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d packets without result after %0d cycles", where, sb.outstanding, limit));
+        return;
+      end
+    end
+  endtask
+
+  // release every held packet by aging
+  task automatic flush_pool(input string where);
+    logic [3:0] limit;
+    logic [6:0] low;
+    logic [15:0] tick;
+    limit = hold_limit;
+    low = low_slots;
+    tick = tick_cycles;
+    wait_sent(40000);
+    wait_cycles(40);
+    configure(4'd1, low, 16'd4);
+    wait_outstanding(6000, where);
+    configure(limit, low, tick);
+  endtask
+
+  // keys and sessions
+  function automatic logic [31:0] find_key(int lane, int bucket);
+    logic [31:0] key;
+    for (int tries = 0; tries < 1000000; tries++) begin
+      key = $urandom;
+      if (key[31:16] == 16'd0 || key[15:0] == 16'd0 || key_used.exists(key)) begin
+        continue;
+      end
+      if (lane >= 0 && key_lane(key) != lane) begin
+        continue;
+      end
+      if (bucket >= 0 && key_bucket(key) != bucket) begin
+        continue;
+      end
+      key_used[key] = 1;
+      return key;
+    end
+    fail("no key found");
+    return 32'h0001_0001;
+  endfunction
+
+  function automatic logic [23:0] key_address(session_c s);
+    return table_address(s.lane / 2, s.lane % 2, TBL_KEY, s.bucket, s.way, 0);
+  endfunction
+
+  function automatic logic [23:0] context_address(session_c s, int word);
+    return table_address(s.lane / 2, s.lane % 2, TBL_CONTEXT, s.bucket, s.way, word);
+  endfunction
+
+  function automatic logic [23:0] counter_address(session_c s, int word);
+    return table_address(s.lane / 2, s.lane % 2, TBL_COUNTER, s.bucket, s.way, word);
+  endfunction
+
+  // install: context first, then the key
+  task automatic install(output session_c s, input logic [31:0] key, input int way, input bit sequenced,
+                         input logic [15:0] expected, input bit check_peer, input int channel);
+    logic [63:0] context_value;
+    s = sb.add_session(key, way);
+    next_generation = next_generation + 6'd1;
+    s.generation = next_generation;
+    s.subscriber = $urandom;
+    s.peer = $urandom;
+    s.channel = channel;
+    s.next_ns = expected;
+    context_value = make_context(expected, sequenced, s.generation, check_peer, s.subscriber, s.peer);
+    sb.set_context(s, context_value);
+    reg_wr(context_address(s, 0), context_value[31:0]);
+    reg_wr(context_address(s, 1), context_value[63:32]);
+    sb.set_installed(s, 1);
+    reg_wr(key_address(s), key);
+    sb.commit(s);
+  endtask
+
+  task automatic new_session(output session_c s, input int lane, input int bucket, input int way, input bit sequenced,
+                             input bit check_peer, input int channel);
+    logic [31:0] key;
+    key = find_key(lane, bucket);
+    install(s, key, way, sequenced, 16'($urandom), check_peer, channel);
+  endtask
+
+  task automatic remove(input session_c s);
+    if (s.sequenced_session) begin
+      s.stale_open = 1;
+      s.dead = 1;
+    end
+    sb.set_installed(s, 0);
+    reg_wr(key_address(s), 32'd0);
+    sb.commit(s);
+    wait_cycles(30);
+    s.stale_open = 0;
+  endtask
+
+  // descriptors
+
+
+  // data packet of a session that the lane delivers (inner offset 16 or less)
+
+
+  function automatic packet_c new_packet(logic [511:0] hdr, logic [15:0] length, logic [15:0] peer, int channel);
+    return traffic::new_packet(hdr, length, peer, channel);
+  endfunction
+
+  function automatic logic [15:0] random_length();
+    return traffic::random_length();
+  endfunction
+
+  function automatic header_fields_t data_fields(logic [31:0] key, logic [15:0] ns, bit sequence_bit);
+    return traffic::data_fields(key, ns, sequence_bit);
+  endfunction
+
+  function automatic packet_c session_packet(session_c s, logic [15:0] ns, int channel);
+    return traffic::session_packet(s, ns, channel);
+  endfunction
+
+  function automatic void send(input int channel, input packet_c p);
+    txq[channel].push_back(p);
+  endfunction
+
+  function automatic void send_ns(input session_c s, input logic [15:0] ns);
+    send(s.channel, session_packet(s, ns, s.channel));
+  endfunction
+
+  // a miss, a malformed packet or any other packet off the sessions
+  function automatic packet_c odd_packet(int channel, int kind, session_c s);
+    header_fields_t f;
+    logic [31:0] key;
+    key = s != null ? s.key : find_key(-1, -1);
+    f = data_fields(key, 16'($urandom), s != null && s.sequenced_session ? 1'b0 : 1'($urandom_range(1)));
+    case (kind)
+      0: f.version = 4'($urandom_range(15));
+      1: f.t = 1;
+      2: f.protocol = $urandom_range(1) ? 16'hC021 : 16'h8021;
+      3: begin
+        f.o = 1;
+        f.offset_size = 16'($urandom_range(40));
+      end
+      default: ;
+    endcase
+    if (f.version == 4'd2 && kind == 0) begin
+      f.version = 4'd3;
+    end
+    return new_packet(build_header(f), random_length(), $urandom_range(7) == 0 ? 16'($urandom) : (s != null ? s.peer : 16'($urandom)), channel);
+  endfunction
+
+  // trace of one session, compared token by token; "R?" allows a forced flag
+  function automatic void expect_trace(input session_c s, input string expected, input string what);
+    string seen;
+    string want [$];
+    string token;
+    bit ok;
+    int position;
+    seen = "";
+    foreach (s.trace[i]) begin
+      seen = {seen, i == 0 ? "" : " ", s.trace[i]};
+    end
+    token = "";
+    for (int i = 0; i <= expected.len(); i++) begin
+      if (i == expected.len() || expected[i] == " ") begin
+        if (token.len() > 0) begin
+          want.push_back(token);
+        end
+        token = "";
+      end else begin
+        token = {token, string'(expected[i])};
+      end
+    end
+    ok = want.size() == s.trace.size();
+    for (int i = 0; ok && i < want.size(); i++) begin
+      position = -1;
+      for (int k = 0; k < want[i].len(); k++) begin
+        if (want[i][k] == "?") begin
+          position = k;
+        end
+      end
+      if (position < 0) begin
+        ok = want[i] == s.trace[i];
+      end else begin
+        ok = ({want[i].substr(0, position - 1), want[i].substr(position + 1, want[i].len() - 1)} == s.trace[i]) ||
+             ({want[i].substr(0, position - 1), "F", want[i].substr(position + 1, want[i].len() - 1)} == s.trace[i]);
+      end
+    end
+    if (!ok) begin
+      fail($sformatf("%s: key %08h results\n  seen %s\n  want %s", what, s.key, seen, expected));
+    end
+  endfunction
+
+  function automatic string ns_list(int first, int last, string suffix);
+    string text;
+    text = "";
+    for (int n = first; n <= last; n++) begin
+      text = {text, $sformatf(" %0d%s", n & 16'hFFFF, suffix)};
+    end
+    return text;
+  endfunction
+
+  // resets
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_reset_on = 1;
+    reg_reset_on = 1;
+    wait_cycles(24);
+    @(negedge clk_reg);
+    @(negedge clk_reg);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    core_reset_on = 0;
+    reg_reset_on = 0;
+    core_release_edges = 0;
+    core_sweeping = 1;
+    wait_ready(2000);
+    out_of_reset = 1;
+  endtask
+
+  task automatic wait_ready(input int limit, input string where = "reset");
+    int waited;
+    bit seen [4];
+    logic [31:0] status;
+    waited = 0;
+    seen = '{0, 0, 0, 0};
+    // each channel ready once, since traffic may hold a channel back afterwards
+    while (!(seen[0] && seen[1] && seen[2] && seen[3])) begin
+      @(posedge clk_core);
+      for (int c = 0; c < 4; c++) begin
+        if (ing_ready[c] === 1'b1) begin
+          seen[c] = 1;
+        end
+      end
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: ingress not ready %0d cycles on (ready %b%b%b%b, %0d descriptors queued)", where, limit,
+                       ing_ready[0], ing_ready[1], ing_ready[2], ing_ready[3],
+                       txq[0].size() + txq[1].size() + txq[2].size() + txq[3].size()));
+        reg_rd(A_STATUS, status);
+        $display("%s: STATUS %08h", where, status);
+        return;
+      end
+    end
+  endtask
+
+  // rst_core_n low for a number of core cycles, asserted offset ns after an edge
+  task automatic core_reset(input int cycles, input real offset);
+    @(posedge clk_core);
+    #(offset);
+    assert_core_reset();
+    repeat (cycles) @(posedge clk_core);
+    #(offset);
+    release_core_reset();
+  endtask
+
+  function automatic void assert_core_reset();
+    rst_core_n = 1'b0;
+    core_reset_on = 1;
+    core_edges = 0;
+    core_sweeping = 0;
+    for (int c = 0; c < 4; c++) begin
+      ready_late_seen[c] = 0;
+    end
+  endfunction
+
+  function automatic void release_core_reset();
+    rst_core_n = 1'b1;
+    core_reset_on = 0;
+    core_released_at = $realtime;
+    core_release_edges = 0;
+    core_sweeping = 1;
+    for (int c = 0; c < 4; c++) begin
+      ready_early_seen[c] = 0;
+    end
+    sb.clear_tables();
+    hold_limit = 4'd8;
+    low_slots = 7'd4;
+    tick_cycles = 16'd64;
+  endfunction
+
+  task automatic reg_reset(input int cycles, input real offset);
+    @(posedge clk_reg);
+    #(offset);
+    assert_reg_reset();
+    repeat (cycles) @(posedge clk_reg);
+    #(offset);
+    release_reg_reset();
+  endtask
+
+  function automatic void assert_reg_reset();
+    rst_reg_n = 1'b0;
+    reg_reset_on = 1;
+    reg_edges = 0;
+    ack_late_seen = 0;
+  endfunction
+
+  function automatic void release_reg_reset();
+    rst_reg_n = 1'b1;
+    reg_reset_on = 0;
+    reg_released_at = $realtime;
+  endfunction
+
+  // checks at rest
+  task automatic check_pool_free(input string where);
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(A_POOL_FREE + 24'(s), 32'd64, $sformatf("%s: free pool slots of slice %0d", where, s));
+    end
+  endtask
+
+  task automatic check_tables(input string where);
+    logic [31:0] data;
+    logic [63:0] context_value;
+    logic [127:0] counter;
+    foreach (sb.sessions[i]) begin
+      session_c s;
+      s = sb.sessions[i];
+      if (s.dead || !s.installed_now()) begin
+        continue;
+      end
+      reg_expect(key_address(s), s.key, $sformatf("%s: key", where));
+      context_value = s.context_now();
+      if (s.sequenced_session) begin
+        context_value[15:0] = s.expected;
+      end
+      reg_expect(context_address(s, 0), context_value[31:0], $sformatf("%s: context word 0 of %08h", where, s.key));
+      reg_expect(context_address(s, 1), context_value[63:32], $sformatf("%s: context word 1 of %08h", where, s.key));
+    end
+    for (int g = 0; g < GLOBAL_LANES; g++) begin
+      for (int b = 0; b < BUCKETS; b++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (!sb.counter_used[g][b][w]) begin
+            continue;
+          end
+          counter = sb.counters[g][b][w];
+          for (int k = 0; k < 4; k++) begin
+            reg_rd(table_address(g / 2, g % 2, TBL_COUNTER, b, w, k), data);
+            if (data !== counter[32*k +: 32]) begin
+              fail($sformatf("%s: counter word %0d of lane %0d bucket %0d way %0d reads %08h, expected %08h (bytes %0d packets %0d drops %0d held %0d)",
+                             where, k, g, b, w, data, counter[32*k +: 32], counter[47:0], counter[79:48],
+                             counter[103:80], counter[127:104]));
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic settle_and_check(input string where);
+    flush_pool(where);
+    wait_cycles(20);
+    sb.check_idle(where);
+    check_pool_free(where);
+    check_tables(where);
+  endtask
+
+  task automatic start(input logic [3:0] limit, input logic [6:0] low, input logic [15:0] tick);
+    power_on();
+    reg_expect(A_ID, ID_VALUE, "ID");
+    reg_expect(A_CONFIG, CONFIG_VALUE, "CONFIG");
+    configure(limit, low, tick);
+  endtask
+
+  // traffic mixes
+  task automatic random_traffic(input session_c list [$], input int per_channel, input int odd_percent);
+    session_c choice;
+    for (int c = 0; c < 4; c++) begin
+      session_c mine [$];
+      foreach (list[i]) begin
+        if (!list[i].sequenced_session || list[i].channel == c) begin
+          mine.push_back(list[i]);
+        end
+      end
+      for (int k = 0; k < per_channel; k++) begin
+        choice = mine.size() > 0 ? mine[$urandom_range(mine.size() - 1)] : null;
+        if (choice == null || $urandom_range(99) < odd_percent) begin
+          send(c, odd_packet(c, $urandom_range(5), $urandom_range(1) ? choice : null));
+        end else if (choice.sequenced_session) begin
+          send(c, session_packet(choice, sequence_step(choice), c));
+        end else begin
+          send(c, new_packet(build_header(data_fields(choice.key, 16'($urandom), $urandom_range(1))), random_length(),
+                             choice.peer, c));
+        end
+      end
+    end
+  endtask
+
+  // next Ns of a sequenced stream: mostly in order, with swaps, losses, repeats and jumps
+  function automatic logic [15:0] sequence_step(session_c s);
+    int roll;
+    logic [15:0] ns;
+    if (s.planned.size() > 0) begin
+      return s.planned.pop_front();
+    end
+    roll = $urandom_range(99);
+    ns = s.next_ns;
+    if (roll < 4) begin
+      // swap
+      s.planned.push_back(ns);
+      s.next_ns = ns + 16'd2;
+      return ns + 16'd1;
+    end
+    if (roll < 7) begin
+      // loss
+      s.next_ns = ns + 16'd2;
+      return ns + 16'd1;
+    end
+    if (roll < 9) begin
+      // late repeat
+      return ns - 16'd1;
+    end
+    if (roll < 10) begin
+      // jump beyond the window
+      s.next_ns = ns + 16'd50;
+      return ns + 16'd49;
+    end
+    s.next_ns = ns + 16'd1;
+    return ns;
+  endfunction
+
+  // tests
+
+  task automatic test_workload();
+    session_c lanes [GLOBAL_LANES][2];
+    longint window_start;
+    longint window_cycles;
+    real gpps;
+    real lane_rate;
+    real lowest;
+    int packets_per_channel;
+    start(4'd8, 7'd4, 16'd64);
+    for (int g = 0; g < GLOBAL_LANES; g++) begin
+      for (int k = 0; k < 2; k++) begin
+        new_session(lanes[g][k], g, -1, $urandom_range(3), 1, k, ((g / 2) + 3) % 4);
+      end
+    end
+    // channel c feeds slice (c + 1) mod 4, lanes alternating, so every cycle's four descriptors go to four lanes
+    packets_per_channel = 3000;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < packets_per_channel; k++) begin
+        session_c s;
+        s = lanes[2 * ((c + 1) % 4) + (k % 2)][(k / 2) % 2];
+        send(c, session_packet(s, s.next_ns, c));
+        s.next_ns = s.next_ns + 16'd1;
+      end
+    end
+    wait_cycles(300);
+    for (int g = 0; g < GLOBAL_LANES; g++) begin
+      lane_count[g] = 0;
+    end
+    measure_results = 0;
+    for (int c = 0; c < 4; c++) begin
+      measure_accepted[c] = 0;
+    end
+    measuring = 1;
+    window_start = cycle;
+    wait_cycles(2400);
+    measuring = 0;
+    window_cycles = cycle - window_start;
+    gpps = real'(measure_results) / (real'(window_cycles) * period_ns);
+    lowest = 1.0;
+    for (int g = 0; g < GLOBAL_LANES; g++) begin
+      lane_rate = real'(lane_count[g]) / real'(window_cycles);
+      if (lane_rate < lowest) begin
+        lowest = lane_rate;
+      end
+      $display("workload: lane %0d took %0d results between cycles %0d and %0d", g, lane_count[g], lane_first[g], lane_last[g]);
+    end
+    $display("FIGURE engine_gpps %0.3f", gpps);
+    $display("FIGURE lane_packets_per_cycle %0.3f", lowest);
+    $display("workload: %0d results in %0d cycles, %0d %0d %0d %0d descriptors taken by channel", measure_results,
+             window_cycles, measure_accepted[0], measure_accepted[1], measure_accepted[2], measure_accepted[3]);
+    wait_outstanding(4000, "workload");
+    settle_and_check("workload");
+  endtask
+
+  task automatic random_sessions(output session_c list [$], input int count, input int sequenced);
+    session_c s;
+    // as many sessions in every lane, at random buckets, some of them sharing a bucket
+    for (int i = 0; i < count; i++) begin
+      if (i >= 8 && i % 6 == 3) begin
+        new_session(s, list[i - 8].lane, list[i - 8].bucket, (list[i - 8].way + 1) % 4, i < sequenced, $urandom_range(1),
+                    $urandom_range(3));
+      end else begin
+        new_session(s, i % 8, -1, $urandom_range(3), i < sequenced, $urandom_range(1), $urandom_range(3));
+      end
+      list.push_back(s);
+    end
+  endtask
+
+  task automatic test_random();
+    session_c list [$];
+    longint window_start;
+    real gpps;
+    start(4'd6, 7'd4, 16'd64);
+    random_sessions(list, 24, 7);
+    random_traffic(list, 1200, 10);
+    wait_cycles(150);
+    measure_results = 0;
+    measuring = 1;
+    window_start = cycle;
+    while (txq[0].size() > 20 && txq[1].size() > 20 && txq[2].size() > 20 && txq[3].size() > 20) begin
+      @(posedge clk_core);
+    end
+    measuring = 0;
+    gpps = real'(measure_results) / (real'(cycle - window_start) * period_ns);
+    $display("FIGURE random_gpps %0.3f", gpps);
+    settle_and_check("random");
+  endtask
+
+  task automatic test_backpressure();
+    session_c list [$];
+    start(4'd6, 7'd4, 16'd48);
+    random_sessions(list, 16, 6);
+    ready_percent[0] = 30;
+    ready_percent[1] = 55;
+    ready_percent[2] = 80;
+    ready_percent[3] = 95;
+    for (int c = 0; c < 4; c++) begin
+      gap_percent[c] = 10;
+      change_percent[c] = 20;
+    end
+    random_traffic(list, 500, 15);
+    fork
+      begin
+        for (int k = 0; k < 12; k++) begin
+          int s;
+          wait_cycles(200 + $urandom_range(300));
+          s = $urandom_range(3);
+          egress_stall[s] = 1;
+          wait_cycles(50 + $urandom_range(400));
+          egress_stall[s] = 0;
+        end
+      end
+    join_none
+    wait_sent(60000);
+    for (int s = 0; s < 4; s++) begin
+      egress_stall[s] = 0;
+      ready_percent[s] = 100;
+    end
+    settle_and_check("backpressure");
+  endtask
+
+  // sequencing cases, one session each, on channel 0
+  task automatic test_sequence();
+    session_c s;
+    string text;
+    longint first_accept;
+    longint last_accept;
+    start(4'd15, 7'd0, 16'd4000);
+
+    // swap and in-order traffic
+    new_session(s, 0, -1, 1, 1, 0, 0);
+    s.tracing = 1;
+    install_expected(s, 16'd100);
+    send_ns(s, 100);
+    send_ns(s, 102);
+    send_ns(s, 101);
+    wait_quiet(60);
+    send_ns(s, 103);
+    wait_quiet(60);
+    expect_trace(s, "100 101 102R 103", "swap");
+
+    // duplicates
+    new_session(s, 3, -1, 2, 1, 0, 1);
+    s.tracing = 1;
+    install_expected(s, 16'd300);
+    send_ns(s, 300);
+    send_ns(s, 301);
+    send_ns(s, 301);
+    send_ns(s, 300);
+    wait_quiet(60);
+    expect_trace(s, "300 301 301:D2 300:D2", "duplicate");
+
+    // wrap at 2^16
+    new_session(s, 5, -1, 0, 1, 1, 2);
+    s.tracing = 1;
+    install_expected(s, 16'hFFFD);
+    send_ns(s, 16'hFFFD);
+    send_ns(s, 16'hFFFF);
+    send_ns(s, 16'hFFFE);
+    wait_quiet(60);
+    send_ns(s, 16'h0000);
+    send_ns(s, 16'h0002);
+    send_ns(s, 16'h0001);
+    wait_quiet(60);
+    send_ns(s, 16'h0003);
+    wait_quiet(60);
+    expect_trace(s, "65533 65534 65535R 0 1 2R 3", "wrap");
+
+    // d = W + 1 with nothing held skips ahead
+    new_session(s, 7, -1, 3, 1, 0, 3);
+    s.tracing = 1;
+    install_expected(s, 16'd1000);
+    send_ns(s, 16'd1033);
+    send_ns(s, 16'd1034);
+    send_ns(s, 16'd1000);
+    wait_quiet(60);
+    expect_trace(s, "1033 1034 1000:D2", "d = W + 1");
+
+    // d = W is held until the gap fills
+    new_session(s, 2, -1, 1, 1, 0, 0);
+    s.tracing = 1;
+    install_expected(s, 16'd2000);
+    send_ns(s, 16'd2032);
+    wait_quiet(40);
+    for (int n = 2000; n < 2032; n++) begin
+      send_ns(s, 16'(n));
+    end
+    wait_quiet(60);
+    expect_trace(s, {ns_list(2000, 2031, ""), " 2032R"}, "d = W");
+
+    // d = 2^15 - 1 delivers, d = 2^15 drops
+    new_session(s, 4, -1, 2, 1, 0, 1);
+    s.tracing = 1;
+    install_expected(s, 16'd3000);
+    send_ns(s, 16'd3000 + 16'h7FFF);
+    send_ns(s, 16'd3000 + 16'h7FFF + 16'h8001);
+    send_ns(s, 16'd3000 + 16'h7FFF + 16'd1);
+    wait_quiet(60);
+    expect_trace(s, $sformatf("%0d %0d:D2 %0d", 16'd3000 + 16'h7FFF, 16'(16'd3000 + 16'h7FFF + 16'h8001),
+                              16'(16'd3000 + 16'h7FFF + 16'd1)), "d = 2^15 - 1 and 2^15");
+
+    // beyond the window with packets held: hold and force, held ones leave first
+    new_session(s, 6, -1, 0, 1, 0, 2);
+    s.tracing = 1;
+    install_expected(s, 16'd5000);
+    send_ns(s, 16'd5002);
+    send_ns(s, 16'd5003);
+    wait_quiet(40);
+    send_ns(s, 16'd5035);
+    wait_quiet(200);
+    for (int n = 5004; n < 5035; n++) begin
+      send_ns(s, 16'(n));
+    end
+    wait_quiet(200);
+    expect_trace(s, {"5002RF 5003R", ns_list(5004, 5034, ""), " 5035R"}, "beyond the window with packets held");
+
+    // loss then reversed arrivals: 5 lost, 9 8 7 6 arrive
+    new_session(s, 1, -1, 3, 1, 0, 3);
+    s.tracing = 1;
+    install_expected(s, 16'd6005);
+    send_ns(s, 16'd6009);
+    send_ns(s, 16'd6008);
+    send_ns(s, 16'd6007);
+    send_ns(s, 16'd6006);
+    wait_quiet(40);
+    configure(4'd2, 7'd0, 16'd24);
+    wait_cycles(400);
+    configure(4'd15, 7'd0, 16'd4000);
+    send_ns(s, 16'd6005);
+    wait_quiet(60);
+    expect_trace(s, "6006RF 6007R? 6008R? 6009R? 6005:D2", "loss and reversed arrivals");
+
+    // one session at the full lane rate after a swap
+    new_session(s, 3, -1, 0, 1, 0, 0);
+    s.tracing = 1;
+    install_expected(s, 16'd7000);
+    send_ns(s, 16'd7000);
+    send_ns(s, 16'd7002);
+    send_ns(s, 16'd7001);
+    for (int n = 7003; n < 7403; n++) begin
+      send_ns(s, 16'(n));
+    end
+    first_accept = cycle;
+    wait_sent(20000);
+    last_accept = cycle;
+    wait_quiet(100);
+    text = "";
+    for (int i = 0; i < s.trace.size(); i++) begin
+      if (s.trace[i].len() > 0 && (s.trace[i].substr(s.trace[i].len() - 1, s.trace[i].len() - 1) == "F" ||
+                                   s.trace[i].substr(s.trace[i].len() - 2, s.trace[i].len() - 2) == "D")) begin
+        text = {text, " ", s.trace[i]};
+      end
+    end
+    if (s.trace.size() != 403 || text != "") begin
+      fail($sformatf("full rate after a swap: %0d results, forced or dropped:%s", s.trace.size(), text));
+    end
+    $display("sequence: full-rate session drained %0d cycles after its last packet was taken, %0d cycles for 403 packets",
+             last_result_cycle - last_accept, last_result_cycle - first_accept);
+    if (last_result_cycle - last_accept > 120) begin
+      fail($sformatf("full rate after a swap: last result %0d cycles after the last packet was taken",
+                     last_result_cycle - last_accept));
+    end
+    if (last_result_cycle - first_accept > 2000) begin
+      fail($sformatf("full rate after a swap: 403 packets took %0d cycles", last_result_cycle - first_accept));
+    end
+    reg_expect(context_address(s, 0), {s.context_now()[31:23], 7'd0, 16'd7403}, "held count and E after full-rate run");
+
+    // hold window of 4, set by register
+    set_window(2, 8'd4);
+    new_session(s, 4, -1, 1, 1, 0, 1);
+    s.tracing = 1;
+    install_expected(s, 16'd8000);
+    send_ns(s, 16'd8004);
+    send_ns(s, 16'd8006);
+    wait_quiet(200);
+    send_ns(s, 16'd8000);
+    wait_quiet(60);
+    send_ns(s, 16'd8001);
+    send_ns(s, 16'd8002);
+    send_ns(s, 16'd8003);
+    wait_quiet(60);
+    expect_trace(s, "8004RF 8000:D2 8001:D2 8002:D2 8003:D2", "window of 4");
+    set_window(2, 8'd32);
+
+    settle_and_check("sequence");
+  endtask
+
+  // rewrite context word 0 so that the session starts at a chosen E
+  task automatic install_expected(input session_c s, input logic [15:0] expected);
+    logic [63:0] context_value;
+    context_value = s.context_now();
+    context_value[15:0] = expected;
+    sb.set_context(s, context_value);
+    reg_wr(context_address(s, 0), context_value[31:0]);
+    sb.commit(s);
+    s.next_ns = expected;
+  endtask
+
+  task automatic test_pool();
+    session_c a;
+    session_c b;
+    session_c c;
+    session_c x;
+    session_c y;
+    session_c load;
+    longint held_at;
+    longint waited;
+    int forced_before;
+    logic [31:0] data;
+    start(4'd15, 7'd0, 16'hFFFF);
+
+    // no room: 90 holds into slice 1
+    set_window(1, 8'd255);
+    new_session(a, 2, -1, 0, 1, 0, 0);
+    new_session(b, 3, -1, 1, 1, 0, 0);
+    new_session(c, 2, -1, 2, 1, 0, 1);
+    install_expected(a, 16'd100);
+    install_expected(b, 16'd200);
+    install_expected(c, 16'd300);
+    for (int n = 1; n <= 30; n++) begin
+      send_ns(a, 16'(100 + n));
+      send_ns(b, 16'(200 + n));
+      send_ns(c, 16'(300 + n));
+    end
+    wait_quiet(100);
+    reg_rd(A_POOL_FREE + 24'd1, data);
+    $display("pool: %0d no-room drops, %0d slots free in slice 1", sb.no_room_total, data);
+    if (sb.no_room_total < 90 - 64 || sb.no_room_total > 90 - 62) begin
+      fail($sformatf("pool without room: %0d drops with reason 3 from 90 holds into 64 slots", sb.no_room_total));
+    end
+    if (data > 32'd1) begin
+      fail($sformatf("pool without room: slice 1 reports %0d free slots", data));
+    end
+    send_ns(a, 16'd100);
+    send_ns(b, 16'd200);
+    send_ns(c, 16'd300);
+    wait_quiet(100);
+    flush_pool("no room");
+    check_pool_free("no room");
+    set_window(1, 8'd32);
+
+    // aging without back-pressure
+    configure(4'd3, 7'd0, 16'd20);
+    new_session(x, 4, -1, 0, 1, 0, 2);
+    x.tracing = 1;
+    install_expected(x, 16'd10);
+    send_ns(x, 16'd11);
+    wait_sent(1000);
+    held_at = cycle;
+    while (x.trace.size() == 0 && cycle - held_at < 3000) begin
+      @(posedge clk_core);
+    end
+    waited = cycle - held_at;
+    $display("pool: held packet aged out after %0d cycles (limit 3, tick 20)", waited);
+    expect_trace(x, "11RF", "aging");
+    if (waited < 2 * 20 || waited > 4 * 20 + 220) begin
+      fail($sformatf("aging: a packet held at limit 3 and tick 20 left after %0d cycles", waited));
+    end
+
+    // back-pressure alone never forces: egress 3 stalled, ingress empty
+    configure(4'd4, 7'd0, 16'd16);
+    new_session(x, 6, -1, 1, 1, 0, 0);
+    new_session(load, 7, -1, 2, 0, 0, 0);
+    x.tracing = 1;
+    install_expected(x, 16'd20);
+    send_ns(x, 16'd21);
+    wait_sent(100);
+    wait_cycles(12);
+    egress_stall[3] = 1;
+    forced_before = sb.forced_total;
+    wait_cycles(700);
+    // then with descriptors waiting behind the stalled slice
+    for (int k = 0; k < 40; k++) begin
+      send(0, new_packet(build_header(data_fields(load.key, 16'(k), 0)), random_length(), load.peer, 0));
+    end
+    send_ns(x, 16'd20);
+    wait_cycles(900);
+    egress_stall[3] = 0;
+    wait_quiet(80);
+    expect_trace(x, "20 21R", "egress stall longer than the hold limit");
+    if (sb.forced_total != forced_before) begin
+      fail("a packet was forced out while its slice's egress was stalled");
+    end
+
+    // progress rule: lane 0 overloaded from two channels, slice 2 must still age out
+    configure(4'd3, 7'd0, 16'd20);
+    new_session(load, 0, -1, 3, 0, 0, 0);
+    new_session(x, 5, -1, 3, 1, 0, 2);
+    x.tracing = 1;
+    install_expected(x, 16'd40);
+    for (int k = 0; k < 300; k++) begin
+      send(0, new_packet(build_header(data_fields(load.key, 16'(k), 0)), random_length(), load.peer, 0));
+      send(1, new_packet(build_header(data_fields(load.key, 16'(k), 0)), random_length(), load.peer, 1));
+    end
+    wait_cycles(50);
+    send_ns(x, 16'd42);
+    wait_cycles(30);
+    held_at = cycle;
+    while (x.trace.size() == 0 && cycle - held_at < 3000) begin
+      @(posedge clk_core);
+    end
+    $display("pool: with lane 0 overloaded, the held packet aged out after %0d cycles", cycle - held_at);
+    if (cycle - held_at > 4 * 20 + 400) begin
+      fail($sformatf("progress rule: held packet took %0d cycles to age out beside an overloaded lane", cycle - held_at));
+    end
+    wait_quiet(100);
+    expect_trace(x, "42RF", "progress rule");
+
+    // forced replay racing a query for the same Ns, with slot reuse by another session
+    configure(4'd15, 7'd0, 16'hFFFF);
+    set_window(1, 8'd4);
+    for (int gap = 0; gap < 7; gap = gap + 2) begin
+      new_session(x, 2, -1, 3, 1, 0, 1);
+      new_session(y, 3, -1, 2, 1, 0, 1);
+      x.tracing = 1;
+      y.tracing = 1;
+      install_expected(x, 16'd20);
+      install_expected(y, 16'd50);
+      send_ns(x, 16'd21);
+      wait_quiet(40);
+      send_ns(x, 16'd20);
+      for (int k = 0; k < gap; k++) begin
+        send(1, odd_packet(1, 5, null));
+      end
+      send_ns(x, 16'd26);
+      send_ns(y, 16'd52);
+      send_ns(y, 16'd53);
+      wait_quiet(60);
+      for (int n = 22; n < 26; n++) begin
+        send_ns(x, 16'(n));
+      end
+      send_ns(y, 16'd50);
+      send_ns(y, 16'd51);
+      wait_quiet(60);
+      // With 21 still in flight when 26 arrives beyond the window, 26 is the lowest held entry that can be forced.
+      if (x.trace.size() > 2 && x.trace[2] == "26RF") begin
+        expect_trace(x, "20 21R 26RF 22:D2 23:D2 24:D2 25:D2", $sformatf("forced replay racing a query, gap %0d", gap));
+      end else begin
+        expect_trace(x, "20 21R? 22 23 24 25 26R", $sformatf("forced replay racing a query, gap %0d", gap));
+      end
+      expect_trace(y, "50 51 52R 53R", $sformatf("slot reuse after the race, gap %0d", gap));
+      remove(x);
+      remove(y);
+    end
+    flush_pool("forced replay racing a query");
+    check_pool_free("forced replay racing a query");
+    set_window(1, 8'd32);
+
+    // low slots: the pool forces while fewer than 8 slots are free
+    configure(4'd15, 7'd8, 16'hFFFF);
+    set_window(0, 8'd255);
+    new_session(a, 0, -1, 1, 1, 0, 3);
+    new_session(b, 1, -1, 2, 1, 0, 3);
+    install_expected(a, 16'd1000);
+    install_expected(b, 16'd2000);
+    forced_before = sb.forced_total;
+    for (int n = 1; n <= 30; n++) begin
+      send_ns(a, 16'(1000 + 2 * n));
+      send_ns(b, 16'(2000 + 2 * n));
+    end
+    wait_quiet(300);
+    reg_rd(A_POOL_FREE, data);
+    $display("pool: low-slot forcing released %0d, %0d slots free", sb.forced_total - forced_before, data);
+    if (sb.forced_total == forced_before || data < 32'd8 || data > 32'd12) begin
+      fail($sformatf("low slots 8: %0d forced, %0d slots free after 60 holds", sb.forced_total - forced_before, data));
+    end
+    configure(4'd15, 7'd0, 16'hFFFF);
+    set_window(0, 8'd32);
+
+    settle_and_check("pool");
+  endtask
+
+  task automatic test_registers();
+    session_c a;
+    session_c b;
+    session_c k;
+    session_c s;
+    logic [31:0] data;
+    logic [31:0] word [4];
+    logic [63:0] context_value;
+    logic [23:0] unmapped [$];
+    logic [47:0] bytes;
+    int packets_before;
+    int prefix;
+    start(4'd8, 7'd4, 16'd64);
+
+    // top registers
+    reg_expect(A_STATUS, 32'd1, "STATUS");
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(A_POOL_FREE + 24'(i), 32'd64, "POOL_FREE");
+      reg_expect(slice_address(i, S_STATUS), 32'd3, "slice STATUS");
+      reg_expect(slice_address(i, S_HOLD_WINDOW), 32'd32, "HOLD_WINDOW reset");
+    end
+    reg_wr(A_HOLD_LIMIT, 32'hFFFF_FFF5);
+    reg_expect(A_HOLD_LIMIT, 32'h5, "POOL_HOLD_LIMIT");
+    reg_wr(A_LOW_SLOTS, 32'hFFFF_FF93);
+    reg_expect(A_LOW_SLOTS, 32'h13, "POOL_LOW_SLOTS");
+    reg_wr(A_TICK_CYCLES, 32'hFFFF_A5C3);
+    reg_expect(A_TICK_CYCLES, 32'hA5C3, "POOL_TICK_CYCLES");
+    reg_wr(slice_address(2, S_HOLD_WINDOW), 32'hFFFF_FF9A);
+    reg_expect(slice_address(2, S_HOLD_WINDOW), 32'h9A, "HOLD_WINDOW");
+    reg_wr(A_ID, 32'h1234_5678);
+    reg_expect(A_ID, ID_VALUE, "ID after a write");
+    reg_wr(A_CONFIG, 32'hFFFF_FFFF);
+    reg_expect(A_CONFIG, CONFIG_VALUE, "CONFIG after a write");
+    reg_wr(A_STATUS, 32'h0);
+    reg_expect(A_STATUS, 32'd1, "STATUS after a write");
+    reg_wr(A_POOL_FREE, 32'h0);
+    reg_expect(A_POOL_FREE, 32'd64, "POOL_FREE after a write");
+    reg_wr(slice_address(1, S_STATUS), 32'h0);
+    reg_expect(slice_address(1, S_STATUS), 32'd3, "slice STATUS after a write");
+    configure(4'd8, 7'd4, 16'd64);
+    set_window(2, 8'd32);
+
+    // unmapped addresses read zero and ignore writes
+    new_session(a, 4, -1, 1, 0, 0, 0);
+    unmapped = '{24'h000006, 24'h000007, 24'h00000C, 24'h00000F, 24'h000010, 24'h0000FF, 24'h080000, 24'h0FFFFF,
+                 24'h140000, 24'h1F0000, 24'hFFFFFF, slice_address(0, 16'h8002), slice_address(3, 16'h8010),
+                 slice_address(1, 16'hFFFF), slice_address(2, 16'hC000),
+                 table_address(2, 0, 3, a.bucket, a.way, 0), table_address(2, 0, 3, 17, 2, 3),
+                 table_address(2, 0, TBL_KEY, a.bucket, a.way, 1), table_address(2, 0, TBL_KEY, a.bucket, a.way, 3),
+                 table_address(2, 0, TBL_CONTEXT, a.bucket, a.way, 2), table_address(2, 0, TBL_CONTEXT, a.bucket, a.way, 3)};
+    foreach (unmapped[i]) begin
+      reg_wr(unmapped[i], $urandom | 32'h1);
+      reg_expect(unmapped[i], 32'd0, "unmapped address");
+    end
+    reg_expect(key_address(a), a.key, "key beside unmapped words");
+    reg_expect(context_address(a, 0), a.context_now()[31:0], "context beside unmapped words");
+    reg_expect(context_address(a, 1), a.context_now()[63:32], "context beside unmapped words");
+    reg_expect(A_HOLD_LIMIT, 32'd8, "POOL_HOLD_LIMIT after unmapped writes");
+    reg_expect(slice_address(0, S_HOLD_WINDOW), 32'd32, "HOLD_WINDOW after unmapped writes");
+
+    // table words round trip
+    for (int i = 0; i < 6; i++) begin
+      int g;
+      int bucket;
+      int way;
+      logic [31:0] value [7];
+      g = $urandom_range(7);
+      bucket = $urandom_range(255);
+      way = $urandom_range(3);
+      if (bucket == a.bucket) begin
+        continue;
+      end
+      foreach (value[j]) begin
+        value[j] = $urandom;
+      end
+      reg_wr(table_address(g / 2, g % 2, TBL_COUNTER, bucket, way, 0), value[0]);
+      reg_wr(table_address(g / 2, g % 2, TBL_COUNTER, bucket, way, 1), value[1]);
+      reg_wr(table_address(g / 2, g % 2, TBL_COUNTER, bucket, way, 2), value[2]);
+      reg_wr(table_address(g / 2, g % 2, TBL_COUNTER, bucket, way, 3), value[3]);
+      reg_wr(table_address(g / 2, g % 2, TBL_CONTEXT, bucket, way, 0), value[4] & 32'h7FFF_FFFF);
+      reg_wr(table_address(g / 2, g % 2, TBL_CONTEXT, bucket, way, 1), value[5]);
+      reg_expect(table_address(g / 2, g % 2, TBL_COUNTER, bucket, way, 0), value[0], "counter word 0");
+      reg_expect(table_address(g / 2, g % 2, TBL_COUNTER, bucket, way, 1), value[1], "counter word 1");
+      reg_expect(table_address(g / 2, g % 2, TBL_COUNTER, bucket, way, 2), value[2], "counter word 2");
+      reg_expect(table_address(g / 2, g % 2, TBL_COUNTER, bucket, way, 3), value[3], "counter word 3");
+      reg_expect(table_address(g / 2, g % 2, TBL_CONTEXT, bucket, way, 0), value[4] & 32'h7FFF_FFFF, "context word 0");
+      reg_expect(table_address(g / 2, g % 2, TBL_CONTEXT, bucket, way, 1), value[5], "context word 1");
+      for (int j = 0; j < 4; j++) begin
+        reg_wr(table_address(g / 2, g % 2, TBL_COUNTER, bucket, way, j), 32'd0);
+      end
+      reg_wr(table_address(g / 2, g % 2, TBL_CONTEXT, bucket, way, 0), 32'd0);
+      reg_wr(table_address(g / 2, g % 2, TBL_CONTEXT, bucket, way, 1), 32'd0);
+    end
+
+    // counter snapshot and context rewrites while packets update the entry
+    new_session(b, 1, -1, 2, 0, 1, 2);
+    for (int n = 0; n < 500; n++) begin
+      send(2, new_packet(build_header(data_fields(b.key, 16'(n), 0)), random_length(), b.peer, 2));
+    end
+    wait_cycles(30);
+    for (int round = 0; round < 6; round++) begin
+      packets_before = b.counted.size();
+      for (int j = 0; j < 4; j++) begin
+        reg_rd(counter_address(b, j), word[j]);
+      end
+      bytes = {word[1][15:0], word[0]};
+      prefix = int'({word[2][15:0], word[1][31:16]});
+      if (prefix < packets_before || prefix > sb.accepted) begin
+        fail($sformatf("counter snapshot: %0d packets while %0d had left before the read", prefix, packets_before));
+      end else begin
+        logic [47:0] sum;
+        sum = 0;
+        for (int i = 0; i < prefix && i < b.counted.size(); i++) begin
+          sum = sum + 48'(b.counted[i]);
+        end
+        if (prefix <= b.counted.size() && sum != bytes) begin
+          fail($sformatf("counter snapshot: %0d packets with %0d bytes, the first %0d packets carried %0d", prefix, bytes,
+                         prefix, sum));
+        end
+      end
+      if (word[3] != 32'd0 || word[2][31:16] != 16'd0) begin
+        fail($sformatf("counter snapshot: drops and held words %08h %08h on a session without sequencing", word[2], word[3]));
+      end
+      // new subscriber and peer in one word: each packet sees all or none of it
+      context_value = b.context_now();
+      context_value[47:32] = 16'($urandom);
+      if (round % 2 == 1) begin
+        context_value[63:48] = 16'($urandom);
+      end else begin
+        context_value[63:48] = b.peer;
+      end
+      sb.set_context(b, context_value);
+      reg_wr(context_address(b, 1), context_value[63:32]);
+      sb.commit(b);
+    end
+    wait_quiet(60);
+
+    // install and removal during traffic
+    k = sb.add_session(find_key(6, -1), 2);
+    k.generation = 6'd33;
+    k.subscriber = 16'h1234;
+    k.peer = 16'h4321;
+    k.channel = 3;
+    for (int n = 0; n < 400; n++) begin
+      send(3, new_packet(build_header(data_fields(k.key, 16'(n), 1)), random_length(), k.peer, 3));
+    end
+    wait_cycles(60);
+    context_value = make_context(16'd0, 0, 6'd33, 1, 16'h1234, 16'h4321);
+    sb.set_context(k, context_value);
+    reg_wr(context_address(k, 0), context_value[31:0]);
+    reg_wr(context_address(k, 1), context_value[63:32]);
+    sb.commit(k);
+    sb.set_installed(k, 1);
+    reg_wr(key_address(k), k.key);
+    sb.commit(k);
+    wait_cycles(150);
+    sb.set_installed(k, 0);
+    reg_wr(key_address(k), 32'd0);
+    sb.commit(k);
+    wait_quiet(60);
+    if (k.results != 400) begin
+      fail($sformatf("install and removal during traffic: %0d of 400 results", k.results));
+    end
+
+    // reinstall with a new generation while packets are held: they leave with reason 6
+    configure(4'd15, 7'd4, 16'hFFFF);
+    new_session(s, 3, -1, 0, 1, 0, 1);
+    install_expected(s, 16'd100);
+    s.tracing = 1;
+    send_ns(s, 16'd102);
+    send_ns(s, 16'd103);
+    wait_quiet(60);
+    install(b, s.key, s.way, 1, 16'd500, 0, 1);
+    b.tracing = 1;
+    send_ns(b, 16'd500);
+    send_ns(b, 16'd501);
+    wait_quiet(60);
+    configure(4'd2, 7'd4, 16'd16);
+    wait_cycles(300);
+    expect_trace(s, "102RF:D6 103RF:D6", "held packets of a reinstalled session");
+    expect_trace(b, "500 501", "new generation after reinstall");
+
+    // removal with packets held
+    configure(4'd15, 7'd4, 16'hFFFF);
+    new_session(s, 5, -1, 1, 1, 0, 2);
+    install_expected(s, 16'd10);
+    s.tracing = 1;
+    send_ns(s, 16'd12);
+    send_ns(s, 16'd14);
+    wait_quiet(60);
+    remove(s);
+    send(2, new_packet(build_header(data_fields(s.key, 16'd10, 1)), random_length(), s.peer, 2));
+    configure(4'd2, 7'd4, 16'd16);
+    wait_cycles(300);
+    expect_trace(s, "12RF:D6 14RF:D6", "held packets of a removed session");
+    configure(4'd8, 7'd4, 16'd64);
+
+    settle_and_check("registers");
+  endtask
+
+  task automatic test_malformed();
+    session_c a;
+    session_c b;
+    session_c c;
+    header_fields_t f;
+    logic [15:0] offsets [$];
+    logic [15:0] protocols [$];
+    int count;
+    start(4'd8, 7'd4, 16'd64);
+    new_session(a, 0, -1, 0, 0, 1, 0);
+    new_session(b, 3, -1, 3, 0, 0, 1);
+    new_session(c, 6, -1, 2, 1, 0, 2);
+    install_expected(c, 16'd77);
+
+    // versions other than 2, with and without T
+    for (int v = 0; v < 16; v++) begin
+      if (v == 2) begin
+        continue;
+      end
+      f = data_fields(a.key, 16'd0, $urandom_range(1));
+      f.version = 4'(v);
+      f.t = v % 2;
+      send(0, new_packet(build_header(f), random_length(), a.peer, 0));
+    end
+
+    // control messages, with every L, S and O
+    for (int i = 0; i < 8; i++) begin
+      f = data_fields(b.key, 16'($urandom), i[1]);
+      f.t = 1;
+      f.l = i[0];
+      f.o = i[2];
+      f.offset_size = 16'($urandom_range(20));
+      send(1, new_packet(build_header(f), random_length(), b.peer, 1));
+    end
+
+    // PPP protocols with and without address-control and protocol compression
+    protocols = '{16'h0021, 16'h0057, 16'hC021, 16'h8021, 16'h0031, 16'h002B, 16'h8057, 16'h0281, 16'h00FD, 16'h0000};
+    foreach (protocols[i]) begin
+      for (int combo = 0; combo < 4; combo++) begin
+        f = data_fields(b.key, 16'd0, 0);
+        f.l = 0;
+        f.address_control = combo[0];
+        f.protocol_compressed = combo[1];
+        f.protocol = protocols[i];
+        send(1, new_packet(build_header(f), random_length(), b.peer, 1));
+      end
+    end
+
+    // every L, S and O with small offsets, across the fit limit of 16
+    for (int flags = 0; flags < 8; flags++) begin
+      for (int offset = 0; offset < 9; offset++) begin
+        for (int combo = 0; combo < 4; combo++) begin
+          if (offset > 0 && !flags[2]) begin
+            continue;
+          end
+          f = data_fields(b.key, 16'($urandom), flags[1]);
+          f.l = flags[0];
+          f.o = flags[2];
+          f.offset_size = 16'(offset);
+          f.address_control = combo[0];
+          f.protocol_compressed = combo[1];
+          f.protocol = $urandom_range(1) ? 16'h0057 : 16'h0021;
+          send(1, new_packet(build_header(f), random_length(), b.peer, 1));
+        end
+      end
+    end
+
+    // large offset sizes, all of them far beyond the header vector
+    offsets = '{16'd30, 16'd49, 16'd50, 16'd60, 16'h0100, 16'h7FFF, 16'h8000, 16'hFFEE, 16'hFFEF, 16'hFFF0,
+                16'hFFF2, 16'hFFF8, 16'hFFFC, 16'hFFFF};
+    foreach (offsets[i]) begin
+      for (int l = 0; l < 2; l++) begin
+        f = data_fields(b.key, 16'd0, 1);
+        f.l = l;
+        f.o = 1;
+        f.offset_size = offsets[i];
+        send(1, new_packet(build_header(f), random_length(), b.peer, 1));
+      end
+    end
+
+    // lookup misses, also in the buckets of live sessions
+    for (int i = 0; i < 24; i++) begin
+      f = data_fields(find_key(i % 8, i < 8 ? (i == 0 ? a.bucket : (i == 3 ? b.bucket : -1)) : -1), 16'd0, 1);
+      send(i % 4, new_packet(build_header(f), random_length(), 16'($urandom), i % 4));
+    end
+
+    // peer check: A checks, B does not
+    for (int i = 0; i < 12; i++) begin
+      f = data_fields(a.key, 16'd0, 0);
+      send(0, new_packet(build_header(f), random_length(), i % 2 ? a.peer : a.peer ^ 16'(1 << (i % 16)), 0));
+      f = data_fields(b.key, 16'd0, 0);
+      send(1, new_packet(build_header(f), random_length(), i % 2 ? b.peer : ~b.peer, 1));
+    end
+
+    // a sequenced session: packets without S pass unchecked, control protocols are still sequenced
+    c.tracing = 1;
+    send(2, new_packet(build_header(data_fields(c.key, 16'd5, 0)), random_length(), c.peer, 2));
+    f = data_fields(c.key, 16'd77, 1);
+    f.protocol = 16'hC021;
+    send(2, new_packet(build_header(f), random_length(), c.peer, 2));
+    f = data_fields(c.key, 16'd79, 1);
+    f.o = 1;
+    f.offset_size = 16'd40;
+    send(2, new_packet(build_header(f), random_length(), c.peer, 2));
+    wait_quiet(60);
+    send(2, new_packet(build_header(data_fields(c.key, 16'd78, 1)), random_length(), c.peer, 2));
+    wait_quiet(60);
+    expect_trace(c, "0 77 78 79R", "sequenced session with odd packets");
+
+    wait_outstanding(4000, "malformed");
+    settle_and_check("malformed");
+  endtask
+
+  // resets
+
+  task automatic test_reset_core();
+    session_c list [$];
+    session_c s;
+    logic [31:0] data;
+    bit done;
+    bit read_finished;
+    longint released_at;
+    start(4'd6, 7'd4, 16'd64);
+    random_sessions(list, 8, 4);
+    random_traffic(list, 600, 10);
+    wait_cycles(700);
+
+    // core reset alone in mid-traffic, with a table read waiting through the sweep
+    core_reset(40, 0.2);
+    released_at = cycle;
+    read_finished = 0;
+    fork
+      begin
+        reg_access(0, key_address(list[0]), 32'd0, data, done);
+        if (!done || data !== 32'd0) begin
+          fail($sformatf("table read in the first cycle after the core reset: done %0d data %08h", done, data));
+        end
+        if (core_sweeping) begin
+          fail("a table access completed during the sweep");
+        end
+        read_finished = 1;
+      end
+    join_none
+    wait_ready(600);
+    $display("reset_core: ingress ready %0d cycles after the reset was released", cycle - released_at);
+    if (cycle - released_at < 256) begin
+      fail("ingress ready before the sweep could have ended");
+    end
+    wait (read_finished);
+    wait_quiet(100);
+    foreach (list[i]) begin
+      reg_expect(key_address(list[i]), 32'd0, "key after core reset");
+      reg_expect(context_address(list[i], 0), 32'd0, "context after core reset");
+      reg_expect(context_address(list[i], 1), 32'd0, "context after core reset");
+      reg_expect(counter_address(list[i], 0), 32'd0, "counter after core reset");
+      reg_expect(counter_address(list[i], 3), 32'd0, "counter after core reset");
+    end
+    check_pool_free("core reset");
+    reg_expect(slice_address(1, S_HOLD_WINDOW), 32'd32, "HOLD_WINDOW after core reset");
+    reg_expect(A_STATUS, 32'd1, "STATUS after the sweep");
+    sb.check_idle("core reset");
+
+    // traffic again, then a second reset with a descriptor offered at the first ready cycle
+    configure(4'd6, 7'd4, 16'd64);
+    list.delete();
+    random_sessions(list, 6, 3);
+    random_traffic(list, 300, 10);
+    wait_cycles(250);
+    core_reset(16, 0.5);
+    new_session(s, 2, -1, 0, 0, 0, 0);
+    for (int n = 0; n < 8; n++) begin
+      send(0, new_packet(build_header(data_fields(s.key, 16'(n), 0)), random_length(), s.peer, 0));
+    end
+    wait_quiet(100);
+    if (s.results != 8) begin
+      fail($sformatf("packets after a core reset: %0d of 8 results", s.results));
+    end
+    settle_and_check("reset_core");
+  endtask
+
+  task automatic test_reset_reg();
+    session_c list [$];
+    session_c s;
+    session_c t;
+    logic [31:0] data;
+    logic [31:0] old_data;
+    bit done;
+    bit old_done;
+    bit held;
+    start(4'd6, 7'd4, 16'd64);
+    random_sessions(list, 8, 3);
+    random_traffic(list, 500, 10);
+
+    // register reset in mid-traffic and mid-access
+    for (int k = 0; k < 6; k++) begin
+      fork
+        reg_access(0, key_address(list[k]), 32'd0, old_data, old_done);
+        begin
+          repeat (1 + 2 * k) @(posedge clk_reg);
+          reg_reset(4 + k, 0.3 * k);
+        end
+      join
+      reg_access(0, key_address(list[k + 1]), 32'd0, data, done);
+      if (!done || data !== list[k + 1].key) begin
+        fail($sformatf("first access after register reset %0d: done %0d data %08h, expected %08h", k, done, data,
+                       list[k + 1].key));
+      end
+    end
+
+    // an access held by egress back-pressure across a register reset
+    new_session(s, 2, -1, 1, 0, 0, 0);
+    new_session(t, 4, -1, 2, 0, 0, 0);
+    wait_sent(20000);
+    egress_stall[1] = 1;
+    for (int n = 0; n < 60; n++) begin
+      send(0, new_packet(build_header(data_fields(s.key, 16'(n), 0)), random_length(), s.peer, 0));
+    end
+    wait_cycles(200);
+    if (ing_ready[0] !== 1'b0) begin
+      fail("setup: channel 0 is not held up by the stalled slice");
+    end
+    fork
+      reg_access(0, key_address(s), 32'd0, old_data, old_done);
+    join_none
+    wait_cycles(100);
+    held = !old_done;
+    if (old_done) begin
+      fail("a table access of a lane stalled by egress back-pressure completed");
+    end
+    reg_reset(5, 0.7);
+    fork
+      reg_access(0, key_address(t), 32'd0, data, done);
+      begin
+        wait_cycles(400);
+        if (done && held) begin
+          fail("a new request completed while the old access was still held by back-pressure");
+        end
+        egress_stall[1] = 0;
+      end
+    join
+    if (!done || data !== t.key) begin
+      fail($sformatf("access after a register reset over a held access: done %0d data %08h, expected %08h", done, data, t.key));
+    end
+
+    // same with a write as the new access
+    egress_stall[1] = 1;
+    for (int n = 0; n < 60; n++) begin
+      send(0, new_packet(build_header(data_fields(s.key, 16'(n), 0)), random_length(), s.peer, 0));
+    end
+    wait_cycles(200);
+    fork
+      reg_access(0, counter_address(s, 0), 32'd0, old_data, old_done);
+    join_none
+    wait_cycles(80);
+    reg_reset(4, 0.1);
+    fork
+      reg_wr(slice_address(2, S_HOLD_WINDOW), 32'd77);
+      begin
+        wait_cycles(300);
+        egress_stall[1] = 0;
+      end
+    join
+    reg_expect(slice_address(2, S_HOLD_WINDOW), 32'd77, "write after a register reset over a held access");
+    set_window(2, 8'd32);
+    settle_and_check("reset_reg");
+  endtask
+
+  // a short random phase of traffic and register accesses
+  task automatic scramble(input session_c list [$], input int cycles);
+    logic [31:0] data;
+    random_traffic(list, cycles / 3, 20);
+    for (int i = 0; i < cycles / 60; i++) begin
+      case ($urandom_range(3))
+        0: reg_rd(A_ID, data);
+        1: reg_rd(counter_address(list[$urandom_range(list.size() - 1)], $urandom_range(3)), data);
+        2: reg_wr(slice_address($urandom_range(3), S_HOLD_WINDOW), 32'd32);
+        default: reg_rd(A_POOL_FREE + 24'($urandom_range(3)), data);
+      endcase
+    end
+  endtask
+
+  // register transfer with a reset in a chosen clk_reg cycle of it
+  task automatic reset_in_transfer(input int which, input int offset, input bit write);
+    logic [31:0] data;
+    bit done;
+    fork
+      reg_access(write, write ? slice_address(3, S_HOLD_WINDOW) : A_ID, 32'd45, data, done);
+      begin
+        repeat (offset) @(posedge clk_reg);
+        #(1.1);
+        fork
+          if (which == 0 || which == 2) begin
+            assert_core_reset();
+            repeat (16) @(posedge clk_core);
+            #(0.05);
+            release_core_reset();
+          end
+          if (which == 1 || which == 2) begin
+            assert_reg_reset();
+            repeat (4) @(posedge clk_reg);
+            #(0.05);
+            release_reg_reset();
+          end
+        join
+      end
+    join
+    if (done && !write && data !== ID_VALUE) begin
+      fail($sformatf("read of ID across reset %0d at cycle %0d returned %08h", which, offset, data));
+    end
+    reg_access(0, A_ID, 32'd0, data, done);
+    if (!done || data !== ID_VALUE) begin
+      fail($sformatf("first read after reset %0d at cycle %0d: done %0d data %08h", which, offset, done, data));
+    end
+    reg_access(0, slice_address(3, S_HOLD_WINDOW), 32'd0, data, done);
+    if (write && data !== 32'd45 && data !== 32'd32) begin
+      fail($sformatf("HOLD_WINDOW written across reset %0d at cycle %0d reads %0d", which, offset, data));
+    end
+    if (which != 1) begin
+      wait_ready(1000, $sformatf("reset %0d in transfer cycle %0d", which, offset));
+    end
+    reg_wr(slice_address(3, S_HOLD_WINDOW), 32'd32);
+    sb.window[3] = 8'd32;
+  endtask
+
+  task automatic test_reset_min();
+    session_c list [$];
+    logic [31:0] data;
+    start(4'd6, 7'd4, 16'd64);
+    random_sessions(list, 6, 2);
+    scramble(list, 900);
+
+    // each reset alone and both together, at minimum length, from a random state
+    core_reset(16, 0.13);
+    wait_ready(1000, "minimum core reset");
+    reg_expect(key_address(list[0]), 32'd0, "key after minimum core reset");
+    list.delete();
+    random_sessions(list, 6, 2);
+    scramble(list, 600);
+    reg_reset(4, 0.9);
+    reg_expect(key_address(list[1]), list[1].key, "key after minimum register reset");
+    scramble(list, 600);
+    fork
+      core_reset(16, 0.31);
+      reg_reset(4, 1.7);
+    join
+    wait_ready(1000, "both resets");
+    reg_expect(A_ID, ID_VALUE, "ID after both resets");
+    reg_expect(key_address(list[1]), 32'd0, "key after both resets");
+    check_pool_free("minimum resets");
+
+    // a reset in every clk_reg cycle of a register transfer
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int which = 0; which < 3; which++) begin
+        if (which < 2 || offset % 2 == 0) begin
+          reset_in_transfer(which, offset, (offset + which) % 2);
+        end
+      end
+    end
+    list.delete();
+    configure(4'd6, 7'd4, 16'd64);
+    random_sessions(list, 6, 2);
+    random_traffic(list, 300, 10);
+    settle_and_check("reset_min");
+  endtask
+
+  task automatic test_reset_phase();
+    session_c list [$];
+    session_c s;
+    logic [31:0] data;
+    bit done;
+    start(4'd6, 7'd4, 16'd64);
+
+    // ingress handshake phases: 0 idle, 1 valid and ready, 2 valid without ready, 3 valid falling
+    for (int which = 0; which < 2; which++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int early = 0; early < 2 - which; early++) begin
+          list.delete();
+          configure(4'd6, 7'd4, 16'd64);
+          new_session(s, 2 * (phase % 4), -1, phase % 4, 0, 0, 0);
+          list.push_back(s);
+          if (phase == 2) begin
+            egress_stall[s.lane / 2] = 1;
+          end
+          if (phase != 0) begin
+            for (int n = 0; n < 80; n++) begin
+              send(0, new_packet(build_header(data_fields(s.key, 16'(n), 0)), random_length(), s.peer, 0));
+            end
+          end
+          if (phase == 3) begin
+            gap_percent[0] = 50;
+          end
+          // wait for the phase, then assert just after or just before the next edge
+          for (int w = 0; w < 2000; w++) begin
+            @(negedge clk_core);
+            #(0.01);
+            if ((phase == 0 && !ing_valid[0] && ing_ready[0] === 1'b1) ||
+                (phase == 1 && ing_valid[0] && ing_ready[0] === 1'b1) ||
+                (phase == 2 && ing_valid[0] && ing_ready[0] === 1'b0 && w > 100) ||
+                (phase == 3 && !ing_valid[0] && presented[0] == null && txq[0].size() > 0)) begin
+              break;
+            end
+          end
+          #(early ? 0.0 : 0.3);
+          if (which == 0) begin
+            assert_core_reset();
+            repeat (16) @(posedge clk_core);
+            #(0.05);
+            release_core_reset();
+          end else begin
+            assert_reg_reset();
+            repeat (4) @(posedge clk_reg);
+            #(0.05);
+            release_reg_reset();
+          end
+          egress_stall[s.lane / 2] = 0;
+          gap_percent[0] = 0;
+          wait_ready(1000);
+          wait_quiet(80);
+          reg_access(0, A_ID, 32'd0, data, done);
+          if (!done || data !== ID_VALUE) begin
+            fail($sformatf("ID read after reset %0d in ingress phase %0d", which, phase));
+          end
+          if (which == 1 && s.results != (phase == 0 ? 0 : 80)) begin
+            fail($sformatf("register reset in ingress phase %0d: %0d of 80 results", phase, s.results));
+          end
+          txq[0].delete();
+        end
+      end
+    end
+
+    // register handshake phases: request raised, request seen, acknowledge high, request fallen, idle
+    for (int which = 0; which < 2; which++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        logic [31:0] value;
+        value = 32'(10 + phase + 5 * which);
+        fork
+          reg_access(1, slice_address(0, S_HOLD_WINDOW), value, data, done);
+          begin
+            case (phase)
+              0: @(posedge reg_req);
+              1: begin
+                @(posedge reg_req);
+                repeat (3) @(posedge clk_reg);
+              end
+              2: @(posedge reg_ack);
+              3: @(negedge reg_req);
+              default: begin
+                @(negedge reg_ack);
+                @(posedge clk_reg);
+              end
+            endcase
+            #(0.4);
+            if (which == 0) begin
+              assert_core_reset();
+              repeat (16) @(posedge clk_core);
+              #(0.05);
+              release_core_reset();
+            end else begin
+              assert_reg_reset();
+              repeat (4) @(posedge clk_reg);
+              #(0.05);
+              release_reg_reset();
+            end
+          end
+        join
+        if (which == 0) begin
+          wait_ready(1000);
+        end
+        reg_access(0, slice_address(0, S_HOLD_WINDOW), 32'd0, data, done);
+        if (!done || (data !== value && data !== 32'd32)) begin
+          fail($sformatf("HOLD_WINDOW after reset %0d in register phase %0d: %0d", which, phase, data));
+        end
+        if (which == 1 && phase >= 2 && data !== value) begin
+          fail($sformatf("a completed write was lost by a register reset in phase %0d", phase));
+        end
+        reg_access(1, slice_address(0, S_HOLD_WINDOW), 32'd32, data, done);
+        reg_access(0, A_ID, 32'd0, data, done);
+        if (!done || data !== ID_VALUE) begin
+          fail($sformatf("ID read after reset %0d in register phase %0d", which, phase));
+        end
+      end
+    end
+    sb.window[0] = 8'd32;
+    configure(4'd6, 7'd4, 16'd64);
+    list.delete();
+    random_sessions(list, 4, 2);
+    random_traffic(list, 200, 10);
+    settle_and_check("reset_phase");
+  endtask
+
+  // main
+  initial begin
+    sb = new();
+    sb.verbose = $test$plusargs("trace");
+    bench_errors = 0;
+    cycle = 0;
+    reg_cycle = 0;
+    next_generation = 6'd0;
+    reg_timeout_cycles = 3000;
+    measuring = 0;
+    last_result_cycle = 0;
+    out_of_reset = 0;
+    core_reset_on = 0;
+    reg_reset_on = 0;
+    core_sweeping = 0;
+    reg_last_ack = 0;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    for (int c = 0; c < 4; c++) begin
+      ing_valid[c] = 1'b0;
+      ing_hdr[c] = '0;
+      ing_meta[c] = '0;
+      egr_ready[c] = 1'b1;
+      presented[c] = null;
+      taken[c] = 0;
+      gap_percent[c] = 0;
+      change_percent[c] = 0;
+      ready_percent[c] = 100;
+      egress_stall[c] = 0;
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    $display("lns_engine_tb: test %s seed %0d clk_core %0.6f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "sequence": test_sequence();
+      "pool": test_pool();
+      "registers": test_registers();
+      "malformed": test_malformed();
+      "backpressure": test_backpressure();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_min": test_reset_min();
+      "reset_phase": test_reset_phase();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench_errors = bench_errors + sb.errors;
+    $display("%s: %0d accepted, %0d results, %0d discarded, %0d replayed, %0d forced, %0d no room, %0d cycles",
+             test_name, sb.accepted, sb.resulted, sb.discarded, sb.replayed_total, sb.forced_total, sb.no_room_total, cycle);
+    if (bench_errors > 0) begin
+      $display("BENCH FAIL %s: %0d checks failed", test_name, bench_errors);
+      $error("%0d checks failed", bench_errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,72 @@
+# Testbench builds and runs: make -f tb/tb.mk bench | xcheck (from the project root)
+
+ROOT ?= $(CURDIR)
+TB_BUILD ?= $(ROOT)/build/tb
+FLOW_HOME ?= /opt/orfs/flow
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+TB_JOBS ?= 8
+PERIOD_NS ?= 0.711111
+
+RTL_PACKAGES := $(ROOT)/rtl/lns_pkg.sv $(wildcard $(ROOT)/rtl/lns_slice_pkg.sv)
+RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard $(ROOT)/rtl/*.sv)) $(ROOT)/sim/fakeram7_64x256.sv
+
+# The kit's SRAM models OR a write into the old word. The copies in the build
+# folder write the word, as the macros do.
+KIT_RAMS := $(TB_BUILD)/kit/fakeram_256x128.v $(TB_BUILD)/kit/fakeram_256x64.v
+KIT_CELLS := $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+ENGINE_RUNS := $(shell sed -n 's/^engine *//p' $(ROOT)/tb/runs.txt | cut -d'|' -f1)
+SLICE_RUNS := $(shell sed -n 's/^slice *//p' $(ROOT)/tb/runs.txt | cut -d'|' -f1)
+
+# the compiler cache, where installed, keeps rebuilds of the design short
+export OBJCACHE ?= $(shell command -v ccache)
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --timescale 1ns/1ps -j $(TB_JOBS) --build-jobs $(TB_JOBS)
+
+.PHONY: bench bench-engine bench-slice xcheck
+
+$(TB_BUILD)/kit/%.v: $(KIT_VERILOG)/%.v
+	mkdir -p $(dir $@)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
+
+$(TB_BUILD)/engine/lns_engine_tb: $(RTL_FILES) $(KIT_RAMS) $(ROOT)/tb/lns_ref_pkg.sv $(ROOT)/tb/lns_engine_tb.sv
+	mkdir -p $(TB_BUILD)/engine
+	verilator $(VERILATOR_FLAGS) --Mdir $(TB_BUILD)/engine/obj --top-module lns_engine_tb -o $@ \
+	  $(RTL_FILES) $(KIT_RAMS) $(KIT_CELLS) $(ROOT)/tb/lns_ref_pkg.sv $(ROOT)/tb/lns_engine_tb.sv
+
+$(TB_BUILD)/slice/lns_slice_tb: $(RTL_FILES) $(KIT_RAMS) $(ROOT)/tb/lns_ref_pkg.sv $(ROOT)/tb/lns_slice_tb.sv
+	mkdir -p $(TB_BUILD)/slice
+	verilator $(VERILATOR_FLAGS) --Mdir $(TB_BUILD)/slice/obj --top-module lns_slice_tb -o $@ \
+	  $(RTL_FILES) $(KIT_RAMS) $(KIT_CELLS) $(ROOT)/tb/lns_ref_pkg.sv $(ROOT)/tb/lns_slice_tb.sv
+
+# every run, each with its log; a run passes when its last line is BENCH PASS
+bench-engine: $(TB_BUILD)/engine/lns_engine_tb
+	@failed=0; for run in $(ENGINE_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(TB_BUILD)/engine/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
+	  $< $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); grep FIGURE $$log; \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS engine $$args"; else echo "FAIL engine $$args ($$log)"; failed=1; fi; \
+	done; exit $$failed
+
+bench-slice: $(TB_BUILD)/slice/lns_slice_tb
+	@failed=0; for run in $(SLICE_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(TB_BUILD)/slice/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
+	  $< $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); grep FIGURE $$log; \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS slice $$args"; else echo "FAIL slice $$args ($$log)"; failed=1; fi; \
+	done; exit $$failed
+
+bench:
+	@status=0; $(MAKE) -f $(ROOT)/tb/tb.mk bench-engine || status=1; \
+	$(MAKE) -f $(ROOT)/tb/tb.mk bench-slice || status=1; exit $$status
+
+# four-state run in the simulator, memories and flops starting unknown
+xcheck: $(KIT_RAMS)
+	mkdir -p $(TB_BUILD)/xcheck
+	cd $(TB_BUILD)/xcheck && poppy sim --threads 4 --timescale 1ns/1ps --top lns_xcheck_tb --seed 1 \
+	  $(RTL_FILES) $(KIT_RAMS) $(KIT_CELLS) $(ROOT)/tb/lns_xcheck_tb.sv > xcheck.log 2>&1; \
+	  status=$$?; tail -n 3 xcheck.log; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 xcheck.log)" != "XCHECK PASS" ]; then echo "FAIL xcheck"; exit 1; fi
