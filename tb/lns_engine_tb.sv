@@ -532,6 +532,25 @@ module lns_engine_tb;
     return table_address(s.lane / 2, s.lane % 2, TBL_COUNTER, s.bucket, s.way, word);
   endfunction
 
+  // a way of the key's bucket that no live session holds, the wanted one if it is free
+  function automatic int free_way(logic [31:0] key, int way);
+    for (int k = 0; k < WAYS; k++) begin
+      bit taken;
+      taken = 0;
+      foreach (sb.sessions[i]) begin
+        if (!sb.sessions[i].dead && sb.sessions[i].installed_now() && sb.sessions[i].lane == key_lane(key) &&
+            sb.sessions[i].bucket == key_bucket(key) && sb.sessions[i].way == (way + k) % WAYS) begin
+          taken = 1;
+        end
+      end
+      if (!taken) begin
+        return (way + k) % WAYS;
+      end
+    end
+    fail($sformatf("no free way for key %08h", key));
+    return way;
+  endfunction
+
   // install: context first, then the key
   task automatic install(output session_c s, input logic [31:0] key, input int way, input bit sequenced,
                          input logic [15:0] expected, input bit check_peer, input int channel);
@@ -556,6 +575,7 @@ module lns_engine_tb;
                              input bit check_peer, input int channel);
     logic [31:0] key;
     key = find_key(lane, bucket);
+    way = free_way(key, way);
     install(s, key, way, sequenced, 16'($urandom), check_peer, channel);
   endtask
 
