@@ -234,9 +234,23 @@ begin
   credit_return := credit_return + 1;
 end;
 
+function candidate(s : slot_t; stale : boolean) : boolean;
+begin
+  return pool[s].valid & !pool[s].in_flight & pool[s].stale = stale;
+end;
+
+function lowest(s : slot_t; stale : boolean) : boolean;
+begin
+  return candidate(s, stale)
+    & !exists t : slot_t do t != s & candidate(t, stale) & lower(pool[t].ns, pool[s].ns) end;
+end;
+
 procedure send_replay(s : slot_t; forced : boolean);
 var d : desc_t;
 begin
+  if forced then
+    assert lowest(s, pool[s].stale) "forced release passes a lower held packet";
+  end;
   pool[s].in_flight := true;
   pool[s].forced := forced;
   undefine d;
@@ -344,17 +358,6 @@ begin
       forces[i] := true;
     end;
   end;
-end;
-
-function candidate(s : slot_t; stale : boolean) : boolean;
-begin
-  return pool[s].valid & !pool[s].in_flight & pool[s].stale = stale;
-end;
-
-function lowest(s : slot_t; stale : boolean) : boolean;
-begin
-  return candidate(s, stale)
-    & !exists t : slot_t do t != s & candidate(t, stale) & lower(pool[t].ns, pool[s].ns) end;
 end;
 
 startstate
@@ -511,6 +514,8 @@ begin
     held := held - 1;
   elsif n = 0 | lane[0].forced then
     cover "forced past a gap" n > 0;
+    cover "forced past a packet held after the choice"
+      exists t : slot_t do candidate(t, false) & t != lane[0].slot & pool[t].ns < n end;
     m.answer := ANSWER_DELIVER;
     m.counted := true;
     held := held - 1;

@@ -4,16 +4,18 @@
 -- sequential result.
 --
 -- Ns takes two values, which gives the deliver and hold classes of the
--- sequence check. The other classes are covered by the message model.
+-- sequence check, and replays are never forced. The other classes are
+-- covered by the message model.
 
 const
   WAYS : 2;
+  KEYS : 2;
   NS_RANGE : 2;
   OUT_DEPTH : 1;
 
 type
   way_t : scalarset(WAYS);
-  key_t : 0..1;
+  key_t : 0..KEYS;
   ns_t : 0..NS_RANGE-1;
   bit_t : 0..1;
   stage_t : 0..3;
@@ -39,19 +41,19 @@ type
 
   op_t : record
     kind : kind_t;
+    key : key_t;
     ns : ns_t;
-    forced : boolean;
     way : way_t;
     word : bit_t;
-    data : bit_t;
+    data : key_t;
     hit : boolean;
     hash_read : hash_word_t;
     ctx_read : ctx_t;
     cnt_read : cnt_t;
     outcome : outcome_t;
-    value : bit_t;
+    value : key_t;
     expect_outcome : outcome_t;
-    expect_value : bit_t;
+    expect_value : key_t;
     tag : boolean;
   end;
 
@@ -108,13 +110,13 @@ begin
   return is_register_kind(o.kind);
 end;
 
--- L0 compare: software keeps keys of one bucket distinct
+-- L0 compare: software keeps the keys of one bucket distinct
 procedure lookup(var o : op_t; h : hash_word_t);
 begin
   if o.kind = PACKET then
     o.hit := false;
     for w : way_t do
-      if h[w] = 1 then
+      if h[w] = o.key then
         o.hit := true;
         o.way := w;
       end;
@@ -150,11 +152,12 @@ begin
     end;
   case REPLAY:
     if !o.hit then
+      cover "replay of a removed session" true;
       o.outcome := ANSWER_STALE;
     else
       write_ctx := true;
       write_cnt := true;
-      if o.ns = c.expected | o.forced then
+      if o.ns = c.expected then
         o.outcome := ANSWER_DELIVER;
         c.expected := (o.ns + 1) % NS_RANGE;
         n.packets := (n.packets + 1) % 4;
@@ -180,6 +183,7 @@ begin
       s := n;
       o.value := n.packets % 2;
     else
+      cover "snapshot differs from counter" s.packets / 2 != n.packets / 2;
       o.value := s.packets / 2;
     end;
   case CNT_WRITE:
@@ -279,10 +283,12 @@ begin
   -- a stall is decided for the whole slot before it starts
   stalled := stalled_next();
   if stalled then
+    cover "stall with a result register loaded" stage_valid[2] & (result_ctx_valid | result_cnt_valid);
     return;
   end;
 
   if entering then
+    cover "packet right after a key write" o.kind = PACKET & stage_valid[2] & stage[2].kind = KEY_WRITE;
     enter(o);
   end;
 
@@ -305,11 +311,16 @@ begin
       c := stage[2].ctx_read;
       n := stage[2].cnt_read;
       if result_ctx_valid & result_way = stage[2].way then
+        cover "context forwarded" stage[2].kind = PACKET;
+        cover "context forwarded to a register read" stage[2].kind = CTX_READ;
         c := result_ctx;
       end;
       if result_cnt_valid & result_way = stage[2].way then
+        cover "counter forwarded" stage[2].kind = PACKET;
+        cover "counter write merges a forwarded count" stage[2].kind = CNT_WRITE;
         n := result_cnt;
       end;
+      cover "other way not forwarded" (result_ctx_valid | result_cnt_valid) & result_way != stage[2].way;
     else
       undefine c;
       undefine n;
@@ -434,23 +445,24 @@ begin
   tag_in := false;
 end;
 
--- clock, with a free egress ready in every cycle
+-- Egress ready is free and sampled in cycle B. A pop in cycle A could only
+-- come in a stalled slot, where it changes nothing before cycle B.
 procedure clock(ready : boolean; entering : boolean; o : op_t);
 begin
   if cycle_b then
     work_b();
+    if ready & out_count > 0 then
+      out_pop();
+    end;
   else
     work_a(entering, o);
   end;
   cycle_b := !cycle_b;
-  if ready & out_count > 0 then
-    out_pop();
-  end;
 end;
 
 ruleset ready : boolean do
   rule "clock"
-    true
+    cycle_b | !ready
   ==>
   var o : op_t;
   begin
@@ -459,22 +471,23 @@ ruleset ready : boolean do
   end;
 
   -- descriptors
-  ruleset ns : ns_t do
+  ruleset key : 1..KEYS; ns : ns_t do
     rule "slot takes a packet"
-      !cycle_b & may_enter_descriptor()
+      !cycle_b & !ready & may_enter_descriptor()
     ==>
     var o : op_t;
     begin
       undefine o;
       o.kind := PACKET;
+      o.key := key;
       o.ns := ns;
       clock(ready, true, o);
     end;
   end;
 
-  ruleset way : way_t; ns : ns_t; forced : boolean do
+  ruleset way : way_t; ns : ns_t do
     rule "slot takes a replay"
-      !cycle_b & may_enter_descriptor()
+      !cycle_b & !ready & may_enter_descriptor()
     ==>
     var o : op_t;
     begin
@@ -482,19 +495,19 @@ ruleset ready : boolean do
       o.kind := REPLAY;
       o.way := way;
       o.ns := ns;
-      o.forced := forced;
       clock(ready, true, o);
     end;
   end;
 
   -- register accesses; writes to counters go to word 1 only
-  ruleset way : way_t; kind : kind_t; word : bit_t; data : bit_t do
+  ruleset way : way_t; kind : kind_t; word : bit_t; data : key_t do
     rule "slot takes a register access"
-      !cycle_b & may_enter_descriptor() & !register_busy & is_register_kind(kind)
-      & (kind != CNT_READ -> word = 0)
+      !cycle_b & !ready & may_enter_descriptor() & !register_busy & is_register_kind(kind)
+      & (kind != CNT_READ & kind != CNT_WRITE -> word = 0)
       & (kind = CNT_WRITE -> word = 1)
       & (!writes(kind) -> data = 0)
-      & (kind = KEY_WRITE & data != 0 -> forall w : way_t do w = way | ghost_hash[w] = 0 end)
+      & (kind != KEY_WRITE -> data <= 1)
+      & (kind = KEY_WRITE & data != 0 -> forall w : way_t do w = way | ghost_hash[w] != data end)
     ==>
     var o : op_t;
     begin
@@ -512,9 +525,40 @@ ruleset ready : boolean do
   end;
 end;
 
+-- Work left in the lane: it is 0 only when the lane is drained. A register
+-- access that the lane no longer holds would never complete, so it weighs
+-- more than anything can remove.
+function backlog() : 0..20;
+var n : 0..20;
+begin
+  n := out_count;
+  for i : stage_t do
+    if stage_valid[i] then
+      n := n + 4 - i;
+    end;
+  end;
+  if register_busy & !exists i : stage_t do stage_valid[i] & is_register(stage[i]) end then
+    n := n + 10;
+  end;
+  return n;
+end;
+
+-- Deadlock: a slot with nothing offered and egress ready must reduce the
+-- backlog, so the lane drains from every state. Its successor is reachable
+-- through the clock rules too, so it adds no states.
+rule "slot without input drains"
+  !cycle_b
+==>
+var before : 0..20; o : op_t;
+begin
+  before := backlog();
+  undefine o;
+  clock(false, false, o);
+  clock(true, false, o);
+  assert before = 0 | backlog() < before "lane makes no progress";
+end;
+
 invariant "tables match sequential model when idle"
   (exists i : stage_t do stage_valid[i] end)
   | (hash = ghost_hash & ctx = ghost_ctx & cnt = ghost_cnt & snapshot = ghost_snapshot);
 
-liveness "lane drains"
-  !cycle_b & out_count = 0 & !register_busy & forall i : stage_t do !stage_valid[i] end;
