@@ -50,5 +50,5 @@ each step are in tools/README.rst.
   buffered down its channel.
 - CI does not yet run the layout flow, the floorplan check or the top's early
   sign-off, which needs the slice's views.
-- The Murphi models (model/) are being written and were not run to completion.
+- The Murphi models (make model) pass: lns_messages 4,443,940 states in 96 s, lns_pipeline 9,637,136 states in 71 s. Their findings are not yet folded into the specification.
 - Scan stitching, clock trees, routing and the whole sign-off are next.
