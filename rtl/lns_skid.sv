@@ -1,7 +1,10 @@
 // Two-entry skid buffer: registered ready towards the sender, registered
-// valid and data towards the receiver. Both data registers sit behind clock
-// gates, because ASAP7 flops have no enable and a multiplexer per bit costs
-// more than the gate.
+// valid and data towards the receiver. The spare register sits behind a clock
+// gate that opens whenever the spare is empty and data is offered, so the
+// receiver's ready never reaches a gate's enable. The output register holds
+// by a multiplexer instead of a gate, because its load depends on that ready,
+// which arrives late from the far side of a boundary and a gate's enable is
+// checked against the early clock at the gate.
 module lns_skid #(
   parameter int WIDTH = 8
 ) (
@@ -23,13 +26,12 @@ module lns_skid #(
   logic             give;
   logic             out_load;
   logic             spare_load;
-  logic             out_clk;
   logic             spare_clk;
 
   assign take = in_valid & in_ready;
   assign give = out_valid & out_ready;
   assign out_load = (!out_valid | give) & (spare_valid | take);
-  assign spare_load = take & out_valid & !give;
+  assign spare_load = in_valid & !spare_valid;
 
   // output register
   always_ff @(posedge clk) begin
@@ -40,15 +42,10 @@ module lns_skid #(
     end
   end
 
-  lns_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(out_load),
-    .test_mode(test_mode),
-    .gated_clk(out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data <= spare_valid ? spare_data : in_data;
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
   end
 
   // spare entry, filled when the output is held
