@@ -229,7 +229,7 @@ proc build_macro_clock_paths {channel_master floor_master group_x group_y} {
     $channel_buffer setPlacementStatus FIRM
 
     set floor_buffer [odb::dbInst_create $block $floor_master "macro_clock_floor_$count"]
-    set floor_net [odb::dbNet_create $block "macro_clock_floor_$count"]
+    set floor_net [odb::dbNet_create $block "macro_clock_floor_${count}_net"]
     $floor_net setSigType CLOCK
     [$floor_buffer findITerm A] connect [lindex $nets 0]
     [$floor_buffer findITerm Y] connect $floor_net

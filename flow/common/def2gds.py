@@ -10,6 +10,23 @@ import sys
 import pya
 
 
+def via_cell_names(layout, top):
+    """Cells that the DEF's own vias make: those not placed as instances of the DEF's components."""
+    component_masters = set()
+    with open(def_file) as stream:
+        in_components = False
+        for line in stream:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("- "):
+                component_masters.add(line.split()[2])
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and cell.name not in component_masters:
+            yield cell.name
+
+
 def main():
     lefs = lefs_text.split()
     cell_gds = gds.split()
@@ -25,16 +42,14 @@ def main():
     layout.read(def_file, options)
     top = layout.top_cell()
 
-    # The DEF reader gives each cell its LEF abstract. Those that the cell
-    # libraries hold are emptied and filled again from them by name. The
-    # vias that the reader built from the DEF stay as they are.
-    library_cells = set()
-    for path in cell_gds:
-        library = pya.Layout()
-        library.read(path)
-        library_cells.update(cell.name for cell in library.each_cell())
+    # The DEF reader gives each cell its LEF abstract. Every cell but the
+    # vias that the reader built from the DEF is emptied, and those that the
+    # cell libraries hold are filled again from them by name. A cell with no
+    # layout, such as an SRAM of the kit, stays empty: its abstract's
+    # blockages are no drawn metal, and the DRC deck would read them as such.
+    via_cells = set(via_cell_names(layout, top))
     for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and cell.name in library_cells:
+        if cell.cell_index() != top.cell_index() and cell.name not in via_cells:
             cell.clear()
     for path in cell_gds:
         layout.read(path)

@@ -29,6 +29,9 @@ if {[llength [info procs post_global_placement]]} {
 }
 
 # electrical repair
+# Each input port drives a buffer beside its pin, so the logic behind a port
+# sees one known driver, as the level above assumes.
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -71,6 +71,12 @@ for {set pass 2} {$violations > 0 && $pass <= $route_passes} {incr pass} {
 }
 
 # fillers
+# The blockages that kept cells out of the macro channels go first, so that
+# fillers join the wells of the channel clock buffers to the taps at the row
+# ends.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $filler_masters
 check_placement -verbose
 report_utilization route

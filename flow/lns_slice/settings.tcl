@@ -5,12 +5,17 @@ set design lns_slice
 # outline
 set target_utilization 62.0
 set repair_allowance 0.05
-set column_height 126.0
+# The counter macro stands 0.96 um below its context macro: abutting, the
+# router could not leave the counter's top pin on M4 beside the context
+# macro's edge. The gap is a whole number of M4 tracks.
+set column_height 126.96
 set min_channel_width 18.0
 
-# The band holds nearly all the logic and all horizontal wiring. 40.5 um is the
-# most that still leaves the top a 140 um spine at 1.2:1 with the slice at 62%.
-set port_band_height 40.5
+# The band holds nearly all the logic and all horizontal wiring. At 40.5 um
+# the first route overflowed by 12,000 tracks along the lanes' datapaths and
+# the router left 123 violations there. At 50 um the channels narrow to about
+# 20 um, and the top widens its spine's ends to keep 1.2:1.
+set port_band_height 50.0
 
 set die_margin_bottom 1.08
 
