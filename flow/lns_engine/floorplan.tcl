@@ -11,13 +11,19 @@ link_design $design
 read_sdc $::env(SDC_FILE)
 
 # outline
-# The width is two slices and the channel between them. The height follows from
-# the aspect ratio, and what the slices leave of it is the spine.
+# The height is two slices and the spine at its least, the width follows from
+# the aspect ratio, and whichever of the two the slices bind sets the other.
+# Width left over beside the slices goes equally to the west and east ends,
+# where it widens the spine's ingress and egress ends.
 set slice_master [[ord::get_db] findMaster lns_slice]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
-set die_width [snap_up [expr {2 * $slice_width + $slice_channel + 2 * $die_margin}] $outline_step]
-set die_height [snap_up [expr {$die_width / $aspect_ratio}] $die_margin]
+set die_height [expr {max(2 * $slice_height + $min_spine_height + 2 * $die_margin,
+  (2 * $slice_width + $slice_channel + 2 * $die_margin) / $aspect_ratio)}]
+set die_height [snap_up $die_height $die_margin]
+set die_width [snap_up [expr {$die_height * $aspect_ratio}] $outline_step]
+set end_width [snap_down [expr {($die_width - 2 * $die_margin - 2 * $slice_width - $slice_channel) / 2}] $outline_step]
+set west_slice_x [expr {$die_margin + $end_width}]
 set spine_bottom [expr {$die_margin + $slice_height}]
 set spine_top [expr {$die_height - $die_margin - $slice_height}]
 set spine_height [expr {$spine_top - $spine_bottom}]
@@ -25,8 +31,8 @@ if {$spine_height < $min_spine_height} {
   error [format "floorplan: spine of %.1f um is below %.1f um" $spine_height $min_spine_height]
 }
 lassign [netlist_area] cell_area macro_area
-puts [format "outline: die %.3f x %.3f um (%.3f:1), slice %.3f x %.3f um, spine %.3f um, cells %.0f um2 (scan)" \
-  $die_width $die_height [expr {$die_width / $die_height}] $slice_width $slice_height $spine_height $cell_area]
+puts [format "outline: die %.3f x %.3f um (%.3f:1), slice %.3f x %.3f um, spine %.3f um, ends %.3f um, cells %.0f um2 (scan)" \
+  $die_width $die_height [expr {$die_width / $die_height}] $slice_width $slice_height $spine_height $end_width $cell_area]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -36,7 +42,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # slices
 # North slices stand R0 and south ones MX, so that every slice's pin edge faces
 # the spine and the lanes keep their west-to-east order.
-set east_slice_x [expr {$die_margin + $slice_width + $slice_channel}]
+set east_slice_x [expr {$west_slice_x + $slice_width + $slice_channel}]
 foreach inst [block_macros] {
   set name [$inst getName]
   if {[[$inst getMaster] getName] ne "lns_slice"} {
@@ -45,7 +51,7 @@ foreach inst [block_macros] {
   if {![regexp {u_slice(\d+)$} $name -> slice]} {
     error "floorplan: slice $name has no index"
   }
-  set x [expr {$slice % 2 == 0 ? $die_margin : $east_slice_x}]
+  set x [expr {$slice % 2 == 0 ? $west_slice_x : $east_slice_x}]
   if {$slice < 2} {
     place_macro -macro_name $name -location [list $x $spine_top] -orientation R0 -exact
   } else {
@@ -110,7 +116,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # The channels between slices hold no cells: their row pieces and taps go, and
 # a blockage keeps repair and legalization out.
-set channel_x0 [dbu [expr {$die_margin + $slice_width}]]
+set channel_x0 [dbu [expr {$west_slice_x + $slice_width}]]
 set channel_x1 [dbu $east_slice_x]
 set spine_y0 [dbu $spine_bottom]
 set spine_y1 [dbu $spine_top]
@@ -132,7 +138,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "floorplan: $channel_rows row pieces removed from the channels between slices"
 foreach y_range [list [list $die_margin $spine_bottom] [list $spine_top [expr {$die_height - $die_margin}]]] {
-  create_blockage -region [list [expr {$die_margin + $slice_width}] [lindex $y_range 0] $east_slice_x [lindex $y_range 1]]
+  create_blockage -region [list [expr {$west_slice_x + $slice_width}] [lindex $y_range 0] $east_slice_x [lindex $y_range 1]]
 }
 add_short_row_taps $tap_master $tap_distance
 
@@ -218,10 +224,11 @@ foreach channel $egress_order {
     set y [expr {$box_y1 - $row_height - ($bit % $rows_per_column) * $egress_row_step * $row_height}]
     set x [expr {$box_x1 - ($column + 1) * $egress_column_pitch}]
     foreach kind {out spare} offset {0.0 1.4} {
-      set inst [$block findInst [format {%su_skid.%s_data\[%d\]$_DFF_P_} $prefix $kind $bit]]
-      if {$inst eq "NULL"} {
-        error "floorplan: egress $channel has no $kind flop $bit"
+      set cells [get_cells -quiet [format {%su_skid.%s_data\[%d\]$_DFF*} $prefix $kind $bit]]
+      if {[llength $cells] != 1} {
+        error "floorplan: egress $channel has [llength $cells] $kind flops $bit"
       }
+      set inst [$block findInst [get_full_name $cells]]
       set_in_row $inst [expr {$x + $offset}] $y
       incr placed_flops
     }

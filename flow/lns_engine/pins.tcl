@@ -4,7 +4,7 @@
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set spine_range [format "%.3f-%.3f" $spine_bottom $spine_top]
-set channel_range [format "%.3f-%.3f" [expr {$die_margin + $slice_width}] $east_slice_x]
+set channel_range [format "%.3f-%.3f" [expr {$west_slice_x + $slice_width}] $east_slice_x]
 
 set ingress_ports [get_ports {ing*}]
 set north_ports [get_ports {clk_core clk_reg rst_core_n rst_reg_n reg_* scan_* test_mode}]

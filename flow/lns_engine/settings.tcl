@@ -11,7 +11,9 @@ set min_spine_height 140.0
 
 # macros
 set macro_halo 2.0
-set pool_channel 24.0
+# At 24 um the router left 70 violations at the read-data pins of banks 2
+# and 3, once a multiplexer of the egress skid buffer stood behind each bit.
+set pool_channel 30.0
 set egress_room 50.0
 set pool_columns {{2} {0} {1} {3}}
 set egress_order {1 0 2 3}
