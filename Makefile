@@ -24,6 +24,7 @@ help:
 	@echo "         early-slice early-engine signoff-sources ci"
 	@echo "         layout: floorplan-slice place-slice groute-slice views-slice floorplan-engine place-engine"
 	@echo "         checks: gate-slice gate-engine check-floorplan slvt-share"
+	@echo "         sign-off: signoff (both levels and the own checks), handoff"
 
 # synthesis
 synth: synth-slice synth-engine
@@ -72,10 +73,27 @@ gate-slice: route-slice
 	$(call flow_gate,lns_slice,$(SLICE_DIR)/route.odb,constraints/lns_slice.func.sdc,constraints/lns_slice.shift.sdc,1,1,$(SLICE_DIR)/reports/route_drc.rpt,$(SLICE_DIR)/final_slow.spef,$(SLICE_DIR)/final_fast.spef)
 
 gate-engine: route-engine
-	$(call flow_gate,lns_engine,$(ENGINE_DIR)/route.odb,constraints/lns_engine.func.sdc,constraints/lns_engine.shift.sdc,1,1,$(ENGINE_DIR)/reports/route_drc.rpt,$(ENGINE_DIR)/lns_engine_slow.spef,$(ENGINE_DIR)/lns_engine_fast.spef)
+	$(call flow_gate,lns_engine,$(ENGINE_DIR)/route.odb,constraints/lns_engine.func.sdc,constraints/lns_engine.shift.sdc,1,1,$(ENGINE_DIR)/reports/route_drc.rpt,$(ENGINE_DIR)/final_slow.spef,$(ENGINE_DIR)/final_fast.spef)
 
 slvt-share: $(SLICE_DIR)/synth.v $(ENGINE_DIR)/synth.v
 	python3 $(CHECKS_DIR)/slvt_share.py $(ENGINE_DIR)/synth.v $(SLICE_DIR)/synth.v:4
+
+# Whole sign-off of both levels from their routed GDS, then the project's own
+# checks. Every part runs, and the target fails at the end if one failed.
+SIGNOFF_PARTS := signoff-slice signoff-engine flat-timing clock-insertion ir-sum scan-shift slvt-share check-floorplan
+.PHONY: signoff signoff-slice signoff-engine
+
+signoff-slice: $(SLICE_DIR)/final.gds $(SLICE_DIR)/lns_slice.lef
+	signoff run signoff/lns_slice.toml --out $(BUILD)/signoff/lns_slice
+
+signoff-engine: $(ENGINE_DIR)/final.gds
+	signoff run signoff/lns_engine.toml --out $(BUILD)/signoff/lns_engine
+
+signoff: synth
+	@failed=""; for part in $(SIGNOFF_PARTS); do \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; done; \
+	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	  echo "make signoff: every part passed"
 
 ci: lint eqcheck-slice eqcheck-engine gate-slice gate-engine check-floorplan \
   early-slice early-engine slvt-share signoff-sources

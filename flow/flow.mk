@@ -56,7 +56,7 @@ place-engine: $(ENGINE_BUILD)/place.odb
 groute-engine: $(ENGINE_BUILD)/groute.rpt
 cts-engine: $(ENGINE_BUILD)/cts.odb
 route-engine: $(ENGINE_BUILD)/route.odb
-gds-engine: $(ENGINE_BUILD)/lns_engine.gds
+gds-engine: $(ENGINE_BUILD)/final.gds
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_SCRIPTS)
 	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/lns_slice/floorplan.tcl,floorplan,$<,$(SLICE_SDC))
@@ -92,20 +92,18 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def $(FLOW_DIR)/common/def2gds.py
 	  > $(SLICE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/gds.log; exit 1; }
 	@tail -1 $(SLICE_BUILD)/logs/gds.log
 
-$(SLICE_BUILD)/lns_slice.gds: $(SLICE_BUILD)/final.gds
-	cp $< $@
-
 # Each timing view is written in a session of its own, with only its corner
-# loaded, so that no corner's delays leak into another's view. Until the
-# routed slice is clean enough to extract, the views come from the slice with
-# its clock tree built and parasitics estimated from placement
-# (VIEW_STAGE=route takes the routed database and its extraction).
-VIEW_STAGE ?= cts
+# loaded, so that no corner's delays leak into another's view. The views come
+# from the routed slice and its extraction. VIEW_STAGE=cts takes the slice
+# with its clock tree and parasitics estimated from placement, for a top
+# that starts before the slice is routed.
+VIEW_STAGE ?= route
+VIEW_SPEF = $(if $(filter route,$(VIEW_STAGE)),SPEF=$(SLICE_BUILD)/final.spef)
 $(SLICE_BUILD)/lns_slice.lef: $(SLICE_BUILD)/$(VIEW_STAGE).odb
-	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/lns_slice/abstract.tcl,abstract,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),VIEW=lef STAGE=$(VIEW_STAGE) CORNERS=slow)
+	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/common/abstract.tcl,abstract,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),$(SLICE_STAGE_ENV) VIEW=lef STAGE=$(VIEW_STAGE) CORNERS=slow)
 
 $(SLICE_BUILD)/lns_slice_%.lib: $(SLICE_BUILD)/$(VIEW_STAGE).odb $(if $(filter route,$(VIEW_STAGE)),$(SLICE_BUILD)/final.spef)
-	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/lns_slice/abstract.tcl,abstract_$*,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),VIEW=lib STAGE=$(VIEW_STAGE) CORNERS=$*)
+	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/common/abstract.tcl,abstract_$*,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),$(SLICE_STAGE_ENV) VIEW=lib STAGE=$(VIEW_STAGE) CORNERS=$* $(VIEW_SPEF))
 
 $(ENGINE_BUILD)/floorplan.odb: $(ENGINE_BUILD)/synth.v $(ENGINE_SDC) $(SLICE_VIEWS) $(ENGINE_SCRIPTS)
 	$(call run_layout,$(ENGINE_BUILD),$(FLOW_DIR)/lns_engine/floorplan.tcl,floorplan,$<,$(ENGINE_SDC),$(ENGINE_VIEW_ENV))
@@ -129,11 +127,11 @@ $(ENGINE_BUILD)/route.odb: $(ENGINE_BUILD)/cts.odb
 # cells that the DEF's own vias make.
 ENGINE_GDS_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(LEF_DIR)/fakeram7_64x256.lef $(SLICE_BUILD)/lns_slice.lef
-$(ENGINE_BUILD)/lns_engine.gds: $(ENGINE_BUILD)/route.odb $(SLICE_BUILD)/lns_slice.gds
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/route.odb $(SLICE_BUILD)/final.gds
 	sed 's,<lef-files>.*</lef-files>,$(foreach lef,$(ENGINE_GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>),g' \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(ENGINE_BUILD)/klayout.lyt
-	klayout -zz -rd design_name=lns_engine -rd in_def=$(ENGINE_BUILD)/route.def \
-	  -rd in_files="$(GDS_CELLS) $(SLICE_BUILD)/lns_slice.gds" -rd seal_file="" -rd out_file=$@ \
+	klayout -zz -rd design_name=lns_engine -rd in_def=$(ENGINE_BUILD)/final.def \
+	  -rd in_files="$(GDS_CELLS) $(SLICE_BUILD)/final.gds" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(ENGINE_BUILD)/klayout.lyt -rd layer_map="" -rd allow_empty='fakeram.*' \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/gds.log; exit 1; }
 
@@ -157,3 +155,33 @@ pictures: $(SLICE_BUILD)/groute.rpt $(ENGINE_BUILD)/groute.rpt
 check-floorplan: $(SLICE_BUILD)/place.odb $(ENGINE_BUILD)/place.odb
 	env BUILD_DIR=$(SLICE_BUILD) LEVEL=lns_slice $(PNR) -exit -no_init $(FLOW_DIR)/check/floorplan_check.tcl
 	env BUILD_DIR=$(ENGINE_BUILD) LEVEL=lns_engine $(ENGINE_VIEW_ENV) $(PNR) -exit -no_init $(FLOW_DIR)/check/floorplan_check.tcl
+
+# hand-off views of both levels: GDS, abstract LEF, Liberty for each corner,
+# netlist, SPEF for each corner and the SDC of each mode
+ENGINE_VIEWS := $(ENGINE_BUILD)/lns_engine.lef $(foreach corner,slow fast typical,$(ENGINE_BUILD)/lns_engine_$(corner).lib)
+ENGINE_STAGE_ENV = $(ENGINE_VIEW_ENV) BLOCK_SETTINGS=$(FLOW_DIR)/lns_engine/settings.tcl \
+  BLOCK_LIBS_TYPICAL=$(SLICE_BUILD)/lns_slice_typical.lib
+HANDOFF_DIR := $(BUILD_ROOT)/handoff
+
+$(ENGINE_BUILD)/lns_engine.lef: $(ENGINE_BUILD)/route.odb
+	$(call run_layout,$(ENGINE_BUILD),$(FLOW_DIR)/common/abstract.tcl,abstract,$(ENGINE_BUILD)/synth.v,$(ENGINE_SDC),$(ENGINE_STAGE_ENV) VIEW=lef STAGE=route CORNERS=slow)
+
+# The typical view reads the slow corner's extraction, since the kit has one
+# set of extraction rules.
+$(ENGINE_BUILD)/lns_engine_%.lib: $(ENGINE_BUILD)/route.odb
+	$(call run_layout,$(ENGINE_BUILD),$(FLOW_DIR)/common/abstract.tcl,abstract_$*,$(ENGINE_BUILD)/synth.v,$(ENGINE_SDC),$(ENGINE_STAGE_ENV) VIEW=lib STAGE=route CORNERS=$* SPEF=$(ENGINE_BUILD)/final_slow.spef)
+
+.PHONY: handoff
+handoff: $(SLICE_FINAL) $(SLICE_BUILD)/final.gds $(SLICE_VIEWS) $(ENGINE_BUILD)/final.gds $(ENGINE_VIEWS)
+	@for level in lns_slice lns_engine; do mkdir -p $(HANDOFF_DIR)/$$level; done
+	cp $(SLICE_BUILD)/final.gds $(HANDOFF_DIR)/lns_slice/lns_slice.gds
+	cp $(SLICE_BUILD)/final.v $(HANDOFF_DIR)/lns_slice/lns_slice.v
+	cp $(SLICE_VIEWS) $(HANDOFF_DIR)/lns_slice/
+	for corner in slow fast; do cp $(SLICE_BUILD)/final.spef $(HANDOFF_DIR)/lns_slice/lns_slice_$$corner.spef; done
+	cp $(ENGINE_BUILD)/final.gds $(HANDOFF_DIR)/lns_engine/lns_engine.gds
+	cp $(ENGINE_BUILD)/final.v $(HANDOFF_DIR)/lns_engine/lns_engine.v
+	cp $(ENGINE_VIEWS) $(HANDOFF_DIR)/lns_engine/
+	for corner in slow fast; do cp $(ENGINE_BUILD)/final_$$corner.spef $(HANDOFF_DIR)/lns_engine/lns_engine_$$corner.spef; done
+	for level in lns_slice lns_engine; do for mode in func shift; do \
+	  cp $(ROOT_DIR)/constraints/$$level.$$mode.sdc $(HANDOFF_DIR)/$$level/; done; done
+	@ls -l $(HANDOFF_DIR)/*

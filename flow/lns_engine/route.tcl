@@ -84,7 +84,8 @@ check_placement -verbose
 report_utilization route
 
 save_stage route
-write_verilog $::env(BUILD_DIR)/lns_engine.v
+write_def $::env(BUILD_DIR)/final.def
+write_verilog $::env(BUILD_DIR)/final.v
 
 # parasitics and final timing
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
@@ -92,7 +93,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 # ASAP7 has one set of extraction rules, so every corner reads the same
 # parasitics.
 foreach corner $corner_names {
-  write_spef $::env(BUILD_DIR)/lns_engine_$corner.spef
+  write_spef $::env(BUILD_DIR)/final_$corner.spef
 }
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap input_pins fanout} > $report_dir/route_setup.rpt
