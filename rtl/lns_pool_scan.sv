@@ -91,8 +91,6 @@ module lns_pool_scan
   logic                  better;
   logic                  still_idle;
   logic                  pending_clk;
-  logic                  key_clk;
-  logic                  best_clk;
 
   // flags of the slot under the pointer, live
   assign slot_valid = valid[pointer];
@@ -216,15 +214,13 @@ module lns_pool_scan
     end
   end
 
-  lns_clock_gate u_key_gate (
-    .clk(clk),
-    .enable(take_pending | (better & !keyed)),
-    .test_mode(test_mode),
-    .gated_clk(key_clk)
-  );
-
-  always_ff @(posedge key_clk) begin
-    key <= take_pending ? pending_key : read_key;
+  // The key and the best entry hold by multiplexers rather than clock gates,
+  // because their loads follow the comparison of the memory's read data,
+  // which arrives late in the cycle, and a gate's enable is due early.
+  always_ff @(posedge clk) begin
+    if (take_pending | (better & !keyed)) begin
+      key <= take_pending ? pending_key : read_key;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -241,16 +237,11 @@ module lns_pool_scan
     end
   end
 
-  lns_clock_gate u_best_gate (
-    .clk(clk),
-    .enable(better),
-    .test_mode(test_mode),
-    .gated_clk(best_clk)
-  );
-
-  always_ff @(posedge best_clk) begin
-    best_slot <= pointer;
-    best_ns <= read_ns;
+  always_ff @(posedge clk) begin
+    if (better) begin
+      best_slot <= pointer;
+      best_ns <= read_ns;
+    end
   end
 
   // A chosen slot can only be refilled after a replay and an answer freed

@@ -1,7 +1,8 @@
 // Two-entry skid buffer: registered ready towards the sender, registered
 // valid and data towards the receiver. The spare register sits behind a clock
-// gate that opens whenever the spare is empty and data is offered, so the
-// receiver's ready never reaches a gate's enable. The output register holds
+// gate that opens whenever the output is full and the spare empty, so only
+// flops drive the gate's enable, and neither the sender's valid nor the
+// receiver's ready reaches it. The output register holds
 // by a multiplexer instead of a gate, because its load depends on that ready,
 // which arrives late from the far side of a boundary and a gate's enable is
 // checked against the early clock at the gate.
@@ -31,7 +32,7 @@ module lns_skid #(
   assign take = in_valid & in_ready;
   assign give = out_valid & out_ready;
   assign out_load = (!out_valid | give) & (spare_valid | take);
-  assign spare_load = in_valid & !spare_valid;
+  assign spare_load = out_valid & !spare_valid;
 
   // output register
   always_ff @(posedge clk) begin
