@@ -105,6 +105,7 @@ module lns_slice_tb;
   bit           measuring;
   longint       lane_results [LANES];
   bit           swept;
+  bit           cleared;
 
   // result port
   bit           offer_held;
@@ -272,36 +273,42 @@ module lns_slice_tb;
   // port monitor, sampled before the edge updates the design
   always @(posedge clk_core) begin
     cycle++;
-    for (int l = 0; l < LANES; l++) begin
-      if (dsc_credit[l] === 1'b1) begin
-        if (!swept) begin
-          fail($sformatf("credit of lane %0d before the sweep was done", l));
-        end
-        credits[l]++;
-        if (credits[l] > 4) begin
-          fail($sformatf("lane %0d returned a fifth credit", l));
+    // The slice clears its outputs at its first edge in reset, so what they
+    // show before that edge is the power-up state and is not judged.
+    if (!cleared) begin
+      cleared = rst_n === 1'b0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (dsc_credit[l] === 1'b1) begin
+          if (!swept) begin
+            fail($sformatf("credit of lane %0d before the sweep was done", l));
+          end
+          credits[l]++;
+          if (credits[l] > 4) begin
+            fail($sformatf("lane %0d returned a fifth credit", l));
+          end
         end
       end
-    end
-    if (rst_n && $isunknown(res_valid)) begin
-      fail("res_valid unknown");
-    end
-    // a message offered without ready stays offered, unchanged, until it is taken
-    if (offer_held && (res_valid !== 1'b1 || offer_fields !== result_fields())) begin
-      fail($sformatf("lane %0d: a message offered while res_ready was low changed or was withdrawn (valid %b)", offer_fields[0],
-                     res_valid));
-    end
-    offer_held = res_valid === 1'b1 && !res_ready && rst_n;
-    offer_fields = result_fields();
-    if (res_valid === 1'b1 && res_ready) begin
-      message(cycle);
-    end
-    if (rbus_done === 1'b1) begin
-      if (!rbus_busy) begin
-        fail("rbus_done without an access");
+      if (rst_n && $isunknown(res_valid)) begin
+        fail("res_valid unknown");
       end
-      rbus_busy = 0;
-      rbus_answer = rbus_rdata;
+      // a message offered without ready stays offered, unchanged, until it is taken
+      if (offer_held && (res_valid !== 1'b1 || offer_fields !== result_fields())) begin
+        fail($sformatf("lane %0d: a message offered while res_ready was low changed or was withdrawn (valid %b)", offer_fields[0],
+                       res_valid));
+      end
+      offer_held = res_valid === 1'b1 && !res_ready && rst_n;
+      offer_fields = result_fields();
+      if (res_valid === 1'b1 && res_ready) begin
+        message(cycle);
+      end
+      if (rbus_done === 1'b1) begin
+        if (!rbus_busy) begin
+          fail("rbus_done without an access");
+        end
+        rbus_busy = 0;
+        rbus_answer = rbus_rdata;
+      end
     end
   end
 
