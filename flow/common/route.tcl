@@ -35,10 +35,25 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the global routes
+# Each setup pass is legalized and routed again before the next one reads
+# the slacks, as long as a pass gains.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set worst -1e9
+for {set pass 1} {$pass <= 3} {incr pass} {
+  global_route -start_incremental -allow_congestion
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  set slack [sta::worst_slack -max]
+  puts [format "timing: global route, setup pass %d, worst slack %.1f ps" $pass $slack]
+  if {$slack >= 0 || $slack < $worst + 1.0} {
+    break
+  }
+  set worst $slack
+}
 global_route -start_incremental -allow_congestion
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt
 check_placement -verbose

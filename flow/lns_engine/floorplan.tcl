@@ -244,6 +244,105 @@ foreach channel $egress_order {
 }
 puts "floorplan: $placed_flops egress skid flops and gates set beside their pins"
 
+# slice boundary flops
+# Both sides of every slice port are registered, and the top's side gets
+# 400 ps of the cycle for its flop and the wire. Left to the placer, the
+# crossbar's output flops for the east slices stayed in the west half beside
+# the crossbar, 300 um from their pins, and the pool's input flops for a
+# slice's results sat near their banks. A top flop that reaches one slice
+# pin, directly or through one inverter or buffer, is therefore set beside
+# that pin: in one of the rows next to the slice's edge, at the pin's x, the
+# flops taken in order of x and dealt over the rows. The long wire then lies
+# on the flop's other side, where the whole cycle is free.
+proc is_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+proc is_repeater {inst} {
+  return [regexp {^(INV|BUF)x} [[$inst getMaster] getName]]
+}
+proc signal_pins {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {($direction eq "out" && [$iterm isOutputSignal]) || ($direction eq "in" && [$iterm isInputSignal])} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+# the top flops on one slice pin's net, through at most one repeater
+proc boundary_flops {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return {}
+  }
+  set direction [expr {[$iterm isInputSignal] ? "out" : "in"}]
+  set flops {}
+  foreach other [signal_pins $net $direction] {
+    set inst [$other getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_flop $inst]} {
+      lappend flops $inst
+    } elseif {[is_repeater $inst]} {
+      set through [[$inst findITerm [expr {$direction eq "out" ? "A" : "Y"}]] getNet]
+      if {$through eq "NULL"} {
+        continue
+      }
+      foreach next [signal_pins $through $direction] {
+        if {[is_flop [$next getInst]]} {
+          lappend flops [$next getInst]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+set boundary_rows 16
+set flop_pins [dict create]
+foreach slice [block_macros] {
+  if {[[$slice getMaster] getName] ne "lns_slice"} {
+    continue
+  }
+  foreach iterm [$slice getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[string match clk* $name] || [string match scan* $name] || [string match test_mode $name]} {
+      continue
+    }
+    foreach flop [boundary_flops $iterm] {
+      dict lappend flop_pins [$flop getName] [list $slice $iterm]
+    }
+  }
+}
+set by_slice [dict create]
+dict for {flop_name pins} $flop_pins {
+  set slices [lsort -unique [lmap pin $pins {lindex $pin 0}]]
+  if {[llength $slices] != 1} {
+    continue
+  }
+  set box [[lindex $pins 0 1] getBBox]
+  dict lappend by_slice [lindex $slices 0] [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $flop_name]
+}
+set placed_boundary 0
+dict for {slice flops} $by_slice {
+  set north [expr {[$slice getOrient] eq "R0"}]
+  set edge_y [expr {$north ? $spine_top - $macro_halo : $spine_bottom + $macro_halo}]
+  set index 0
+  foreach entry [lsort -real -index 0 $flops] {
+    lassign $entry x flop_name
+    set row [expr {$index % $boundary_rows}]
+    set y [expr {$north ? $edge_y - ($row + 1) * $row_height : $edge_y + $row * $row_height}]
+    set_in_row [$block findInst $flop_name] $x $y
+    incr index
+    incr placed_boundary
+  }
+}
+puts "floorplan: $placed_boundary slice boundary flops set beside their slice pins"
+
 # pins
 source $block_dir/pins.tcl
 

@@ -69,6 +69,19 @@ stage_summary "global route"
 # detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
   -droute_end_iter $detailed_route_iterations -verbose 1
+# When the router stops with violations left, further calls go on from its
+# wires, as long as they clear some.
+set violations [detailed_route_num_drvs]
+for {set pass 2} {$violations > 0 && $pass <= 4} {incr pass} {
+  detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
+    -droute_end_iter $detailed_route_iterations -verbose 1
+  set before $violations
+  set violations [detailed_route_num_drvs]
+  puts "route: $violations violations after pass $pass"
+  if {$violations >= $before} {
+    break
+  }
+}
 set markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
   set channel [open $report_dir/route_drc.rpt]

@@ -10,9 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_top_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# M5 straps stand 10.8 um apart, twice the platform's pitch: each M2 to M5 via
-# stack blocks M4 tracks, and the band's horizontal wiring needs them.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+# M5 straps stand 5.4 um apart. At 10.8 um, which spared M4 tracks under the
+# shallower band, the static drop reached 1.6% at the channel floors, where
+# the channel buffers crowd, against the slice's 1% share.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
