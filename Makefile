@@ -17,7 +17,7 @@ SLICE_RTL := $(call design_files,lns_slice)
 ENGINE_RTL := $(call design_files,lns_engine)
 
 .PHONY: help synth synth-slice synth-engine lint eqcheck-slice eqcheck-engine model
-.PHONY: early-slice early-engine signoff-sources ci gate-slice gate-engine slvt-share
+.PHONY: early-slice early-engine signoff-sources ci gate-slice gate-engine slvt-share slvt-share-final
 
 help:
 	@echo "targets: synth-slice synth-engine lint eqcheck-slice eqcheck-engine model bench xcheck"
@@ -69,7 +69,7 @@ early-engine: place-engine
 BLOCK_VIEWS_lns_engine = BLOCK_LEFS=$(SLICE_DIR)/lns_slice.lef \
   BLOCK_LIBS_SLOW=$(SLICE_DIR)/lns_slice_slow.lib BLOCK_LIBS_FAST=$(SLICE_DIR)/lns_slice_fast.lib
 
-gate-slice: route-slice
+gate-slice: route-slice $(SLICE_DIR)/final.spef
 	$(call flow_gate,lns_slice,$(SLICE_DIR)/route.odb,constraints/lns_slice.func.sdc,constraints/lns_slice.shift.sdc,1,1,$(SLICE_DIR)/reports/route_drc.rpt,$(SLICE_DIR)/final_slow.spef,$(SLICE_DIR)/final_fast.spef)
 
 gate-engine: route-engine
@@ -78,9 +78,14 @@ gate-engine: route-engine
 slvt-share: $(SLICE_DIR)/synth.v $(ENGINE_DIR)/synth.v
 	python3 $(CHECKS_DIR)/slvt_share.py $(ENGINE_DIR)/synth.v $(SLICE_DIR)/synth.v:4
 
+# Repair and the clock trees may add cells of any flavour, so sign-off counts
+# the routed netlists.
+slvt-share-final:
+	python3 $(CHECKS_DIR)/slvt_share.py $(ENGINE_DIR)/final.v $(SLICE_DIR)/final.v:4
+
 # Whole sign-off of both levels from their routed GDS, then the project's own
 # checks. Every part runs, and the target fails at the end if one failed.
-SIGNOFF_PARTS := signoff-slice signoff-engine flat-timing clock-insertion ir-sum scan-shift slvt-share check-floorplan
+SIGNOFF_PARTS := signoff-slice signoff-engine flat-timing clock-insertion ir-sum scan-shift slvt-share-final check-floorplan
 .PHONY: signoff signoff-slice signoff-engine
 
 signoff-slice: $(SLICE_DIR)/final.gds $(SLICE_DIR)/lns_slice.lef

@@ -41,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["dsc_meta[42]", "dsc_meta[43]", "dsc_meta[44]", "dsc_meta[45]", "dsc_meta[46]", "dsc_meta[47]"]
+reason = "bits 47:42 of the ingress metadata are reserved and ignored, as the interface specification states"
