@@ -1299,6 +1299,200 @@ module lns_engine_tb;
     s.next_ns = expected;
   endtask
 
+  // context word 0 at rest: E where the lane left it and nothing held
+  task automatic rest_context(input session_c s, input string where);
+    logic [63:0] context_value;
+    context_value = s.context_now();
+    context_value[15:0] = s.expected;
+    context_value[22:16] = 7'd0;
+    reg_expect(context_address(s, 0), context_value[31:0], $sformatf("%s: E and held count at rest", where));
+    sb.set_context(s, context_value);
+    reg_wr(context_address(s, 0), context_value[31:0]);
+    sb.commit(s);
+  endtask
+
+  // Runs of held packets in every bank, session kept on lane 0 of each slice
+  // and session other on lane 1.
+  //
+  // Kept holds E + 1 to E + 24 in slots 0 to 23, and other holds E + 4. E of
+  // kept is delivered while egress is stalled, and software moves E back
+  // before that result and its query reach the pool, so the run comes back as
+  // keep answers, which carry no query. Other delivers E to E + 3 while the
+  // chain is still launching the run, and the last of those four queries
+  // must release E + 4 at once. The kept run leaves later by age.
+  //
+  // Kept then holds a run of 50 in slots 0 to 49, and packets of other
+  // without S pass beside its replays. Their lengths put 49, the slot of the
+  // last replay, in the slot field of every result.
+  task automatic pool_runs();
+    session_c kept [SLICES];
+    session_c other [SLICES];
+    logic [63:0] rewound [SLICES];
+    logic [15:0] first [SLICES];
+    logic [15:0] base [SLICES];
+    int other_before [SLICES];
+    int waited;
+    bit seen;
+    bit done [SLICES];
+    longint released_at;
+    check_pool_free("before the kept runs");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      new_session(kept[slice], 2 * slice, -1, $urandom_range(3), 1, 0, slice);
+      new_session(other[slice], 2 * slice + 1, -1, $urandom_range(3), 1, 0, slice);
+      kept[slice].tracing = 1;
+      other[slice].tracing = 1;
+      first[slice] = kept[slice].next_ns;
+      base[slice] = other[slice].next_ns;
+      for (int n = 1; n <= 24; n++) begin
+        send_ns(kept[slice], first[slice] + 16'(n));
+      end
+    end
+    wait_quiet(60);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send_ns(other[slice], base[slice] + 16'd4);
+    end
+    wait_quiet(60);
+
+    // the delivery of E waits behind results of other in the stalled stream
+    for (int slice = 0; slice < SLICES; slice++) begin
+      egress_stall[slice] = 1;
+      for (int n = 0; n < 4; n++) begin
+        send(slice, new_packet(build_header(data_fields(other[slice].key, 16'(n), 0)), random_length(), other[slice].peer,
+                               slice));
+      end
+    end
+    wait_cycles(30);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send_ns(kept[slice], first[slice]);
+    end
+    wait_cycles(40);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (kept[slice].trace.size() != 0) begin
+        fail($sformatf("setup: the delivery of E in slice %0d left while its egress was stalled", slice));
+      end
+      rewound[slice] = kept[slice].context_now();
+      rewound[slice][15:0] = first[slice] - 16'd10;
+      rewound[slice][22:16] = 7'd24;
+      reg_wr(context_address(kept[slice], 0), rewound[slice][31:0]);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      egress_stall[slice] = 0;
+    end
+    waited = 0;
+    seen = 0;
+    while (!seen && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+      seen = 1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        seen = seen && kept[slice].trace.size() > 0;
+      end
+    end
+    if (!seen) begin
+      fail("setup: a delivery of E did not leave after its egress was released");
+    end
+    released_at = cycle;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      sb.set_context(kept[slice], rewound[slice]);
+      sb.commit(kept[slice]);
+    end
+
+    // four queries while the kept runs go out
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int n = 0; n < 4; n++) begin
+        send_ns(other[slice], base[slice] + 16'(n));
+      end
+    end
+    // The chain launches at most one replay every two cycles, so a run of 24
+    // takes 48 cycles from its query. The four results must leave well inside
+    // that, or their queries found the chain idle.
+    waited = 0;
+    seen = 0;
+    while (!seen && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+      seen = 1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        seen = seen && other[slice].trace.size() >= 8;
+      end
+    end
+    $display("pool: the four deliveries behind the kept runs left within %0d cycles of E", cycle - released_at);
+    if (cycle - released_at > 40) begin
+      fail($sformatf("setup: the four deliveries left %0d cycles after E, when the kept runs may have ended",
+                     cycle - released_at));
+    end
+    wait_quiet(100);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_trace(other[slice], {"0 0 0 0", ns_list(int'(base[slice]), int'(base[slice]) + 3, ""),
+                                  $sformatf(" %0dR", base[slice] + 16'd4)},
+                   $sformatf("four queries behind the kept run of bank %0d", slice));
+      expect_trace(kept[slice], $sformatf("%0d", first[slice]), $sformatf("kept run of bank %0d", slice));
+      reg_expect(context_address(kept[slice], 0), rewound[slice][31:0],
+                 $sformatf("keep answers in bank %0d left E and the held count alone", slice));
+      reg_expect(A_POOL_FREE + 24'(slice), 32'd40, $sformatf("kept run of bank %0d still held", slice));
+    end
+
+    // then by age, the lowest first and the rest by queries
+    configure(4'd2, 7'd0, 16'd24);
+    wait_cycles(600);
+    configure(4'd15, 7'd0, 16'hFFFF);
+    wait_quiet(60);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_trace(kept[slice], $sformatf("%0d %0dRF%s", first[slice], first[slice] + 16'd1,
+                                          ns_list(int'(first[slice]) + 2, int'(first[slice]) + 24, "R?")),
+                   $sformatf("kept run of bank %0d released by age", slice));
+      rest_context(kept[slice], $sformatf("kept run of bank %0d", slice));
+    end
+    $display("CASE K checked: in every bank a run of 24 kept, four queries queued behind it and served at once, the run released by age");
+
+    // runs of 50 with results beside them
+    for (int slice = 0; slice < SLICES; slice++) begin
+      set_window(slice, 8'd64);
+      kept[slice].trace.delete();
+      other[slice].tracing = 0;
+      other_before[slice] = other[slice].results;
+      first[slice] = kept[slice].expected;
+      for (int n = 1; n <= 50; n++) begin
+        send_ns(kept[slice], first[slice] + 16'(n));
+      end
+    end
+    wait_quiet(60);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      reg_expect(A_POOL_FREE + 24'(slice), 32'd14, $sformatf("run of 50 held in bank %0d", slice));
+      send_ns(kept[slice], first[slice]);
+      for (int k = 0; k < 80; k++) begin
+        send(slice, new_packet(build_header(data_fields(other[slice].key, 16'(k), 0)), 16'(64 * (1 + k % 22) + 49),
+                               other[slice].peer, slice));
+      end
+    end
+    // some results of other must still follow the last replay of each run
+    waited = 0;
+    done = '{0, 0, 0, 0};
+    while (!(done[0] && done[1] && done[2] && done[3]) && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (!done[slice] && kept[slice].trace.size() >= 51) begin
+          done[slice] = 1;
+          if (other[slice].results - other_before[slice] >= 80) begin
+            fail($sformatf("setup: every result beside the run of bank %0d left before its last replay", slice));
+          end
+        end
+      end
+    end
+    wait_quiet(100);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_trace(kept[slice], {$sformatf("%0d", first[slice]), ns_list(int'(first[slice]) + 1, int'(first[slice]) + 50, "R")},
+                   $sformatf("run of 50 in bank %0d beside results that name slot 49", slice));
+      if (other[slice].results - other_before[slice] != 80) begin
+        fail($sformatf("results beside the run of bank %0d: %0d of 80", slice, other[slice].results - other_before[slice]));
+      end
+      set_window(slice, 8'd32);
+    end
+    check_pool_free("runs of 50");
+    $display("CASE P checked: in every bank a run of 50 replays left in order beside 80 results naming slot 49");
+  endtask
+
   task automatic test_pool();
     session_c a;
     session_c b;
@@ -1647,6 +1841,8 @@ module lns_engine_tb;
                    $sformatf("held in bank %0d while channels waited", slice));
     end
     $display("CASE S2 checked: each channel stopped behind two slices in turn, no bank aged");
+
+    pool_runs();
 
     settle_and_check("pool");
   endtask
