@@ -247,13 +247,15 @@ puts "floorplan: $placed_flops egress skid flops and gates set beside their pins
 # slice boundary flops
 # Both sides of every slice port are registered, and the top's side gets
 # 400 ps of the cycle for its flop and the wire. Left to the placer, the
-# crossbar's output flops for the east slices stayed in the west half beside
-# the crossbar, 300 um from their pins, and the pool's input flops for a
-# slice's results sat near their banks. A top flop that reaches one slice
-# pin, directly or through one inverter or buffer, is therefore set beside
-# that pin: in one of the rows next to the slice's edge, at the pin's x, the
-# flops taken in order of x and dealt over the rows. The long wire then lies
-# on the flop's other side, where the whole cycle is free.
+# pool's input flops for a slice's results sat near their banks, far from
+# the slice's pins. A top flop that one slice output reaches, directly or
+# through one inverter or buffer, is therefore set beside that pin: in one
+# of the rows next to the slice's edge, at the pin's x, the flops taken in
+# order of x and dealt over the rows. The long wire then lies on the flop's
+# other side, where the whole cycle is free. The crossbar's output flops stay
+# with the placer: set beside the east slices' pins, they only moved the
+# miss from after the flop (-203 ps) to the crossbar's select before it
+# (-185 ps at placement).
 proc is_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
@@ -311,6 +313,9 @@ foreach slice [block_macros] {
   foreach iterm [$slice getITerms] {
     set name [[$iterm getMTerm] getName]
     if {[string match clk* $name] || [string match scan* $name] || [string match test_mode $name]} {
+      continue
+    }
+    if {![$iterm isOutputSignal]} {
       continue
     }
     foreach flop [boundary_flops $iterm] {
