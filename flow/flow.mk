@@ -6,7 +6,7 @@ ROOT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 # The place-and-route command comes from the tools include. Databases pass
 # between the stages in its own format, and to pictures and sign-off as DEF.
 PNR ?= openroad
-PNR_THREADS ?= 6
+PNR_THREADS ?= 8
 # Options of the tree builder for each level, which the tools include may set
 PNR_CTS_ARGS_SLICE ?=
 PNR_CTS_ARGS_ENGINE ?=
@@ -130,9 +130,9 @@ ENGINE_GDS_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_
 $(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/route.odb $(SLICE_BUILD)/final.gds
 	sed 's,<lef-files>.*</lef-files>,$(foreach lef,$(ENGINE_GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>),g' \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(ENGINE_BUILD)/klayout.lyt
-	klayout -zz -rd design_name=lns_engine -rd in_def=$(ENGINE_BUILD)/final.def \
+	env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lns_engine -rd in_def=$(ENGINE_BUILD)/final.def \
 	  -rd in_files="$(GDS_CELLS) $(SLICE_BUILD)/final.gds" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(ENGINE_BUILD)/klayout.lyt -rd layer_map="" -rd allow_empty='fakeram.*' \
+	  -rd tech_file=$(ENGINE_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/gds.log; exit 1; }
 
 # pictures: the layout by OpenROAD's own viewer from the DEF, and the
