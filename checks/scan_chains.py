@@ -52,7 +52,7 @@ def read_netlist(path, top):
                 name = match.group(2)
                 if name.startswith("\\"):
                     name = name[1:]
-                cells[name] = match.group(1)
+                cells[name.replace("\\[", "[").replace("\\]", "]")] = match.group(1)
     if not ports:
         raise CheckError(f"{path} has no module {top}")
     return cells, ports
@@ -65,15 +65,25 @@ def read_order(path, cells):
         order = open(path)
     except OSError as error:
         raise CheckError(f"cannot read the chain order {path}: {error.strerror}")
+    # Two layouts: the slice writes 'CHAIN POSITION INSTANCE' a line, the top
+    # a line 'chain CHAIN ...' followed by the chain's instances, indented.
     with order:
+        current = None
         for number, line in enumerate(order, 1):
             fields = line.split()
             if not fields or fields[0].startswith("#"):
                 continue
-            if len(fields) < 2 or not fields[0].isdigit():
-                raise CheckError(f"{path} line {number} is not 'CHAIN ... INSTANCE': {line.strip()}")
-            bit = int(fields[0])
-            name = fields[-1]
+            if fields[0] == "chain" and len(fields) > 1 and fields[1].isdigit():
+                current = int(fields[1])
+                continue
+            if len(fields) == 1 and line[0].isspace() and current is not None:
+                bit = current
+            elif len(fields) >= 2 and fields[0].isdigit():
+                bit = int(fields[0])
+            else:
+                raise CheckError(f"{path} line {number} is not 'CHAIN ... INSTANCE' nor an instance of a chain: {line.strip()}")
+            # The layout writes brackets inside a name escaped, the netlist not.
+            name = fields[-1].replace("\\[", "[").replace("\\]", "]")
             cell = cells.get(name)
             if cell is None:
                 raise CheckError(f"{path} line {number}: {name} is not in the netlist")
