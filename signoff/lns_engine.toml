@@ -2,6 +2,9 @@
 
 include = "signoff/lns_engine.limits.toml"
 design = "designs/lns_engine.json"
+# The top holds four slices and 170,000 cells of its own, so every tool gets
+# three times its usual time.
+patience = 3
 
 [files]
 synth = "build/lns_engine/synth.v"
@@ -48,11 +51,12 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "each raw reset passes a three-flop synchronizer in its own clock and reaches nothing else"
 
+# scan inputs in the functional mode
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are scan cells on their own clock's chains, and the tester holds both resets high"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "functional mode holds scan_en low, so no scan flop captures its scan input, and the functional SDC cuts the paths from scan_in for that reason"
 
 # register port crossing
 [[crossing]]
