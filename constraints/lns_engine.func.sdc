@@ -75,10 +75,12 @@ set_output_delay {*}$reg_arrival -min 0 [get_ports {scan_out[19]}]
 # and nothing from a scan_in port is ever captured. The slices' timing views
 # keep the setup arcs of their scan inputs, which cannot show that condition,
 # and the wire from the north edge to a south slice's scan input took 180 ps
-# more than the port budget. The paths from the ports are therefore cut in
-# this mode. The sign-off equivalence of each netlist with the RTL, in which
-# scan_in is unread, is proved with scan_en at 0.
-set_false_path -from [get_ports scan_in*]
+# more than the port budget. Their setup paths are therefore cut in this
+# mode, and hold stays timed, so that the layout's hold repair also covers
+# the shift mode's path from the port to a chain's first flop. The sign-off
+# equivalence of each netlist with the RTL, in which scan_in is unread, is
+# proved with scan_en at 0.
+set_false_path -setup -from [get_ports scan_in*]
 
 # register crossing
 set register_side [get_cells {u_regport.access_request* u_regport.access_write* u_regport.access_addr* u_regport.access_wdata*}]
