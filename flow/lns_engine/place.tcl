@@ -33,6 +33,37 @@ if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
 global_placement -timing_driven -density $place_density
 report_utilization global_placement
 
+# crossbar outputs halfway to their slices
+# The global placer leaves a crossbar output flop beside the crossbar's
+# select logic, up to 300 um from its slice pin, and the path from the flop
+# to the pin has only the top's 400 ps share. Set beside the pin instead, the
+# flop moved the miss to the select logic before it (-185 ps). Each flop that
+# drives one slice input goes halfway between its place and its pin, which
+# splits the wire between the two cycles.
+set moved_outputs 0
+foreach slice [block_macros] {
+  if {[[$slice getMaster] getName] ne "lns_slice"} {
+    continue
+  }
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isInputSignal] || [string match clk* [[$iterm getMTerm] getName]] || [string match scan* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set flops [boundary_flops $iterm]
+    if {[llength $flops] != 1} {
+      continue
+    }
+    set flop [lindex $flops 0]
+    set box [$iterm getBBox]
+    lassign [$flop getLocation] x y
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $flop setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+    incr moved_outputs
+  }
+}
+puts "place: $moved_outputs crossbar output flops moved halfway to their slice pins"
+
 # scan chains
 source $block_dir/scan_chains.tcl
 

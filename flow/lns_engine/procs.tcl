@@ -120,3 +120,52 @@ proc stage_summary {stage} {
   append line [format ", %d cells, utilization %.2f%%" $cells [dict get [utilization_figures] utilization]]
   puts $line
 }
+
+# Top flops on the slices' ports
+proc is_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+proc is_repeater {inst} {
+  return [regexp {^(INV|BUF)x} [[$inst getMaster] getName]]
+}
+proc signal_pins {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {($direction eq "out" && [$iterm isOutputSignal]) || ($direction eq "in" && [$iterm isInputSignal])} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+# the top flops on one slice pin's net, through at most one repeater
+proc boundary_flops {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return {}
+  }
+  set direction [expr {[$iterm isInputSignal] ? "out" : "in"}]
+  set flops {}
+  foreach other [signal_pins $net $direction] {
+    set inst [$other getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_flop $inst]} {
+      lappend flops $inst
+    } elseif {[is_repeater $inst]} {
+      set through [[$inst findITerm [expr {$direction eq "out" ? "A" : "Y"}]] getNet]
+      if {$through eq "NULL"} {
+        continue
+      }
+      foreach next [signal_pins $through $direction] {
+        if {[is_flop [$next getInst]]} {
+          lappend flops [$next getInst]
+        }
+      }
+    }
+  }
+  return $flops
+}
