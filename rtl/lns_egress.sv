@@ -1,10 +1,10 @@
-// One egress channel. A result from the pool bank's stream goes straight
-// into the skid buffer whose flops drive the port. A result that leaves the
-// pool waits one cycle in a stage register for the bank's read data and then
-// enters with the replayed, forced and drop fields set, and a plain result
-// never passes it there, so stream order holds. While that stage waits on
-// the skid buffer the bank reads the slot again, because the macro output
-// holds only for one cycle.
+// One egress channel. A result from the pool bank's stream goes into a skid
+// buffer by the bank, and from there to the one whose flops drive the port.
+// A result that leaves the pool waits one cycle in a stage register for the
+// bank's read data and then enters with the replayed, forced and drop fields
+// set, and a plain result never passes it there, so stream order holds. While
+// that stage waits on the skid buffer the bank reads the slot again, because
+// the macro output holds only for one cycle.
 module lns_egress
   import lns_pkg::*;
 (
@@ -49,6 +49,9 @@ module lns_egress
   logic                    skid_valid;
   logic [RESULT_BITS-1:0]  skid_data;
   logic [VERDICT_BITS-1:0] pool_verdict;
+  logic                    port_valid;
+  logic                    port_ready;
+  logic [RESULT_BITS-1:0]  port_data;
 
   // a plain result needs the skid input now, a pool result the stage
   assign ready_plain = !held & skid_ready;
@@ -91,15 +94,33 @@ module lns_egress
   assign skid_valid = held | (stage_valid & !stage_pool);
   assign skid_data = held ? {read_data[W_HDR +: INNER_BITS], pool_verdict} : {stage_hdr, stage_verdict};
 
+  // Two skid buffers in a row: the first stands by the bank and the second
+  // drives the port at the die's east edge. With one, the port buffer's
+  // ready ran to the bank's stream logic and its valid came back in the same
+  // cycle, twice across the spine.
   lns_skid #(
     .WIDTH(RESULT_BITS)
-  ) u_skid (
+  ) u_near_skid (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .in_valid(skid_valid),
     .in_ready(skid_ready),
     .in_data(skid_data),
+    .out_valid(port_valid),
+    .out_ready(port_ready),
+    .out_data(port_data)
+  );
+
+  lns_skid #(
+    .WIDTH(RESULT_BITS)
+  ) u_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .in_valid(port_valid),
+    .in_ready(port_ready),
+    .in_data(port_data),
     .out_valid(egr_valid),
     .out_ready(egr_ready),
     .out_data({egr_hdr, egr_verdict})
