@@ -110,6 +110,7 @@ module lns_engine_tb;
 
   // reset tracking
   bit      core_reset_on;
+  bit      cleared;
   int      core_edges;
   int      core_release_edges;
   bit      core_sweeping;
@@ -203,6 +204,11 @@ module lns_engine_tb;
       if (core_edges == 6) begin
         sb.core_reset();
       end
+      // Until the first core reset has passed its synchronizer, the egress
+      // flops hold their power-up state, which is not judged.
+      if (core_edges > 5) begin
+        cleared = 1;
+      end
     end
     if (core_sweeping) begin
       core_release_edges++;
@@ -246,7 +252,7 @@ module lns_engine_tb;
       if (out_of_reset && $isunknown(egr_valid[s])) begin
         fail($sformatf("egr%0d_valid unknown", s));
       end
-      if (egr_valid[s] === 1'b1 && egr_ready[s]) begin
+      if (egr_valid[s] === 1'b1 && egr_ready[s] && cleared) begin
         sb.result(s, egr_hdr[s], egr_verdict[s], cycle, 0);
         last_result_cycle = cycle;
         if (measuring && sb.packets.exists(int'(egr_verdict[s][37:14]))) begin
