@@ -113,7 +113,8 @@ lns_ingress       one ingress channel: register, key extraction, hash,
 lns_crossbar      four channels and four replay queues to four slices,
                   with lane credits
 lns_pool          reorder pool: tags, credits, queries, replays, aging
-lns_egress        one egress channel: stages, pool read merge, skid buffer
+lns_egress        one egress channel: stages, pool read merge, a skid
+                  buffer by the bank and one at the port
 lns_regport       register port in clk_reg and its crossing
 lns_regmaster     core register master, top registers, register bus
 lns_slice         partition: ports, lane queues, lanes, result merge
@@ -676,6 +677,20 @@ lane queues of four entries in and out (9,060) and the header delay lines
 shifters and datapaths add roughly 1,200 um2, so the band is about 65% full
 at 36 um. Its depth is the first figure to check against the synthesis.
 
+The first route showed that the band needs more tracks than this count
+gives. At 40.5 um, with the cells about 67% of its area, global routing
+overflowed by 12,000 tracks beside the lanes' datapaths, where the wires of
+the way channels turn towards the datapath, and the router left 123
+violations there. The band is therefore 50 um deep. At the same utilization
+the slice is narrower, so the channels shrink to about 19.4 um. A deeper band
+of 55 um overflowed less again but put the lane logic farther from both the
+SRAMs and the pins, and lost 40 ps at placement. The record of these runs
+is in runs/.
+
+Each counter macro stands 0.96 um (20 M4 tracks) below its context macro
+instead of abutting it, because the router could not leave the counter's
+top pin on M4 beside the context macro's edge.
+
 The 1,232 slice pins are on the pin edge only, on M5 at two tracks
 (0.096 um), which takes 118 um of the 277 um edge. An 18 um channel with
 2 um halos leaves rows of 14 um, the shortest that the tap insertion fills.
@@ -685,7 +700,11 @@ floorplan check in CI counts them.
 Top
 ~~~
 
-The top is a 1.2:1 rectangle of about 566 x 472 um. The four slices sit
+The top is a 1.2:1 rectangle of about 566 x 472 um in the plan, and
+604 x 503 um with the slices of the 50 um band. Its height is two slices and
+the spine, and its width follows from the aspect ratio. What the width
+leaves beside the slices goes to the west and east ends of the spine (29 um
+each), where the ingress and egress stages gain room. The four slices sit
 2 x 2 around a horizontal spine, the north ones placed R0 and the south ones
 MX, so every slice's pin edge faces the spine and the west-to-east order of
 its columns is the same in all four. The channel between the west and east
@@ -700,9 +719,17 @@ micrometre and M6 gives 7.8, about 18 per um together, so the pins need
 given only 2,187 slots. The west half holds the ingress channels, their hash
 units and the crossbar. Its wiring sets the spine's height more than its
 cells do, because about 2,300 crossbar bits and 1,000 result bits run
-lengthwise there, against about 2,900 M4 and 2,200 M6 tracks. The east half
-holds the pool's eight macros, in two rows of four (133 x 94 um), and the
-egress stages, and egress leaves at the east end with 1,800 pins.
+lengthwise there, against about 2,900 M4 and 2,200 M6 tracks. The pool's
+eight macros stand in one row on the spine's centre line, from about a
+quarter of the die's width to the egress stages, so that the corridors
+above and below the row stay open for the east-bound wires. Egress leaves
+at the east end with 1,800 pins.
+
+A result crosses the spine between its pool bank and the east edge, up to
+385 um for bank 2. Each egress channel therefore has two skid buffers: one
+stands by the bank and one drives the port, so that neither valid nor
+ready has to cross the spine twice in a cycle. The first route, with one
+buffer, missed setup by 251 ps on that round trip.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -768,6 +795,23 @@ Top die                                566 x 472 um     578.45 x 483.84 um
 Spine height                           140 um           142.56 um
 SLVT share of instances                at most 25%      0%
 =====================================  ===============  ==================
+
+The second floorplan, after the first route, keeps the utilization and
+deepens the band. Figures from its run at the commit that records it in
+runs/ (see the README's table):
+
+=====================================  ==================
+Figure                                 Second floorplan
+=====================================  ==================
+Port band depth                        50 um
+Way channels                           19.35 um
+Slice core                             263.95 x 178.20 um
+Slice die                              264.82 x 179.28 um
+Slice utilization, first placement     61.97%
+Top die                                603.94 x 503.28 um
+Spine height                           140.40 um
+Spine ends beside the slices           28.94 um each
+=====================================  ==================
 
 Power grid and IR drop
 ----------------------

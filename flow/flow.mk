@@ -185,3 +185,13 @@ handoff: $(SLICE_FINAL) $(SLICE_BUILD)/final.gds $(SLICE_VIEWS) $(ENGINE_BUILD)/
 	for level in lns_slice lns_engine; do for mode in func shift; do \
 	  cp $(ROOT_DIR)/constraints/$$level.$$mode.sdc $(HANDOFF_DIR)/$$level/; done; done
 	@ls -l $(HANDOFF_DIR)/*
+
+# pictures of the routed levels, for the README
+.PHONY: pictures-route
+pictures-route: $(SLICE_BUILD)/route.odb $(ENGINE_BUILD)/route.odb
+	@mkdir -p $(IMAGE_DIR)
+	env QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(IMAGE_DIR) LEVEL=lns_slice BUILD_DIR=$(SLICE_BUILD) STAGE=route \
+	  $(OPENROAD) -exit -no_init -threads 4 $(FLOW_DIR)/common/pictures.tcl > $(SLICE_BUILD)/logs/pictures_route.log 2>&1
+	env QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(IMAGE_DIR) LEVEL=lns_engine BUILD_DIR=$(ENGINE_BUILD) STAGE=route \
+	  BLOCK_LEFS=$(SLICE_BUILD)/lns_slice.lef \
+	  $(OPENROAD) -exit -no_init -threads 4 $(FLOW_DIR)/common/pictures.tcl > $(ENGINE_BUILD)/logs/pictures_route.log 2>&1

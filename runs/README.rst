@@ -89,3 +89,63 @@ one whose RTL and scripts the run used.
      - 0
      - 82.29% utilization
      - ``first_route.rst``
+   * - band depth trials, 50 and 55 um
+     - lns_slice
+     - trial global route
+     - +7.2 and -39.7 placed
+     - -
+     - -
+     - 1,592 and 706 (trial)
+     - 10 (50 um, routed)
+     - 61.9% utilization
+     - ``port_band.rst``
+   * - signed-off slice, commit 45505b3
+     - lns_slice
+     - GDS, SIGNOFF PASS
+     - +9.3 sign-off (-13.8 flow)
+     - 0 sign-off
+     - +7.5 fast
+     - 3,066 trial, 8 in channels
+     - 0
+     - 64.35% utilization
+     - ``port_band.rst``, ``first_signoff.rst``
+   * - top, boundary flops by every slice pin
+     - lns_engine
+     - global route
+     - -293.4 at global route
+     - -391,341 at global route
+     - +5.1 fast
+     - -
+     - not routed
+     - 603.94 x 503.28 um die
+     - ``first_signoff.rst``
+   * - top, boundary flops by slice outputs, commit 45505b3
+     - lns_engine
+     - GDS, extracted
+     - -233.0 extracted
+     - -303,577 extracted
+     - +2.1 fast (flat -33.4)
+     - -
+     - 0 after two passes
+     - 76.07% utilization
+     - ``first_signoff.rst``
+   * - top, crossbar outputs halfway, commit 7a21c6f
+     - lns_engine
+     - detailed route, extracted
+     - -250.9 extracted
+     - -224,104 extracted
+     - -4.6 fast
+     - -
+     - 0
+     - 76.08% utilization
+     - ``first_signoff.rst``
+   * - top, second egress skid buffer, commit 35d5fd4
+     - lns_engine
+     - GDS, whole sign-off
+     - -173.9 extracted (flat -119.4)
+     - -18,902 extracted (flat -25,394)
+     - +10.1 fast (flat -2.4)
+     - -
+     - 0
+     - 76.71% utilization
+     - ``first_signoff.rst``
