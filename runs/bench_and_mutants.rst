@@ -72,3 +72,47 @@ port, headers across the fit limit during stalls). These survivors remain:
   and its replay. The slice bench covers keep answers at the slice's ports.
 
 Both levels pass their bars with these, and each is open for a better test.
+
+Pool cases for the survivors
+----------------------------
+
+Three cases were added to the engine bench's pool run, each in all four
+banks (commit 70ace01):
+
+* A kept run: a session holds E+1 to E+24, its E is delivered while egress
+  is stalled, and software moves E back by 10 before that result reaches
+  the pool. The whole run is answered keep, the context stays unchanged,
+  ``POOL_FREE`` reads 40, and later the run leaves by age in order. This
+  catches 112 (a keep that never clears slot 4 of bank 3).
+* Four queries behind a launching run, which fill the query queue of four.
+  The four results must leave within 40 cycles of E (24 measured). This
+  catches 14.
+* A run of 50 released while 80 plain results carry 49 in their slot
+  field. This catches 26.
+
+With the RTL of commit bebbc37, signoff's mutants gave 29 of 30 and 20 of
+20 at the slice, and 30 of 30 and 17 of 20 at the top (one proved
+equivalent, one set aside). Coverage is 100% of lines and branches at the
+slice and 99.64% and 99.40% at the top. The engine's eleven runs take
+24.9 s together.
+
+The survivors left change no output, by reasoning on their logic; no
+proof of that finished (the proof step ran out of memory at the top):
+
+* Slice 22, lane 1's ``no_fit`` register inverted: the register is loaded
+  and read only on the A cycles of the lane's two-cycle slot, which lie an
+  even number of edges apart, so the reader always sees the right value.
+* Top 92, the crossbar's ``slice_pending``: it only loads the output data
+  registers in extra cycles, whose data the slice ignores while valid is
+  low.
+* Top 99, the chain's ``compare`` stuck at 1: it refreshes the match
+  register in extra states, and the select state always reads a match
+  taken just before it.
+* Top 109 (110 of the earlier draw), ``hash_read_a`` stuck at 1: it adds
+  hash reads whose data goes only to a register that nothing reads for
+  context and counter accesses.
+
+Uncovered at the top: a pending force arriving while the force scanner is
+in its check state (``lns_pool_scan.sv`` lines 177 and 178), the scanner's
+default state, and the age tick counter saturating after 65,535 cycles
+without a tick.
