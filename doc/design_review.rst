@@ -121,7 +121,8 @@ tests.
        sized from flops and tracks, with utilization counted as the sign-off
        tool counts it. Slice about 277 x 166 um, top about 566 x 472 um.
      - trial floorplan with global route, CI floorplan check
-     - yes, trial floorplan; see the runs table
+     - yes, trial floorplan; the first route showed 40.5 um too shallow,
+       and the band is now 50 um deep (runs/port_band.rst)
    * - R10
      - Channel rows too short for taps. A 15 um channel with 2 um halos
        leaves 11 um rows, which get no taps, so its cells break the tap
@@ -147,8 +148,10 @@ tests.
      - moderate
      - Feeds at a 40 um pitch per rail, each along 16 um of M9 strap (about
        1.4%). The split stays 1% in a slice and 2% at the top.
-     - sign-off ``ir`` at both levels
-     - open, needs a whole sign-off run
+     - sign-off ``ir`` at both levels, ``make ir-sum``
+     - slice passes at 0.99% (VDD) and 0.57% (VSS) with M5 straps at 5.4 um;
+       open at the top, whose first run read 12.9% on VDD before it
+       reported (runs/first_signoff.rst)
    * - R13
      - Clock insertion with stock trees. The trunk takes about 230 ps and a
        stock slice tree up to 480 ps, 710 ps against the 650 ps limit.
@@ -156,7 +159,9 @@ tests.
      - Trunk 250 ps on M7 and slice tree 380 ps on M5, with strong LVT
        buffers and the wire RC of each layer, leaving 20 ps.
      - own flat clock script for insertion and skew at every flop and macro
-     - script checks/clock_insertion.tcl written; not yet run on a built tree
+     - yes, passes: 608.2 ps and 106.1 ps of skew at the slow corner over
+       100,235 sinks of the routed levels (``make clock-insertion`` at
+       35d5fd4)
    * - R14
      - The plan said the kit had no model of fakeram7_64x256. It has LEF
        and Liberty, and only its Verilog is an empty stub.
@@ -164,7 +169,8 @@ tests.
      - Wording fixed. The project writes the simulation model only, and
        figures that rest on the pool are marked as estimates.
      - sign-off ``macros``
-     - open, needs a whole sign-off run
+     - passes at the slice; open at the top, whose first whole run had not
+       reported it when the work landed
    * - S1
      - A packet beyond the hold window whose session had packets held was
        delivered at once. E moved past every held packet, and each was

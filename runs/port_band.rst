@@ -42,22 +42,41 @@ multiplexer, so the receiver's ready no longer reaches any gate enable
 Result
 ------
 
-Commit of this record, ``make views-slice gds-slice``, eight threads. From
-floorplan to GDS the slice took about five minutes, and detailed routing
-44 s.
+The 50 um band with the macro gap and the new skid buffer first routed
+with no violation and extracted at -0.04 ps. Its first whole sign-off run
+then found three faults of the layout, each fixed in the flow:
+
+* Net and cell of each channel floor clock buffer shared a name, so the
+  sign-off command's Verilog reader refused the netlist.
+* The channel buffers' wells reached no tap, because the blockages that
+  close the channels also kept the fillers out. The blockages now go
+  before fill.
+* The GDS drew the SRAMs' abstract blockages as metal, 24 nm from their
+  pins (70 M4 spacing markers in the sampled windows). SRAM cells now stay
+  empty, as the kit has no layout for them.
+
+It also read 1.58% (VDD) and 1.65% (VSS) of static drop at the channel
+floors against the slice's 1%, with the M5 straps 10.8 um apart. At 5.4 um
+the drop is 0.99% and 0.57%, but the straps' via stacks cost the band
+tracks: one repair at global route left -91 ps. Setup repair there now runs
+in up to three passes, each legalized and routed again (-137, -27.9 and
+-26.2 ps).
+
+The slice that was signed off was built at commit 45505b3 with
+``make views-slice gds-slice``, six threads from the floorplan to the clock
+tree and eight from routing on.
 
 =============================  =================  ============  ==========  ===========  ======
 Stage                          Setup WNS / TNS    Hold WNS      Overflow    Utilization  DRC
 =============================  =================  ============  ==========  ===========  ======
-Placement (ideal clock)        +22.4 / 0 ps       -             -           61.97%       -
-Global route after repair      -11.7 / -108 ps    +8.7 ps       789         -            -
-Detailed route, extracted      -10.7 / -11 ps     +7.2 ps       -           64.21%       0
+Placement (ideal clock)        +41.3 / 0 ps       -             -           62.09%       -
+Global route after repair      -26.1 / -156 ps    +8.0 ps       2,127       -            -
+Detailed route, extracted      -13.8 / -14 ps     +7.3 ps       -           64.35%       0
+Sign-off, every corner         +9.3 ps            +7.5 ps       -           -            0
 =============================  =================  ============  ==========  ===========  ======
 
-Of the 789 tracks of overflow after repair, 630 lie in the band, 151 under
-and beside the hash macros and 8 in channel 3, on two gcell edges at the
-gap between a counter and a context macro. The trial global route of this
-netlist was not run. The tree reaches registers at 262 to 274 ps with
-11.4 ps of skew (tree builder's figure). The one setup miss left is a
-context SRAM read into ``u_lane0.l2_context[18]``, on the SRAM's typical
-view, so it is an estimate.
+Of the 2,127 tracks of overflow after repair, 2,013 lie in the band, 100
+under and beside the hash macros and 14 in the way channels (channel 3:
+11, at the gap between a counter and a context macro). The tree builder
+reached the registers at 291.6 to 302.8 ps with 11.3 ps of skew. The sign-off
+figures are in ``first_signoff.rst``.
