@@ -82,6 +82,12 @@ set_output_delay {*}$reg_arrival -min 0 [get_ports {scan_out[19]}]
 # proved with scan_en at 0.
 set_false_path -setup -from [get_ports scan_in*]
 
+# The scan_out ports show the last flop of each chain, and the interface
+# defines them only in the shift mode, so nothing outside reads them in this
+# one. Their setup paths are cut here, as they run from deep inside a slice
+# to the north edge. Hold stays timed.
+set_false_path -setup -to [get_ports scan_out*]
+
 # register crossing
 set register_side [get_cells {u_regport.access_request* u_regport.access_write* u_regport.access_addr* u_regport.access_wdata*}]
 # The request level and the held access cross into clk_core. The core reads the

@@ -329,3 +329,15 @@ rst_reg_n     4 clk_reg cycles (16 ns)      returns the register port to idle; a
 ============  ============================  =========================================
 
 Both clocks must run during a reset.
+
+Scan
+----
+
+The engine has 20 scan chains, 19 in ``clk_core`` and one (chain 19) in
+``clk_reg``. With ``scan_en`` high and ``test_mode`` high, every clock edge
+shifts each chain by one flop from ``scan_in[n]`` towards ``scan_out[n]``.
+The chains invert, since the scan flops have only an inverted output. Chain
+lengths and their order are written by the layout flow with each netlist.
+
+``scan_out`` is defined only in the shift mode. With ``scan_en`` low it
+shows the state of the last flop of each chain and must not be used.
