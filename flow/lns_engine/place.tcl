@@ -37,9 +37,12 @@ report_utilization global_placement
 # The global placer leaves a crossbar output flop beside the crossbar's
 # select logic, up to 300 um from its slice pin, and the path from the flop
 # to the pin has only the top's 400 ps share. Set beside the pin instead, the
-# flop moved the miss to the select logic before it (-185 ps). Each flop that
-# drives one slice input goes halfway between its place and its pin, which
-# splits the wire between the two cycles.
+# flop moved the miss to the select logic before it (-185 ps). A flop that
+# reaches its slice input through one repeater at most goes halfway between
+# its place and its pin. The timing-driven placer has already buffered most
+# of these nets, so this moves about a tenth of them, the ones it left
+# short. Followed through every repeater, all 2,677 moved, and the select
+# logic behind them missed by 479 ps at global route.
 set moved_outputs 0
 foreach slice [block_macros] {
   if {[[$slice getMaster] getName] ne "lns_slice"} {
@@ -68,6 +71,10 @@ puts "place: $moved_outputs crossbar output flops moved halfway to their slice p
 source $block_dir/scan_chains.tcl
 
 # electrical repair
+# Each input port drives a buffer beside its pin, so the logic behind a port
+# sees one known driver, as the parser's and the traffic manager's outputs
+# assume.
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
