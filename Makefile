@@ -72,8 +72,8 @@ BLOCK_VIEWS_lns_engine = BLOCK_LEFS=$(SLICE_DIR)/lns_slice.lef \
 gate-slice: route-slice $(SLICE_DIR)/final.spef
 	$(call flow_gate,lns_slice,$(SLICE_DIR)/route.odb,constraints/lns_slice.func.sdc,constraints/lns_slice.shift.sdc,1,1,$(SLICE_DIR)/reports/route_drc.rpt,$(SLICE_DIR)/final_slow.spef,$(SLICE_DIR)/final_fast.spef)
 
-gate-engine: route-engine
-	$(call flow_gate,lns_engine,$(ENGINE_DIR)/route.odb,constraints/lns_engine.func.sdc,constraints/lns_engine.shift.sdc,1,1,$(ENGINE_DIR)/reports/route_drc.rpt,$(ENGINE_DIR)/final_slow.spef,$(ENGINE_DIR)/final_fast.spef)
+gate-engine: eco-engine
+	$(call flow_gate,lns_engine,$(ENGINE_DIR)/eco.odb,constraints/lns_engine.func.sdc,constraints/lns_engine.shift.sdc,1,1,$(ENGINE_DIR)/reports/eco_drc.rpt,$(ENGINE_DIR)/final_slow.spef,$(ENGINE_DIR)/final_fast.spef)
 
 slvt-share: $(SLICE_DIR)/synth.v $(ENGINE_DIR)/synth.v
 	python3 $(CHECKS_DIR)/slvt_share.py $(ENGINE_DIR)/synth.v $(SLICE_DIR)/synth.v:4

@@ -42,7 +42,7 @@ ENGINE_VIEW_ENV = BLOCK_LEFS=$(SLICE_BUILD)/lns_slice.lef \
   PNR_SETTINGS="$(PNR_SETTINGS)" CTS_ARGS="$(PNR_CTS_ARGS_ENGINE)"
 
 .PHONY: floorplan-slice place-slice groute-slice cts-slice route-slice gds-slice views-slice
-.PHONY: floorplan-engine place-engine groute-engine cts-engine route-engine gds-engine pictures check-floorplan
+.PHONY: floorplan-engine place-engine groute-engine cts-engine route-engine eco-engine gds-engine pictures check-floorplan
 
 floorplan-slice: $(SLICE_BUILD)/floorplan.odb
 place-slice: $(SLICE_BUILD)/place.odb
@@ -56,6 +56,7 @@ place-engine: $(ENGINE_BUILD)/place.odb
 groute-engine: $(ENGINE_BUILD)/groute.rpt
 cts-engine: $(ENGINE_BUILD)/cts.odb
 route-engine: $(ENGINE_BUILD)/route.odb
+eco-engine: $(ENGINE_BUILD)/eco.odb
 gds-engine: $(ENGINE_BUILD)/final.gds
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_SCRIPTS)
@@ -121,13 +122,17 @@ $(ENGINE_BUILD)/cts.odb: $(ENGINE_BUILD)/place.odb
 $(ENGINE_BUILD)/route.odb: $(ENGINE_BUILD)/cts.odb
 	$(call run_layout,$(ENGINE_BUILD),$(FLOW_DIR)/lns_engine/route.tcl,route,$(ENGINE_BUILD)/synth.v,$(ENGINE_SDC),$(ENGINE_VIEW_ENV) CORNERS="slow fast")
 
+# timing repair on the routed top, from its extraction
+$(ENGINE_BUILD)/eco.odb: $(ENGINE_BUILD)/route.odb
+	$(call run_layout,$(ENGINE_BUILD),$(FLOW_DIR)/lns_engine/eco.tcl,eco,$(ENGINE_BUILD)/synth.v,$(ENGINE_SDC),$(ENGINE_VIEW_ENV) CORNERS="slow fast")
+
 # GDS of the top from its routed DEF, with the slice's own GDS under its name,
 # by KLayout. The technology file is copied with the LEF paths that this level
 # reads, because KLayout finds them from the DEF's folder. The stream keeps the
 # cells that the DEF's own vias make.
 ENGINE_GDS_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(LEF_DIR)/fakeram7_64x256.lef $(SLICE_BUILD)/lns_slice.lef
-$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/route.odb $(SLICE_BUILD)/final.gds
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/eco.odb $(SLICE_BUILD)/final.gds
 	sed 's,<lef-files>.*</lef-files>,$(foreach lef,$(ENGINE_GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>),g' \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(ENGINE_BUILD)/klayout.lyt
 	env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lns_engine -rd in_def=$(ENGINE_BUILD)/final.def \
@@ -163,13 +168,13 @@ ENGINE_STAGE_ENV = $(ENGINE_VIEW_ENV) BLOCK_SETTINGS=$(FLOW_DIR)/lns_engine/sett
   BLOCK_LIBS_TYPICAL=$(SLICE_BUILD)/lns_slice_typical.lib
 HANDOFF_DIR := $(BUILD_ROOT)/handoff
 
-$(ENGINE_BUILD)/lns_engine.lef: $(ENGINE_BUILD)/route.odb
-	$(call run_layout,$(ENGINE_BUILD),$(FLOW_DIR)/common/abstract.tcl,abstract,$(ENGINE_BUILD)/synth.v,$(ENGINE_SDC),$(ENGINE_STAGE_ENV) VIEW=lef STAGE=route CORNERS=slow)
+$(ENGINE_BUILD)/lns_engine.lef: $(ENGINE_BUILD)/eco.odb
+	$(call run_layout,$(ENGINE_BUILD),$(FLOW_DIR)/common/abstract.tcl,abstract,$(ENGINE_BUILD)/synth.v,$(ENGINE_SDC),$(ENGINE_STAGE_ENV) VIEW=lef STAGE=eco CORNERS=slow)
 
 # The typical view reads the slow corner's extraction, since the kit has one
 # set of extraction rules.
-$(ENGINE_BUILD)/lns_engine_%.lib: $(ENGINE_BUILD)/route.odb
-	$(call run_layout,$(ENGINE_BUILD),$(FLOW_DIR)/common/abstract.tcl,abstract_$*,$(ENGINE_BUILD)/synth.v,$(ENGINE_SDC),$(ENGINE_STAGE_ENV) VIEW=lib STAGE=route CORNERS=$* SPEF=$(ENGINE_BUILD)/final_slow.spef)
+$(ENGINE_BUILD)/lns_engine_%.lib: $(ENGINE_BUILD)/eco.odb
+	$(call run_layout,$(ENGINE_BUILD),$(FLOW_DIR)/common/abstract.tcl,abstract_$*,$(ENGINE_BUILD)/synth.v,$(ENGINE_SDC),$(ENGINE_STAGE_ENV) VIEW=lib STAGE=eco CORNERS=$* SPEF=$(ENGINE_BUILD)/final_slow.spef)
 
 .PHONY: handoff
 handoff: $(SLICE_FINAL) $(SLICE_BUILD)/final.gds $(SLICE_VIEWS) $(ENGINE_BUILD)/final.gds $(ENGINE_VIEWS)
@@ -188,10 +193,10 @@ handoff: $(SLICE_FINAL) $(SLICE_BUILD)/final.gds $(SLICE_VIEWS) $(ENGINE_BUILD)/
 
 # pictures of the routed levels, for the README
 .PHONY: pictures-route
-pictures-route: $(SLICE_BUILD)/route.odb $(ENGINE_BUILD)/route.odb
+pictures-route: $(SLICE_BUILD)/route.odb $(ENGINE_BUILD)/eco.odb
 	@mkdir -p $(IMAGE_DIR)
 	env QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(IMAGE_DIR) LEVEL=lns_slice BUILD_DIR=$(SLICE_BUILD) STAGE=route \
 	  $(OPENROAD) -exit -no_init -threads 4 $(FLOW_DIR)/common/pictures.tcl > $(SLICE_BUILD)/logs/pictures_route.log 2>&1
-	env QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(IMAGE_DIR) LEVEL=lns_engine BUILD_DIR=$(ENGINE_BUILD) STAGE=route \
+	env QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(IMAGE_DIR) LEVEL=lns_engine BUILD_DIR=$(ENGINE_BUILD) STAGE=eco \
 	  BLOCK_LEFS=$(SLICE_BUILD)/lns_slice.lef \
 	  $(OPENROAD) -exit -no_init -threads 4 $(FLOW_DIR)/common/pictures.tcl > $(ENGINE_BUILD)/logs/pictures_route.log 2>&1

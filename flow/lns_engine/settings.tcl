@@ -66,6 +66,9 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # global route
 set global_route_adjustment 0.25
 
+# timing repair on the routed top
+set eco_rounds 3
+
 # detailed route and fill
 set detailed_route_iterations 64
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
