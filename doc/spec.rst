@@ -842,6 +842,25 @@ square of the pitch, so 40 um gives about 1.4% and leaves 0.6% of the
 share. A single point for each feed would read about twice as much, which
 is why each feed is spread along the strap.
 
+The top's M8 and M9 straps are 1.6 um wide and stand 10.8 um apart for each
+rail, like the M7 straps below them. M8 and M9 carry no signals, so the
+straps cost no tracks. With M8 and M9 straps 40 um apart, an M8 strap
+carried up to 19 mA between two M9 straps to the slices below it, which
+alone is about 1.5% of drop. The feed points that sign-off uses are written
+from the top's floorplan by ``flow/lns_engine/power_feeds.py`` (``make
+feeds``) into ``signoff/lns_engine.feeds.toml``: one feed every 40 um in
+both directions for each rail, VSS feeds halfway between VDD feeds, and each
+feed nine points 2 um apart along the M9 strap of its net nearest to it.
+
+The drop analysis draws each instance's current at the middle of each of
+its supply pin shapes. Given as whole straps, a slice's 252 mA entered at
+the middle of each of its 33 M6 VDD straps, in one column of points, and the
+first whole run of the top read 12.9% there. The slice's LEF therefore gives
+each M6 supply strap as pieces one M7 pitch of the top long (10.8 um),
+overlapping by 1 um, so that each piece holds a whole via from above and the
+current is drawn along the straps as the slice's cells draw it. The metal
+is the same.
+
 Modes and test
 --------------
 

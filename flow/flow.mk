@@ -200,3 +200,8 @@ pictures-route: $(SLICE_BUILD)/route.odb $(ENGINE_BUILD)/eco.odb
 	env QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(IMAGE_DIR) LEVEL=lns_engine BUILD_DIR=$(ENGINE_BUILD) STAGE=eco \
 	  BLOCK_LEFS=$(SLICE_BUILD)/lns_slice.lef \
 	  $(OPENROAD) -exit -no_init -threads 4 $(FLOW_DIR)/common/pictures.tcl > $(ENGINE_BUILD)/logs/pictures_route.log 2>&1
+
+# supply feed points for sign-off, from the top's floorplan
+.PHONY: feeds
+feeds: $(ENGINE_BUILD)/floorplan.odb
+	python3 $(FLOW_DIR)/lns_engine/power_feeds.py $(ENGINE_BUILD)/floorplan.def $(ROOT_DIR)/signoff/lns_engine.feeds.toml

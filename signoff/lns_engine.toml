@@ -1,6 +1,7 @@
 # lns_engine as built: files, modes, macros, scan ports and crossings
 
-include = "signoff/lns_engine.limits.toml"
+# The supply feeds follow the chip grid that the specification assumes.
+include = ["signoff/lns_engine.limits.toml", "signoff/lns_engine.feeds.toml"]
 design = "designs/lns_engine.json"
 # The top holds four slices and 170,000 cells of its own, so every tool gets
 # three times its usual time.

@@ -10,7 +10,9 @@ set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $build_di
 read_db $build_dir/$::env(STAGE).odb
 
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef.full
+  split_supply_pins $view_dir/$design.lef.full $view_dir/$design.lef $supply_piece_length $supply_piece_overlap
+  file delete $view_dir/$design.lef.full
   exit
 }
 

@@ -205,3 +205,49 @@ proc read_flow_sdc {sdc tree_built} {
     set_propagated_clock [all_clocks]
   }
 }
+
+# Supply pins of an abstract in pieces along each strap
+# Static drop analysis draws a block's current at the middle of each of its
+# supply pin shapes, so a strap that crosses the whole block would take all
+# of its current at one point. Pieces that overlap by more than a strap of
+# the level above each hold a whole via to it.
+proc split_supply_pins {source target length overlap} {
+  set in [open $source]
+  set out [open $target w]
+  set pin ""
+  set pieces 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+    set supply [expr {$pin ne "" && [regexp {^(VDD|VSS)$} $pin]}]
+    if {!$supply || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      puts $out $line
+      continue
+    }
+    set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+    set start [expr {$horizontal ? $x0 : $y0}]
+    set end [expr {$horizontal ? $x1 : $y1}]
+    if {$end - $start <= $length + $overlap} {
+      puts $out $line
+      continue
+    }
+    for {set low $start} {$low < $end} {set low [expr {$low + $length}]} {
+      set high [expr {min($low + $length + $overlap, $end)}]
+      if {$horizontal} {
+        puts $out [format "%sRECT %.3f %s %.3f %s ;" $indent $low $y0 $high $y1]
+      } else {
+        puts $out [format "%sRECT %s %.3f %s %.3f ;" $indent $x0 $low $x1 $high]
+      }
+      incr pieces
+      if {$high >= $end} {
+        break
+      }
+    }
+  }
+  close $in
+  close $out
+  puts "abstract: supply pins written as $pieces pieces"
+}

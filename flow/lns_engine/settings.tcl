@@ -72,3 +72,7 @@ set eco_rounds 3
 # detailed route and fill
 set detailed_route_iterations 64
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# views
+set supply_piece_length 10.8
+set supply_piece_overlap 1.0

@@ -87,3 +87,9 @@ set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # final netlist
 set physical_masters {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# views
+# Supply pins go into the LEF in pieces of one M7 strap pitch of the top,
+# overlapping by more than a strap's width.
+set supply_piece_length 10.8
+set supply_piece_overlap 1.0
