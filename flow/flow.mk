@@ -6,7 +6,11 @@ ROOT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 # The place-and-route command comes from the tools include. Databases pass
 # between the stages in its own format, and to pictures and sign-off as DEF.
 PNR ?= openroad
+# Thread counts are pinned, so that a rebuild repeats the released layouts
+# exactly: eight threads, but six for the slice up to its clock tree, with
+# which the signed-off slice was built.
 PNR_THREADS ?= 8
+SLICE_EARLY_THREADS ?= 6
 # Options of the tree builder for each level, which the tools include may set
 PNR_CTS_ARGS_SLICE ?=
 PNR_CTS_ARGS_ENGINE ?=
@@ -58,6 +62,9 @@ cts-engine: $(ENGINE_BUILD)/cts.odb
 route-engine: $(ENGINE_BUILD)/route.odb
 eco-engine: $(ENGINE_BUILD)/eco.odb
 gds-engine: $(ENGINE_BUILD)/final.gds
+
+$(SLICE_BUILD)/floorplan.odb $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/groute.rpt $(SLICE_BUILD)/cts.odb: \
+  PNR_THREADS = $(SLICE_EARLY_THREADS)
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_SCRIPTS)
 	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/lns_slice/floorplan.tcl,floorplan,$<,$(SLICE_SDC))
