@@ -93,6 +93,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   file delete $report_dir/eco_drc.rpt
   detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
     -droute_end_iter $detailed_route_iterations -verbose 1
+  for {set retry 1} {[detailed_route_num_drvs] > 0 && $retry <= 3} {incr retry} {
+    puts "eco: round $round, [detailed_route_num_drvs] violations, [reroute_violating_nets $report_dir/eco_drc.rpt] nets routed anew"
+    detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
+      -droute_end_iter $detailed_route_iterations -verbose 1
+  }
 }
 set markers 0
 if {[file exists $report_dir/eco_drc.rpt]} {

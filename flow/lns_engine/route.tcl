@@ -82,6 +82,13 @@ for {set pass 2} {$violations > 0 && $pass <= 4} {incr pass} {
     break
   }
 }
+for {set retry 1} {$violations > 0 && $retry <= 3} {incr retry} {
+  puts "route: [reroute_violating_nets $report_dir/route_drc.rpt] nets with violations routed anew"
+  detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
+    -droute_end_iter $detailed_route_iterations -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "route: $violations violations after routing them anew"
+}
 set markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
   set channel [open $report_dir/route_drc.rpt]

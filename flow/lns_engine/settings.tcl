@@ -13,7 +13,9 @@ set min_spine_height 140.0
 set macro_halo 2.0
 # At 24 um the router left 70 violations at the read-data pins of banks 2
 # and 3, once a multiplexer of the egress skid buffer stood behind each bit.
-set pool_channel 30.0
+# At 30 um some builds still left 16 to 18 shorts on M6 beside the pins of a
+# bank's high SRAM.
+set pool_channel 36.0
 set egress_room 50.0
 set pool_columns {{2} {0} {1} {3}}
 set egress_order {1 0 2 3}
@@ -67,7 +69,9 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set global_route_adjustment 0.25
 
 # timing repair on the routed top
-set eco_rounds 3
+# One round: a second one on the build with 36 um pool channels left 55 to 58
+# router violations beside the SRAM pins that rerouting did not clear.
+set eco_rounds 1
 
 # detailed route and fill
 set detailed_route_iterations 64
