@@ -150,8 +150,10 @@ tests.
        1.4%). The split stays 1% in a slice and 2% at the top.
      - sign-off ``ir`` at both levels, ``make ir-sum``
      - slice passes at 0.99% (VDD) and 0.57% (VSS) with M5 straps at 5.4 um;
-       open at the top, whose first run read 12.9% on VDD before it
-       reported (runs/first_signoff.rst)
+       the top reads 0.98% on VDD with the feeds above, M8 and M9 straps
+       10.8 um apart and the slice's supply pins in pieces (whole run at
+       93ed8cc, stopped before VSS); ``make ir-sum`` not yet run
+       (runs/top_closure.rst)
    * - R13
      - Clock insertion with stock trees. The trunk takes about 230 ps and a
        stock slice tree up to 480 ps, 710 ps against the 650 ps limit.
@@ -159,9 +161,11 @@ tests.
      - Trunk 250 ps on M7 and slice tree 380 ps on M5, with strong LVT
        buffers and the wire RC of each layer, leaving 20 ps.
      - own flat clock script for insertion and skew at every flop and macro
-     - yes, passes: 608.2 ps and 106.1 ps of skew at the slow corner over
-       100,235 sinks of the routed levels (``make clock-insertion`` at
-       35d5fd4)
+     - yes, fails: 659.0 ps at the latest top flop against 650 ps, skew
+       97.3 ps, at the slow corner over 100,235 sinks of the routed levels
+       (``make clock-insertion`` at 93ed8cc; 608.2 ps at 35d5fd4). The top
+       tree's upper stages are slow on their routed wires
+       (runs/top_closure.rst)
    * - R14
      - The plan said the kit had no model of fakeram7_64x256. It has LEF
        and Liberty, and only its Verilog is an empty stub.
@@ -169,8 +173,7 @@ tests.
      - Wording fixed. The project writes the simulation model only, and
        figures that rest on the pool are marked as estimates.
      - sign-off ``macros``
-     - passes at the slice; open at the top, whose first whole run had not
-       reported it when the work landed
+     - passes at both levels (the top's whole run at 93ed8cc)
    * - S1
      - A packet beyond the hold window whose session had packets held was
        delivered at once. E moved past every held packet, and each was

@@ -149,3 +149,53 @@ one whose RTL and scripts the run used.
      - 0
      - 76.71% utilization
      - ``first_signoff.rst``
+   * - top, first closure round, commit 93ed8cc
+     - lns_engine
+     - GDS, routed repair, whole sign-off stopped before its verdict
+     - -78.8 after the ECO (-166.8 routed; flat -82.4; sign-off -92.1)
+     - -57,025 after the ECO (flat -67,056)
+     - +7.3 fast (flat +7.3)
+     - -
+     - 0
+     - 76.89% utilization
+     - ``top_closure.rst``
+   * - top, first egress skid flops moved towards their banks
+     - lns_engine
+     - global route failed
+     - -
+     - -
+     - -
+     - 12,096 nets over 8,258 tracks
+     - not routed
+     - -
+     - ``top_closure.rst``
+   * - top, hold repaired after routing only
+     - lns_engine
+     - GDS, routed repair
+     - -92.7 after the ECO (-279.6 routed)
+     - -147,453 after the ECO
+     - +0.7 fast
+     - -
+     - 0
+     - 76.82% utilization
+     - ``top_closure.rst``
+   * - top, every crossbar output flop moved halfway
+     - lns_engine
+     - placement, stopped
+     - -479.0 at global route
+     - -
+     - -
+     - -
+     - not routed
+     - -
+     - ``top_closure.rst``
+   * - top synthesized anew, 36 um pool channels, commit 23f1244
+     - lns_engine
+     - GDS, routed repair
+     - -167.2 after the ECO (-229.0 routed)
+     - -123,462 after the ECO
+     - +10.1 fast
+     - -
+     - 0 after rerouting the nets of 26
+     - 76.70% utilization
+     - ``top_closure.rst``

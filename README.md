@@ -13,27 +13,27 @@ doc/spec.rst and its ports and registers in doc/interface.rst.
 
 `lns_slice` is signed off (SIGNOFF PASS). `lns_engine` is routed to a GDS
 with no router violation but is not signed off: setup misses at the slow
-corner on paths across the spine, and its static drop is far over its share
-(runs/first_signoff.rst).
+corner by about 80 ps on paths across the spine, and its latest flops are
+clocked 9 ps later than the insertion limit (runs/top_closure.rst).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, every check | runs/first_signoff.rst (45505b3) |
-| Sign-off, top | SIGNOFF PASS | no verdict yet: the whole run had reported 22 checks when this landed, with slack and electrical open and the rest passing apart from stale pending rows | runs/first_signoff.rst (35d5fd4) |
+| Sign-off, top | SIGNOFF PASS | not signed off: the whole run on the build of 93ed8cc passes design, bench, coverage, mutants, gatesim, equivalence, crossings, placement, grid, power, DRC, LVS, macros, electrical and corners, and leaves slack open (setup -92.1 ps); see runs/top_closure.rst for the checks it had not reported when this landed | runs/top_closure.rst (93ed8cc) |
 | Core clock, slice | 711.111 ps | +9.3 ps setup at sign-off, every corner and mode; CI gate +17.3 ps | runs/port_band.rst, CI at a8db628 |
-| Core clock, top | 711.111 ps | -173.9 ps WNS, -18.9 ns TNS routed and extracted; flat -119.4 ps; CI gate -76.2 ps | runs/first_signoff.rst (35d5fd4), CI at a8db628 |
-| Hold | met at the fast corner | slice +7.5 ps at sign-off; top +10.1 ps (route stage), -2.4 ps flat, -2.3 ps CI gate | runs/first_signoff.rst |
-| Router violations | none | 0 at both levels | runs/first_signoff.rst |
+| Core clock, top | 711.111 ps | -78.8 ps WNS, -57.0 ns TNS routed, repaired and extracted; flat -82.4 ps, -67.1 ns | runs/top_closure.rst (93ed8cc) |
+| Hold | met at the fast corner | slice +7.5 ps at sign-off; top +7.3 ps (eco stage), +7.3 ps flat | runs/first_signoff.rst, runs/top_closure.rst (93ed8cc) |
+| Router violations | none | 0 at both levels | runs/first_signoff.rst, runs/top_closure.rst |
 | Global-route overflow | none in macro channels | slice 3,066 tracks at the trial route, 8 of them in the channels | runs/port_band.rst |
-| Cells | about 295,000 instances as placed | 43,772 per slice and 102,703 at the top at synthesis (277,791 in all); 58,258 per slice and 182,179 at the top routed, buffers and tree included (415,211) | runs/first_signoff.rst |
+| Cells | about 295,000 instances as placed | 43,772 per slice and 102,703 at the top at synthesis (277,791 in all); 58,258 per slice and 191,181 at the top routed, buffers and tree included (424,213) | runs/first_signoff.rst, runs/top_closure.rst |
 | Slice utilization | 62% at first placement | 62.09% | runs/port_band.rst |
 | Channel between slices | at most 12 um | 11.664 um | runs/trial_placement.rst |
-| Clock insertion | at most 650 ps, skew 120 ps | 608.2 ps, skew 106.1 ps (slow corner, flat, every flop and SRAM) | runs/first_signoff.rst (make clock-insertion) |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.99% (VDD) and 0.57% (VSS); top 12.9% on VDD, read from the sign-off run's files before it reported | runs/first_signoff.rst |
-| SLVT share | at most 25% | 16.43% of the routed instances | runs/first_signoff.rst (make slvt-share-final) |
-| Scan | every chain shifts | 20 chains pass in the routed netlists | runs/first_signoff.rst (make scan-shift) |
+| Clock insertion | at most 650 ps, skew 120 ps | 659.0 ps, skew 97.3 ps (slow corner, flat, every flop and SRAM); 409.9 ps and 67.1 ps fast | runs/top_closure.rst (93ed8cc, make clock-insertion) |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.99% (VDD) and 0.57% (VSS); top 0.98% on VDD with the specification's feeds | runs/first_signoff.rst, runs/top_closure.rst (93ed8cc) |
+| SLVT share | at most 25% | 13.71% of the routed instances | runs/top_closure.rst (93ed8cc, make slvt-share-final) |
+| Scan | every chain shifts | 20 chains pass in the routed netlists | runs/top_closure.rst (93ed8cc, make scan-shift) |
 | Lane rate | 0.5 packets a cycle | 0.500 | bench at 35d5fd4 |
 | Engine rate | 2.38 G packets/s | 5.625 (sustained), 3.327 (random sessions) | bench at 35d5fd4 |
 | Lane latency | at most 10 cycles | 10 | bench at 35d5fd4 |
@@ -41,10 +41,12 @@ corner on paths across the spine, and its static drop is far over its share
 | Mutants | 26 of 30 and 14 of 20 | slice 29 and 20, top 30 and 17 | runs/bench_and_mutants.rst |
 
 The slice's figures come from its signed-off build at commit 45505b3, the
-top's from commit 35d5fd4, on those slice views. The CI gate figures come
-from a clean checkout at commit a8db628, which builds both levels with eight
-threads at every stage and lands on other results than the runs above. SRAM
-paths rest on typical-only views and are estimates.
+top's from the build of commit 93ed8cc on those slice views, whose netlist
+came from the synthesis of 35d5fd4's constraints. A clean checkout of the
+newest commit repeats the signed-off slice exactly, and synthesizes the top
+anew: that top routes with 36 um pool channels and reads about 90 ps worse
+after its ECO (-167.2 ps), as runs/top_closure.rst shows. SRAM paths rest on
+typical-only views and are estimates.
 
 ## Test command
 
@@ -52,7 +54,8 @@ paths rest on typical-only views and are estimates.
 
 It lints the RTL, synthesizes both levels and proves each netlist equal to
 the RTL, runs the layout flow of the slice and then of the top through
-detailed routing, and holds each routed database to a gate
+detailed routing and, at the top, a timing repair on the routed database
+(the eco stage), and holds each routed database to a gate
 (checks/flow_gate.tcl): no endpoint untimed in both modes, no constraint
 that matches nothing, legal macros, every supply pin connected, no unrouted
 net, and no router violation or negative slack that signoff/pending does not
@@ -94,27 +97,26 @@ doc/design_review.rst.
 - The Murphi models pass (`make model`); their scope and the rules they
   settled are in the specification, section "Models".
 - Both levels route with no router violation, and the GDS of both is built.
+- The top's static drop is within its 2% on VDD with the specification's
+  feeds (0.98%), and its DRC, LVS, grid, macros, electrical, power and
+  corners checks pass in the whole run on the build of 93ed8cc.
 
 ## Open
 
-- The top misses setup at the slow corner, by 174 ps in the route stage's
-  extraction at commit 35d5fd4 (-76 ps in the CI gate's rebuild), on paths
-  across the spine: slice scan outputs to the north-edge scan ports in the
-  functional mode, pool reads of the west banks into the egress skid
-  buffers, and crossbar outputs into the east slices.
-- Flat timing of both levels fails: setup -119.4 ps at the slow corner, and
-  hold -2.4 ps at the fast corner on egress outputs whose flops are clocked
-  ahead of the mean arrival that their port budget counts from.
-- The slice's trial global route still overflows by 8 tracks in its way
-  channels (at the gap between a counter and a context macro), against
-  none.
-- The top's whole sign-off run at 35d5fd4 had not reached its verdict when
-  this landed; macros, routing, IR, LVS and clocks were not yet reported.
-- The top's static drop reads 12.9% on VDD in that run's files, against
-  the top's 2%, so its grid and feed model need the next pass. The IR sum
-  of both levels (`make ir-sum`) has not run.
-- 38 top ports meet logic without an input buffer, and one ingress input
-  misses hold by 9.1 ps at the fast corner in sign-off.
+- The top misses setup at the slow corner: -92.1 ps in sign-off and
+  -78.8 ps in the flow after its ECO (flat -82.4 ps, -67.1 ns TNS) on the
+  build of 93ed8cc, and -167.2 ps on the build that a clean checkout
+  repeats. The worst paths are the `egr*_ready` inputs into the load
+  enables of the egress port flops, crossbar outputs into the east slices,
+  and pool reads of the west banks into their skid buffers.
+- Clock insertion reaches 659.0 ps at the latest top flop against 650 ps;
+  the top tree's upper stages are slow on their routed wires.
+- The placed top reads -41 to -131 ps at global route, outside the 5% that
+  the trial floorplan asked for, and the slice's trial global route still
+  overflows by 8 tracks in its way channels.
+- The top's whole sign-off has not reached its verdict when this landed
+  (runs/top_closure.rst names what it had reported), so the sum of both
+  levels' drops (`make ir-sum`) has not run.
 - Survivors of the mutant draw that no test can catch are explained in the
   bench record: slice 22, top 92, 99 and 109 change no output.
 - `make signoff` from a clean checkout has not been run as one target; its
