@@ -156,7 +156,11 @@ fresh netlist, 30 um        -41.2 ps     18 shorts    -            -
 ==========================  ===========  ===========  ===========  ===========
 
 The ECO of 23f1244 reads -123.5 ns of TNS and +10.1 ps of hold at the fast
-corner. The layout that repeats from the committed files is therefore about
+corner. The CI rebuild of a clean checkout of 23f1244 came out equal to it
+stage by stage, and its slice equal to the signed-off one to the byte; its
+gate, one corner a session, read -113.7 ps of setup and +2.8 ps of hold at
+the top, and +17.3 ps and +13.2 ps at the slice. The pending rows for the
+slice's flow setup and the top's flow hold are gone. The layout that repeats from the committed files is therefore about
 90 ps worse than the one that the whole sign-off run below judged.
 
 Whole sign-off of the top

@@ -23,8 +23,8 @@ clocked 9 ps later than the insertion limit (runs/top_closure.rst).
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, every check | runs/first_signoff.rst (45505b3) |
 | Sign-off, top | SIGNOFF PASS | not signed off: the whole run on the build of 93ed8cc passes design, bench, coverage, mutants, gatesim, equivalence, crossings, placement, grid, power, DRC, LVS, macros, electrical and corners, and leaves slack open (setup -92.1 ps); see runs/top_closure.rst for the checks it had not reported when this landed | runs/top_closure.rst (93ed8cc) |
 | Core clock, slice | 711.111 ps | +9.3 ps setup at sign-off, every corner and mode; CI gate +17.3 ps | runs/port_band.rst, CI at a8db628 |
-| Core clock, top | 711.111 ps | -78.8 ps WNS, -57.0 ns TNS routed, repaired and extracted; flat -82.4 ps, -67.1 ns | runs/top_closure.rst (93ed8cc) |
-| Hold | met at the fast corner | slice +7.5 ps at sign-off; top +7.3 ps (eco stage), +7.3 ps flat | runs/first_signoff.rst, runs/top_closure.rst (93ed8cc) |
+| Core clock, top | 711.111 ps | -92.1 ps in sign-off; -78.8 ps WNS, -57.0 ns TNS routed, repaired and extracted; flat -82.4 ps, -67.1 ns; -113.7 ps in the CI gate of the build that repeats | runs/top_closure.rst (93ed8cc, 23f1244) |
+| Hold | met at the fast corner | slice +7.5 ps at sign-off; top passes in sign-off, +7.3 ps (eco stage), +7.3 ps flat, +2.8 ps in the CI gate | runs/first_signoff.rst, runs/top_closure.rst (93ed8cc, 23f1244) |
 | Router violations | none | 0 at both levels | runs/first_signoff.rst, runs/top_closure.rst |
 | Global-route overflow | none in macro channels | slice 3,066 tracks at the trial route, 8 of them in the channels | runs/port_band.rst |
 | Cells | about 295,000 instances as placed | 43,772 per slice and 102,703 at the top at synthesis (277,791 in all); 58,258 per slice and 191,181 at the top routed, buffers and tree included (424,213) | runs/first_signoff.rst, runs/top_closure.rst |
@@ -64,8 +64,11 @@ database. It then runs the floorplan and scan check, the early sign-off on
 both placed DEFs, the SLVT share, and the sign-off command `signoff` (a
 needed tool) with `--only lock,design,bench,mutants` at both levels.
 `.ci/run` installs what it uses and calls it. On a clean checkout of commit
-a8db628 it took 22 minutes, with the slice's and the top's layout running
-beside the sign-off command's benches and mutants.
+23f1244 it took 24 minutes, with the slice's and the top's layout running
+beside the sign-off command's benches and mutants. Its slice is the
+signed-off one to the byte (routed database, LEF and Liberty), and its gate
+read setup +17.3 ps and hold +13.2 ps at the slice, and setup -113.7 ps
+(listed) and hold +2.8 ps at the top.
 
 `make signoff` runs the whole sign-off at both levels from the routed GDS,
 then the project's own checks: flat timing of both levels' netlists with
