@@ -75,6 +75,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -setup_margin $setup_margin
+  drop_spare_hold_buffers $spare_hold_setup_target $hold_margin
+  restore_port_buffers $port_buffer
   detailed_placement
 
   set rerouted 0

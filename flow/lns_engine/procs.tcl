@@ -229,3 +229,97 @@ proc repair_on_global_routes {stage passes args} {
   }
   estimate_parasitics -global_routing
 }
+
+# Input ports that drive logic get a buffer again. Setup repair can take a
+# port's buffer out, and the logic behind a port is to see one known driver.
+proc restore_port_buffers {buffer_cell} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set restored {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -net [$net getName] -buffer_cell $buffer_cell
+      lappend restored [$bterm getName]
+    }
+  }
+  puts "ports: [llength $restored] input ports given a buffer again: $restored"
+}
+
+# Hold buffers that stand in front of a late data pin and that hold no longer
+# needs are taken out. Hold repair behind the tree put them on the pin that
+# all its paths share, and on the routed top some of these pins keep most of
+# their hold slack without them, while the late path through them misses
+# setup. A chain is taken out from the pin back while the pin's hold slack at
+# every corner stays at the margin, where the tools' settings define
+# repair_trial_begin and repair_trial_end; else nothing is taken out.
+proc drop_spare_hold_buffers {setup_target hold_margin} {
+  if {[string trim [info body repair_trial_begin]] eq ""} {
+    puts "eco: spare hold buffers are kept, because a removal cannot be taken back"
+    return 0
+  }
+  set removed 0
+  set tried 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $setup_target] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+      continue
+    }
+    set chain {}
+    while {1} {
+      set net [$iterm getNet]
+      set driver [driver_iterm $net]
+      if {$driver eq "" || [llength [$net getITerms]] != 2} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      lappend chain $inst
+      set iterm [$inst findITerm A]
+    }
+    if {![llength $chain]} {
+      continue
+    }
+    incr tried
+    set setup_before [get_property $pin slack_max]
+    # Take out the whole chain, and if hold then misses, one buffer less
+    # each time.
+    for {set keep 0} {$keep < [llength $chain]} {incr keep} {
+      set names [lmap inst [lrange $chain 0 end-$keep] {$inst getName}]
+      repair_trial_begin
+      remove_buffers [get_cells $names]
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      set good [expr {$hold >= $hold_margin && $setup > $setup_before}]
+      repair_trial_end $good
+      if {$good} {
+        incr removed [llength $names]
+        puts [format "eco: %s: %d hold buffers out, setup %.1f to %.1f ps, hold %.1f ps" [get_full_name $pin] \
+          [llength $names] $setup_before $setup $hold]
+        break
+      }
+    }
+  }
+  puts "eco: $removed spare hold buffers taken out, on $tried late pins with hold buffers"
+  return $removed
+}

@@ -30,6 +30,7 @@ set ingress_layers {M4 M6}
 set egress_layers {M4 M6}
 set north_layers {M5 M7}
 set pin_pitch_tracks 2
+set port_buffer BUFx2_ASAP7_75t_R
 
 # scan chains of the top's own flops, by clock port
 set scan_domains {clk_core {16 17 18} clk_reg {19}}
@@ -73,6 +74,9 @@ set global_route_adjustment 0.25
 # One round: a second one on the build with 36 um pool channels left 55 to 58
 # router violations beside the SRAM pins that rerouting did not clear.
 set eco_rounds 1
+# Pins this close to missing setup lose the hold buffers that they no longer
+# need. The sign-off timed the routed top up to 7 ps later than the layout.
+set spare_hold_setup_target 15
 
 # detailed route and fill
 set detailed_route_iterations 64
