@@ -149,11 +149,11 @@ tests.
      - Feeds at a 40 um pitch per rail, each along 16 um of M9 strap (about
        1.4%). The split stays 1% in a slice and 2% at the top.
      - sign-off ``ir`` at both levels, ``make ir-sum``
-     - slice passes at 0.99% (VDD) and 0.57% (VSS) with M5 straps at 5.4 um;
-       the top reads 0.98% on VDD with the feeds above, M8 and M9 straps
-       10.8 um apart and the slice's supply pins in pieces (whole run at
-       93ed8cc, stopped before VSS); ``make ir-sum`` not yet run
-       (runs/top_closure.rst)
+     - yes, passes: slice 0.99% (VDD) and 0.57% (VSS) with M5 straps at
+       5.4 um; the top 1.06% and 1.20% with the feeds above, M8 and M9
+       straps 10.8 um apart and the slice's supply pins in pieces (whole
+       run on the build of dccab58); ``make ir-sum`` adds them to 2.05%
+       and 1.77% (runs/top_closure.rst)
    * - R13
      - Clock insertion with stock trees. The trunk takes about 230 ps and a
        stock slice tree up to 480 ps, 710 ps against the 650 ps limit.
@@ -161,10 +161,11 @@ tests.
      - Trunk 250 ps on M7 and slice tree 380 ps on M5, with strong LVT
        buffers and the wire RC of each layer, leaving 20 ps.
      - own flat clock script for insertion and skew at every flop and macro
-     - yes, passes: 598.1 ps at the latest flop and 88.3 ps of skew at the
-       slow corner, 378.8 ps and 75.2 ps at the fast one, over 100,235
-       sinks of the routed levels (``make clock-insertion`` on the build of
-       d034eb6). It read 659.0 ps at 93ed8cc and a skew of 121.4 ps at
+     - yes, passes: 600.5 ps at the latest flop and 87.2 ps of skew at the
+       slow corner, 380.9 ps and 74.5 ps at the fast one, over 100,235
+       sinks of the routed levels (``make clock-insertion`` on the builds
+       of dccab58 and 5e585fb; the sign-off's clocks check passes on
+       dccab58). It read 659.0 ps at 93ed8cc and a skew of 121.4 ps at
        23f1244 (runs/top_closure.rst)
    * - R14
      - The plan said the kit had no model of fakeram7_64x256. It has LEF

@@ -232,10 +232,10 @@ one whose RTL and scripts the run used.
      - ``top_closure.rst``
    * - top, scan order through inverters, commit dccab58
      - lns_engine
-     - GDS, routed repair
-     - -5.6 after the ECO (-25.8 routed; CI gate +29.2; flat -29.7)
-     - -16 after the ECO (flat -13,007)
-     - +11.1 fast (gate +6.1; flat -2.3)
+     - GDS, routed repair, whole sign-off (SIGNOFF OPEN)
+     - -5.6 after the ECO (-25.8 routed; CI gate +29.2; sign-off -12.6; flat -29.7)
+     - -16 after the ECO (sign-off -29.5 on 6 endpoints; flat -13,007)
+     - +11.1 fast (gate +6.1; sign-off +11.0; flat -2.3)
      - -
      - 0
      - 76.46% utilization
@@ -249,4 +249,44 @@ one whose RTL and scripts the run used.
      - -
      - 0
      - 76.46% utilization
+     - ``top_closure.rst``
+   * - top, north port nets on M6 and M7 from placement on
+     - lns_engine
+     - routed repair, not kept
+     - -23.6 after the ECO (+2.1 placed on global routes, -48.1 at the tree, -63.3 routed)
+     - -971 after the ECO
+     - +11.6 fast
+     - -
+     - 0
+     - 76.56% utilization
+     - ``top_closure.rst``
+   * - top ECO, north port nets on M6 and M7, from the routed database of dccab58
+     - lns_engine
+     - routed repair, not kept
+     - -5.6 after the ECO
+     - -12 after the ECO
+     - +11.1 fast
+     - -
+     - 0
+     - 76.46% utilization
+     - ``top_closure.rst``
+   * - top ECO, hold buffers out of data pins within 15 ps of missing setup, commit 5e585fb
+     - lns_engine
+     - routed repair, from the routed database of dccab58
+     - -1.8 after the ECO (CI gate +29.5; flat -29.2)
+     - -4 after the ECO (flat -8,292)
+     - +11.1 fast (gate +6.1; flat -2.4)
+     - -
+     - 0
+     - 76.45% utilization
+     - ``top_closure.rst``
+   * - top ECO, the same within 40 ps
+     - lns_engine
+     - routed repair, not kept
+     - -3.0 after the ECO (-3.1 with the repair aiming at +10 ps; flat -27.9)
+     - -6 after the ECO (flat -6,914)
+     - +6.7 fast
+     - -
+     - 0
+     - 76.44% utilization
      - ``top_closure.rst``

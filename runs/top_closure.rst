@@ -390,3 +390,174 @@ holds no cells, and reaches its input buffer at the top of the spine over
 183 um of wire, with 324.3 ps of slew against the library's 320 ps, and
 ``reg_wdata[5]`` drives an AO32 directly, because a repair took its port
 buffer out. Both stand in signoff/pending now.
+
+
+Third round: sign-off to its verdict, spare hold buffers
+========================================================
+
+Whole sign-off of dccab58
+-------------------------
+
+The whole run on the build of dccab58 (``signoff run
+signoff/lns_engine.toml --record``) was started first in a session. Layout
+tries of the ECO stage and the own checks ran beside it; a CI rebuild
+beside it was stopped twice by a guard once free memory fell under 3 GB.
+
+Its pending list had rows for slack and electrical from the run of
+d034eb6, and both checks failed again under them, so they read OPEN.
+
+================  =======  ===============================================================
+Check             Result   Figure or reason
+================  =======  ===============================================================
+lock, size,       PASS
+design,
+structure
+rtl, equiv        PASS     netlist proved equal to the RTL with scan_en at 0
+bench, coverage   PASS     15 runs
+gatesim           PASS     22 runs on the netlist
+crossings, grid,  PASS
+placement,
+macros, power
+parasitics,       PASS
+corners
+lvs, drc          PASS     DRC on 623 of 3,111 windows; only rules that stock blocks break
+mutants           PASS     survivors 92, 99 and 109, as before
+exceptions,       PASS     the timing audits of the functional and the shift mode at the
+clocks,                    slow corner took 95 and 92 minutes on one thread each
+constrained, sdc
+ir                PASS     VDD 1.06%, VSS 1.20% (the top's share is 2%)
+slack             OPEN     setup -12.6 ps, functional mode, slow corner, 6 of 74,740
+                           endpoints, -29.5 ps in all; hold passes
+electrical        OPEN     reg_wdata[5] meets logic with no buffer; the worst slew is
+                           304.5 ps against 320 ps
+routing, levels   PASS
+frozen, rebuilt,  N/A      nothing frozen, no rebuilt view, no antenna rules in the kit
+antenna
+================  =======  ===============================================================
+
+The run ended after 4 hours 48 minutes with its verdict line:
+
+::
+
+    SIGNOFF OPEN lns_engine (not signed off): 27 passed; open: slack,
+    electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The sign-off's figures went into runs/signoff.csv (``--record``): hold
++11.0 ps, 846.9 mW, 153,186 timed endpoints. With the top's ir check
+passed, the sum of both levels' static drops ran too (``make ir-sum``):
+VDD 0.99% in the slice and 1.06% at the top, 2.05% in all, and VSS 0.57%
+and 1.20%, 1.77% in all, against 3% per rail.
+
+The setup miss is the same kind of path as on d034eb6, from a slice's
+result outputs into the load enables of a pool bank's skid buffer, now in
+bank 1:
+
+::
+
+    u_slice1/res_valid (lns_slice)            0.4846    0.7691
+    _157873_/Y (AO331x1_ASAP7_75t_R)          0.0616    1.0018
+    hold209604/Y (BUFx4_ASAP7_75t_R)          0.0433    1.0451
+    hold211160/Y ... hold209833/Y (4 x BUFx2) 0.1152    1.1603
+    u_pool.g_bank[1].u_skid.out_data[158]/D             1.1603
+    data required time                                  1.1477
+    slack (VIOLATED)                                   -0.0126
+
+The layout's own timing of the routed top, with both corners loaded, read
+-5.6 ps on this path, so the sign-off reads it 7 ps later, mostly in the
+clock trunk to the slice (284.5 ps at the slice's pin against 264.5 ps).
+The five hold buffers cost 145 ps, and at the fast corner the pin keeps
+92 ps of hold slack with them, 29 ps without. Its shortest path comes from
+the skid's spare entry, whose gated clock arrives 44 ps before the flop's.
+Hold repair after the clock tree had put them on the data pin that all the
+pin's paths share, and the routed tree no longer needs them.
+
+The slew miss of d034eb6 at ``scan_in[18]`` does not recur: the worst pin
+in the functional mode at the slow corner reads 304.5 ps against 320 ps. The
+port buffer of ``reg_wdata[5]`` is still missing on this build.
+
+The ECO stage after dccab58
+---------------------------
+
+Each try below restarts from the routed database of dccab58 (the route
+stage of a clean rebuild repeats it), so that only the ECO differs.
+
+==========================================  ==========  =========  ========  =======  ====================
+Try                                         After ECO   TNS        Hold      Cells    Flat, func, slow
+                                            (ps)        (ps)       (fast)
+==========================================  ==========  =========  ========  =======  ====================
+dccab58                                     -5.6        -16        +11.1     168,022  -29.7 (-13.0 ns)
+north port nets on M6 and M7                -5.6        -12        +11.1     168,023  not run
+hold buffers out where setup is within      -1.8        -4         +11.1     167,718  -29.2 (-8.3 ns)
+15 ps (kept, commit 5e585fb)
+the same within 40 ps                       -3.0        -6         +6.7      167,242  not run
+the same, with the repair aiming at +10 ps  -3.1        -5         +6.7      167,242  -27.9 (-6.9 ns)
+hold buffers behind late input ports out    -1.9        -3         +11.1     168,141  not run
+as well
+==========================================  ==========  =========  ========  =======  ====================
+
+Every try left 0 router violations. The first one moved the 135 nets of
+the north ports onto M6 and M7 for the slew at ``scan_in[18]``. The wire
+resistance fell by a third, but the extracted capacitance doubled (44 to
+78 fF on ``scan_out[12]``), and the slew at the drivers of four
+``scan_out`` ports rose to 352 to 373 ps in the layout's own timing. With
+the slew miss gone on dccab58 anyway, the change was dropped.
+
+The kept ECO takes hold buffers out of every data pin that comes within
+15 ps of missing setup, from the pin back, as long as hold keeps its 5 ps
+margin at both corners and setup gains; a removal that fails is taken
+back. On dccab58 it took 305 buffers out of 274 pins: the slice-to-skid
+pins gained 100 to 156 ps, and the ``egr*_ready`` paths into the egress
+skid buffers about 30 ps. The path above now reads +150.4 ps in the
+layout. The worst paths left run inside the pool (bank 3's scan pointer,
+-1.8 ps) and from the crossbar to slice 1 (-1.8 ps). The ECO also gives
+``reg_wdata[5]`` its port buffer back, after repair, where the place stage
+had taken it out.
+
+A wider reach (40 ps) took 781 buffers out and helped the flat run a
+little, but left hold at +6.7 ps, and a setup margin of 10 ps in the ECO's
+repair changed nothing. Taking out the hold buffers between late input
+ports and their port buffers found two such ports with one buffer each;
+a hold repair then added more elsewhere and the ports gained 0.7 ps.
+
+A place-to-ECO run with the north port nets moved at placement showed how
+far the top's register tree moves from one run to the next: its tree came
+out 40 ps later than dccab58's (574 against 532 ps on average at the ECO,
+the slices' registers at 582 ps), the crossbar paths into slice 3 then
+missed by 22 ps, and the ECO left -23.6 ps (TNS -971 ps). Balancing the
+top's registers to the slices' mean therefore costs the crossbar outputs
+about the same time that it gives the egress ports in the flat run.
+
+Own checks on the build of 5e585fb
+----------------------------------
+
+A clean checkout of 5e585fb makes the same routed netlist as the try
+above, to the byte. Its CI rebuild, run one job at a time beside the
+sign-off, passed the flow gates (slice +17.3 ps setup and +13.2 ps hold,
+top +29.5 ps and +6.1 ps), both equivalence proofs, the floorplan and scan
+check, the early sign-off of both levels and the slice's source checks.
+A memory guard stopped the top's source checks (benches, mutants and
+coverage) twice beside the sign-off run; run again alone on the same
+checkout, they passed.
+
+==============================  ==========================  ==========================
+Check                           dccab58                     5e585fb
+==============================  ==========================  ==========================
+flow, after ECO (both corners)  -5.6 ps (TNS -16 ps),       -1.8 ps (TNS -4 ps),
+                                hold +11.1 ps               hold +11.1 ps
+flow gate (one corner each)     +29.2 ps, hold +6.1 ps      +29.5 ps, hold +6.1 ps
+flat, func, slow                -29.7 ps (TNS -13.0 ns)     -29.2 ps (TNS -8.3 ns)
+flat, func and shift, fast      hold -2.3 ps (TNS -6 ps)    hold -2.4 ps (TNS -7 ps)
+flat, shift, slow               passes                      passes
+clock insertion, slow           600.5 ps, skew 87.2 ps      600.5 ps, skew 87.2 ps
+clock insertion, fast           380.9 ps, skew 74.5 ps      380.9 ps, skew 74.5 ps
+scan shift                      passes, 20 chains           passes, 20 chains
+SLVT share                      17.24% of 401,054           17.24% of 400,750
+top cells after the ECO         168,022                     167,718
+==============================  ==========================  ==========================
+
+The flat misses are the same egress port paths as before. The spare hold
+buffers at the egress skid buffers' data pins came out, which took the
+flat TNS from -13.0 to -8.3 ns, but the worst paths keep three hold buffers
+between ``egr*_ready`` and its port buffer, which every load of the port
+shares, and the 29 ps between the flat reference and the top's own.
+The GDS, the views and a whole sign-off of 5e585fb have not been made.

@@ -12,10 +12,12 @@ doc/spec.rst and its ports and registers in doc/interface.rst.
 ![Routed lns_engine after its ECO, at commit dccab58: four slices around the spine, the pool in its east half](doc/images/lns_engine_eco.png)
 
 `lns_slice` is signed off (SIGNOFF PASS). `lns_engine` is routed to a GDS
-with no router violation and meets setup and hold in its own flow, but is
-not signed off: its whole sign-off run fails two checks that its pending
-list did not hold when it started, a setup miss of 7.0 ps on 13 endpoints
-and two port faults, and the flat timing of both levels misses on the
+with no router violation but is not signed off. Its whole sign-off run on
+the build of dccab58 ends in SIGNOFF OPEN, with 27 checks passed and two
+open under the pending list: a setup miss of 12.6 ps on 6 endpoints and a
+port without a buffer. The ECO of 5e585fb, after that run, takes out the
+hold buffers behind the setup miss and puts the port buffer back; it has
+not had a sign-off run yet. The flat timing of both levels misses on the
 egress port paths (runs/top_closure.rst).
 
 ## Targets and measured results
@@ -23,20 +25,20 @@ egress port paths (runs/top_closure.rst).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, every check | runs/first_signoff.rst (45505b3) |
-| Sign-off, top | SIGNOFF PASS | not signed off: slack (setup -7.0 ps) and electrical (one input at 324.3 ps of slew against 320 ps, one port without a buffer) fail; 17 other checks pass and 3 are N/A; the run was stopped after 3 hours, before placement, macros, routing, ir, clocks, levels and record had reported | runs/top_closure.rst (d034eb6) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN at dccab58: 27 checks pass, 5 are N/A, slack (setup -12.6 ps) and electrical (reg_wdata[5] without a buffer) are open under the pending list; 5e585fb has not had a sign-off run | runs/top_closure.rst (dccab58) |
 | Core clock, slice | 711.111 ps | +9.3 ps setup at sign-off, every corner and mode; CI gate +17.3 ps | runs/port_band.rst, CI at a8db628 |
-| Core clock, top | 711.111 ps | -7.0 ps in sign-off (13 endpoints, -55 ps in all) at d034eb6; at dccab58 -5.6 ps after the ECO with both corners loaded, +29.2 ps in the gate (one corner a session), flat -29.7 ps (TNS -13.0 ns) | runs/top_closure.rst (d034eb6, dccab58) |
-| Hold | met at the fast corner | slice +7.5 ps at sign-off; top passes in sign-off at d034eb6; at dccab58 +11.1 ps (ECO), +6.1 ps (gate), flat -2.3 ps (TNS -6 ps) | runs/first_signoff.rst, runs/top_closure.rst |
+| Core clock, top | 711.111 ps | -12.6 ps in sign-off at dccab58 (6 endpoints, -29.5 ps in all), where its ECO read -5.6 ps; at 5e585fb -1.8 ps after the ECO with both corners loaded (TNS -4 ps), +29.5 ps in the gate (one corner a session), flat -29.2 ps (TNS -8.3 ns) | runs/top_closure.rst (dccab58, 5e585fb) |
+| Hold | met at the fast corner | slice +7.5 ps at sign-off; top +11.0 ps in sign-off at dccab58; at 5e585fb +11.1 ps (ECO), +6.1 ps (gate), flat -2.4 ps (TNS -7 ps) | runs/first_signoff.rst, runs/top_closure.rst |
 | Router violations | none | 0 at both levels | runs/first_signoff.rst, runs/top_closure.rst |
 | Global-route overflow | none in macro channels | slice 3,066 tracks at the trial route, 8 of them in the channels; top none, placed or routed | runs/port_band.rst, runs/top_closure.rst (dccab58) |
 | Placed timing | within 5% of the period | slice +41.3 ps on estimates, -26.1 ps on global routes; top -12.3 ps on global routes (TNS -21 ps) | runs/port_band.rst, runs/top_closure.rst (d034eb6) |
-| Cells | about 295,000 instances as placed | 43,772 per slice and 102,904 at the top at synthesis (277,992 in all); 58,258 per slice and 168,022 at the top routed, buffers and tree included (401,054) | runs/first_signoff.rst, runs/top_closure.rst (dccab58) |
+| Cells | about 295,000 instances as placed | 43,772 per slice and 102,904 at the top at synthesis (277,992 in all); 58,258 per slice and 167,718 at the top routed, buffers and tree included (400,750) | runs/first_signoff.rst, runs/top_closure.rst (5e585fb) |
 | Slice utilization | 62% at first placement | 62.09% | runs/port_band.rst |
 | Channel between slices | at most 12 um | 11.664 um | runs/trial_placement.rst |
-| Clock insertion | at most 650 ps, skew 120 ps | 600.5 ps, skew 87.2 ps (slow corner, flat, every flop and SRAM); 380.9 ps and 74.5 ps fast | runs/top_closure.rst (dccab58, make clock-insertion) |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.99% (VDD) and 0.57% (VSS); top 0.98% on VDD with the specification's feeds at 93ed8cc; the whole run of d034eb6 was stopped before ir, so the sum of both levels (`make ir-sum`) has not run | runs/first_signoff.rst, runs/top_closure.rst (93ed8cc) |
-| SLVT share | at most 25% | 17.24% of the routed instances | runs/top_closure.rst (dccab58, make slvt-share-final) |
-| Scan | every chain shifts | 20 chains pass in the routed netlists | runs/top_closure.rst (dccab58, make scan-shift) |
+| Clock insertion | at most 650 ps, skew 120 ps | 600.5 ps, skew 87.2 ps (slow corner, flat, every flop and SRAM); 380.9 ps and 74.5 ps fast | runs/top_closure.rst (5e585fb, make clock-insertion) |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.99% (VDD) and 0.57% (VSS); top 1.06% and 1.20% at dccab58; both levels added 2.05% and 1.77% | runs/first_signoff.rst, runs/top_closure.rst (dccab58, make ir-sum) |
+| SLVT share | at most 25% | 17.24% of the routed instances (69,108 of 400,750) | runs/top_closure.rst (5e585fb, make slvt-share-final) |
+| Scan | every chain shifts | 20 chains pass in the routed netlists | runs/top_closure.rst (5e585fb, make scan-shift) |
 | Lane rate | 0.5 packets a cycle | 0.500 | bench at 35d5fd4 |
 | Engine rate | 2.38 G packets/s | 5.625 (sustained), 3.327 (random sessions) | bench at 35d5fd4 |
 | Lane latency | at most 10 cycles | 10 | bench at 35d5fd4 |
@@ -45,10 +47,11 @@ egress port paths (runs/top_closure.rst).
 
 The slice's figures come from its signed-off build at commit 45505b3, which
 a clean checkout repeats to the byte. The top's whole sign-off ran on the
-build of commit d034eb6, and its own checks on that of dccab58, the newest
-layout change, which orders the scan chains through inverters as well and
-needs 19,527 fewer cells; both builds are what a clean checkout of their
-commit makes. SRAM paths rest on typical-only views and are estimates.
+build of commit dccab58, and its own checks on that of 5e585fb, the newest
+layout change, an ECO that takes 305 hold buffers out of data pins that no
+longer need them; a clean checkout of each commit makes its build (the
+netlist of 5e585fb to the byte). SRAM paths rest on typical-only views and
+are estimates.
 
 ## Test command
 
@@ -68,11 +71,14 @@ needed tool) with `--only lock,design,bench,mutants,coverage` at both
 levels; coverage joined CI at this landing, after the RTL freeze.
 `.ci/run` installs what it uses and calls it. On a clean checkout of commit
 6deeab0 it took 20 minutes, with the slice's and the top's layout running
-beside the sign-off command's benches, mutants and coverage. Its slice is
-the signed-off one to the byte (routed database, LEF and Liberty), and its
+beside the sign-off command's benches, mutants and coverage. On a clean
+checkout of 5e585fb, run one job at a time beside a whole sign-off run,
+every part passed (the sign-off command's source checks of the top when run
+again alone, after a memory guard had stopped them): its slice is the
+signed-off one to the byte (routed database, LEF and Liberty), its top
+netlist is that of the build whose own checks are in the table, and its
 gate read setup +17.3 ps and hold +13.2 ps at the slice, and setup
-+29.2 ps and hold +6.1 ps at the top, the figures of the build of dccab58
-whose own checks are in the table.
++29.5 ps and hold +6.1 ps at the top.
 
 `make signoff` runs the whole sign-off at both levels from the routed GDS,
 then the project's own checks: flat timing of both levels' netlists with
@@ -103,13 +109,18 @@ doc/design_review.rst.
   at the top. The mutant bars are met at both levels.
 - The Murphi models pass (`make model`); their scope and the rules they
   settled are in the specification, section "Models".
-- Both levels route with no router violation, and the GDS of both is built.
+- Both levels route with no router violation, and the GDS of both is built
+  (the top's at dccab58).
   `make handoff` collects the views of both levels (run on the build of
   dccab58).
-- The top meets setup and hold in its own flow and its CI gate, and its
-  whole sign-off run passes design, structure, RTL, equivalence, bench,
-  coverage, mutants, gate-level simulation, crossings, LVS, DRC, grid,
-  power, parasitics and corners on the build of d034eb6.
+- The top's whole sign-off run on the build of dccab58 reached its verdict
+  (SIGNOFF OPEN). Every other check passes, among them LVS, DRC, routing,
+  clocks, SDC, IR and the timing audits of both modes; slack and
+  electrical are open under its pending list.
+- The static drops of both levels add to 2.05% (VDD) and 1.77% (VSS),
+  within 3% per rail (`make ir-sum`).
+- The top meets hold in its own flow, its CI gate and its sign-off (the
+  flat run misses by 2.4 ps, below).
 - Clock insertion (600.5 ps) and skew (87.2 ps) are within their limits,
   flat over both levels.
 - The placed top reads -12.3 ps on global routes, within the 5% that the
@@ -117,20 +128,17 @@ doc/design_review.rst.
 
 ## Open
 
-- The top's whole sign-off (d034eb6) fails on setup by 7.0 ps at the slow
-  corner, on 13 endpoints from `u_slice3/res_valid` into a pool skid
-  buffer, where the layout's own timing read positive slack.
-- It also fails electrical: the north-edge input `scan_in[18]` reaches its
-  buffer in the spine over 183 um of wire with 324.3 ps of slew against
-  320 ps, because the channel under the north pins holds no cells, and
-  repair took out the port buffer of `reg_wdata[5]`.
-- The top's whole run was stopped after 3 hours, in a timing audit at the
-  slow corner, before placement, macros, routing, ir, clocks, levels and
-  record had reported, so it has no verdict line and the sum of both
-  levels' static drops (`make ir-sum`) has not run.
+- The top's sign-off (dccab58) misses setup by 12.6 ps at the slow corner,
+  on 6 endpoints, mostly from a slice's `res_valid` through five hold
+  buffers into a pool skid buffer, and `reg_wdata[5]` meets logic without
+  a buffer. The ECO of 5e585fb takes those hold buffers out and gives the
+  port its buffer back; its layout then reads -1.8 ps at worst with both
+  corners loaded, and the sign-off read dccab58 about 7 ps later than its
+  layout did. The sign-off has not run on 5e585fb, and its GDS and views
+  have not been built.
 - Flat timing of both levels misses on the egress port paths: setup
-  -29.7 ps from `egr*_ready` and hold -2.3 ps into the egress outputs
-  (dccab58). The flat run counts the port budgets from the mean clock
+  -29.2 ps from `egr*_ready` and hold -2.4 ps into the egress outputs
+  (5e585fb). The flat run counts the port budgets from the mean clock
   arrival over all registers, and the top's registers are clocked about
   45 ps before the slices' ones on the routed tree.
 - The slice's trial global route still overflows by 8 tracks in its way
