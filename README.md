@@ -141,6 +141,10 @@ doc/design_review.rst.
   (5e585fb). The flat run counts the port budgets from the mean clock
   arrival over all registers, and the top's registers are clocked about
   45 ps before the slices' ones on the routed tree.
+- The clock trunk reaches the slices' pins at 264.5 to 273.7 ps on the
+  routed top (dccab58, the layout's extraction), over its 250 ps budget in
+  the specification; the slice tree takes 307.6 ps of its 380 ps, so the
+  insertion stays at 600.5 ps against 650 ps.
 - The slice's trial global route still overflows by 8 tracks in its way
   channels.
 - Survivors of the mutant draw that no test can catch are explained in the
