@@ -290,3 +290,23 @@ one whose RTL and scripts the run used.
      - 0
      - 76.44% utilization
      - ``top_closure.rst``
+   * - slice macro gaps closed to the global router on M2 and M4, M4 alone or M2 alone, or cut to half; a gap of 1.92 um
+     - lns_slice
+     - trial global route (M4 alone also routed and extracted), not kept
+     - M4 alone: -256.0 at global route after repair, -26.7 extracted
+     - M4 alone: -241 extracted
+     - M4 alone: +8.1 fast
+     - channels and gaps: 6 and 0, 0 and 45, 3 and 43, 10 and 751, 23 and 798 (signed-off slice 8 and 217)
+     - M4 alone: 0
+     - 64.42% utilization (M4 alone)
+     - ``slice_gaps.rst``
+   * - top sign-off of slack and electrical alone on the build of 5e585fb
+     - lns_engine
+     - sign-off checks, both pass
+     - +5.7 sign-off
+     - 0 sign-off
+     - +10.9 fast, sign-off
+     - -
+     - -
+     - -
+     - ``top_closure.rst``

@@ -561,3 +561,39 @@ flat TNS from -13.0 to -8.3 ns, but the worst paths keep three hold buffers
 between ``egr*_ready`` and its port buffer, which every load of the port
 shares, and the 29 ps between the flat reference and the top's own.
 The GDS, the views and a whole sign-off of 5e585fb have not been made.
+
+Fourth round: the sign-off on the build of 5e585fb
+===================================================
+
+Slack and electrical alone
+--------------------------
+
+The routed top of 5e585fb, with its GDS, went first through
+``signoff run signoff/lns_engine.toml --only slack,electrical`` (39
+minutes; the six timing runs go one after the other on one thread). Both
+checks passed and failed only on their stale pending rows, which were then
+taken off the list:
+
+==========  =======  ==========================================================
+Check       Result   Figure
+==========  =======  ==========================================================
+slack       PASS     setup +5.7 ps, functional mode, slow corner, at
+                     ``egr0_ready`` into the egress skid buffers; hold +10.9 ps
+                     at the fast corner
+electrical  PASS     every input port meets a buffer first
+==========  =======  ==========================================================
+
+Every mode and corner at the slow corner's worst:
+
+================  ===========================================================
+Mode, corner      Worst setup (ps)
+================  ===========================================================
+func, slow        +5.7 (egr0_ready), +6.9 (bank 2's skid into its near skid)
+func, typical     +89.2 (bank 2's SRAM into its near skid)
+shift, slow       +7,843 (reg_rdata[29]; scan_in ports at +8,876)
+shift, typical    +7,937
+shift, fast       +7,987
+================  ===========================================================
+
+The slice-to-skid paths that missed on dccab58 do not appear among the
+worst: the ECO of 5e585fb took their spare hold buffers out.

@@ -69,6 +69,45 @@ def read_congestion(path):
     return cells
 
 
+def stacks(macros, max_gap):
+    """Macros joined with those stacked on them across a gap of at most
+    max_gap, as boxes."""
+    boxes = [list(m) for m in macros]
+    joined = True
+    while joined:
+        joined = False
+        for a in boxes:
+            for b in boxes:
+                if a is not b and a[0] < b[2] and b[0] < a[2] and -max_gap <= b[1] - a[3] <= max_gap:
+                    a[:] = [min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3])]
+                    boxes.remove(b)
+                    joined = True
+                    break
+            if joined:
+                break
+    return boxes
+
+
+def region_of(box, macros, reach=25.0, max_gap=3.0):
+    """Where a gcell lies: over a macro, in the gap between two macros stacked
+    in a column, in a channel between macros that face each other within
+    reach, or elsewhere."""
+    x = (box[0] + box[2]) / 2
+    y = (box[1] + box[3]) / 2
+    if any(m[0] <= x <= m[2] and m[1] <= y <= m[3] for m in macros):
+        return "over macros"
+    column = [m for m in macros if m[0] <= x <= m[2]]
+    if any(m[3] <= y for m in column) and any(m[1] >= y for m in column):
+        below = max(m[3] for m in column if m[3] <= y)
+        above = min(m[1] for m in column if m[1] >= y)
+        if above - below <= max_gap:
+            return "macro gaps"
+    beside = [m for m in stacks(macros, max_gap) if m[1] <= y <= m[3]]
+    if any(x - reach <= m[2] <= x for m in beside) and any(x <= m[0] <= x + reach for m in beside):
+        return "channels"
+    return "elsewhere"
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
 
@@ -134,6 +173,12 @@ def main():
     write_png(args.output, width, height, pixels)
     total = sum(overflow for _, overflow, _ in cells)
     print(f"congestion map: {len(shade)} gcells over capacity, {total} tracks of overflow, worst {worst}")
+    regions = {}
+    for _, overflow, box in cells:
+        region = region_of(box, macros)
+        regions[region] = regions.get(region, 0) + overflow
+    print("congestion map: overflow by region: " + ", ".join(
+        f"{region} {regions.get(region, 0)}" for region in ("channels", "macro gaps", "over macros", "elsewhere")))
 
 
 if __name__ == "__main__":

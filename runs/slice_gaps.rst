@@ -1,0 +1,52 @@
+The gaps under the slice's context macros
+=========================================
+
+Issue: the trial global route of the slice should show no overflow in its
+macro channels. Each column hangs a context macro 0.96 um (20 M4 tracks)
+above its counter macro, a gap kept so that the router can leave the
+counter's top pins on M4 (``port_band.rst``). The gap runs across the
+whole column, two macros wide.
+
+The congestion map (``flow/common/congestion_map.py``) now also sums the
+overflow by region: over a macro, in a gap between two macros stacked in a
+column, in a channel between macro columns that face each other, or
+elsewhere (the port band). All figures below are from the trial global
+route (``make groute-slice``, six threads) on the placement of the
+signed-off slice, commit 45505b3, unless a row says otherwise.
+
+===============================================  ========  ==========  =====  =========
+Trial global route                               Channels  Macro gaps  Over   Elsewhere
+                                                                       macros
+===============================================  ========  ==========  =====  =========
+Signed-off slice (1,022 tracks over the          8         217         0      797
+adjusted capacity)
+Gaps closed to M2 and M4, but 1 um at each       6         0           7      1,402
+side edge
+Gaps closed to M4 alone                          0         45          0      1,064
+Gaps closed to M2 alone                          3         43          0      1,242
+Gaps cut to half their capacity on M2 and M4     10        751         3      986
+Gap of 1.92 um (40 tracks), die unchanged        23        798         1      446
+===============================================  ========  ==========  =====  =========
+
+The 8 tracks in the channels lie where the gaps open into them, and the
+217 in the gaps lie mostly in the column at x = 36 to 70 um, between
+channels 0 and 1, and at x = 195 um. The nets there are SRAM read data, for example context
+way 0 of lane 0 (pins facing channel 0) to the way multiplexer at x = 75 um
+beside channel 1: the router takes the gap as a short way across the
+column instead of the crowded top rows of the band.
+
+The closures were made by capacity adjustments of the global router over
+each gap, widened by 0.45 um above and below so that they reach the routing
+cells that the gap crosses. Closing the gaps moves their wires into the band, where the
+overflow grows by 267 to 605 tracks, and then onto the channels' floors. A
+wider gap draws more of the read data into it and overflows more.
+
+The closure on M4 alone was taken through the slice's routing (the clock
+tree of 45505b3, eight threads): the router left no violation, but the
+read data of lane 0's context macros lost their short way. The global
+route read -256.0 ps after repair (context way 1 into ``l2_context``), and
+the extracted route -26.7 ps with -241 ps TNS, against -13.8 ps and
+-13.8 ps for the signed-off slice. None of these changes was kept: the
+signed-off slice stands, and the gaps' overflow stays open. Removing it
+takes a floorplan in which the read data of the ways that share a lane's
+multiplexer do not cross a column, which means a new slice and a new top.
