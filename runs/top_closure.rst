@@ -583,17 +583,19 @@ slack       PASS     setup +5.7 ps, functional mode, slow corner, at
 electrical  PASS     every input port meets a buffer first
 ==========  =======  ==========================================================
 
-Every mode and corner at the slow corner's worst:
+Each mode and corner, from the reports of that run:
 
-================  ===========================================================
-Mode, corner      Worst setup (ps)
-================  ===========================================================
-func, slow        +5.7 (egr0_ready), +6.9 (bank 2's skid into its near skid)
-func, typical     +89.2 (bank 2's SRAM into its near skid)
-shift, slow       +7,843 (reg_rdata[29]; scan_in ports at +8,876)
-shift, typical    +7,937
-shift, fast       +7,987
-================  ===========================================================
+================  ==================================================  ==========
+Mode, corner      Worst setup (ps)                                    Worst hold
+================  ==================================================  ==========
+func, slow        +5.7 (egr0_ready), +6.9 (bank 2's skid into its      +32.7
+                  near skid)
+func, typical     +89.2 (bank 2's SRAM into its near skid)             +20.3
+func, fast        +116.6 (the same)                                    +10.9
+shift, slow       +7,843 (reg_rdata[29]; scan_in ports at +8,876)      +32.7
+shift, typical    +7,937                                               +20.3
+shift, fast       +7,987                                               +10.9
+================  ==================================================  ==========
 
 The slice-to-skid paths that missed on dccab58 do not appear among the
 worst: the ECO of 5e585fb took their spare hold buffers out.
