@@ -14,19 +14,16 @@ elsewhere (the port band). All figures below are from the trial global
 route (``make groute-slice``, six threads) on the placement of the
 signed-off slice, commit 45505b3, unless a row says otherwise.
 
-===============================================  ========  ==========  =====  =========
-Trial global route                               Channels  Macro gaps  Over   Elsewhere
-                                                                       macros
-===============================================  ========  ==========  =====  =========
-Signed-off slice (1,022 tracks over the          8         217         0      797
-adjusted capacity)
-Gaps closed to M2 and M4, but 1 um at each       6         0           7      1,402
-side edge
-Gaps closed to M4 alone                          0         45          0      1,064
-Gaps closed to M2 alone                          3         43          0      1,242
-Gaps cut to half their capacity on M2 and M4     10        751         3      986
-Gap of 1.92 um (40 tracks), die unchanged        23        798         1      446
-===============================================  ========  ==========  =====  =========
+============================================================  ========  ==========  ===========  =========
+Trial global route                                            Channels  Macro gaps  Over macros  Elsewhere
+============================================================  ========  ==========  ===========  =========
+Signed-off slice (1,022 tracks over the adjusted capacity)    8         217         0            797
+Gaps closed to M2 and M4, but 1 um at each side edge          6         0           7            1,402
+Gaps closed to M4 alone                                       0         45          0            1,064
+Gaps closed to M2 alone                                       3         43          0            1,242
+Gaps cut to half their capacity on M2 and M4                  10        751         3            986
+Gap of 1.92 um (40 tracks), die unchanged                     23        798         1            446
+============================================================  ========  ==========  ===========  =========
 
 The 8 tracks in the channels lie where the gaps open into them, and the
 217 in the gaps lie mostly in the column at x = 36 to 70 um, between
