@@ -22,8 +22,15 @@ Gaps closed to M2 and M4, but 1 um at each side edge          6         0       
 Gaps closed to M4 alone                                       0         45          0            1,064
 Gaps closed to M2 alone                                       3         43          0            1,242
 Gaps cut to half their capacity on M2 and M4                  10        751         3            986
-Gap of 1.92 um (40 tracks), die unchanged                     23        798         1            446
+Gap of 1.92 um (40 tracks), die unchanged, placed anew         23        798         1            446
 ============================================================  ========  ==========  ===========  =========
+
+Overflow here is counted against each routing cell's capacity less the
+25% that the trial route holds back on every signal layer, as the route
+stage does. The router's last message on the signed-off slice's trial
+reads that all 846 routing cell edges over that capacity still have free
+tracks, so no edge is over its full track count; the milestone is read
+against the held-back capacity all the same.
 
 The 8 tracks in the channels lie where the gaps open into them, and the
 217 in the gaps lie mostly in the column at x = 36 to 70 um, between
