@@ -30,7 +30,7 @@ egress port paths (runs/top_closure.rst).
 | Core clock, top | 711.111 ps | -12.6 ps in sign-off at dccab58 (6 endpoints, -29.5 ps in all), where its ECO read -5.6 ps; at 5e585fb -1.8 ps after the ECO with both corners loaded (TNS -4 ps), +29.5 ps in the gate (one corner a session), flat -29.2 ps (TNS -8.3 ns) | runs/top_closure.rst (dccab58, 5e585fb) |
 | Hold | met at the fast corner | slice +7.5 ps at sign-off; top +11.0 ps in sign-off at dccab58; at 5e585fb +11.1 ps (ECO), +6.1 ps (gate), flat -2.4 ps (TNS -7 ps) | runs/first_signoff.rst, runs/top_closure.rst |
 | Router violations | none | 0 at both levels | runs/first_signoff.rst, runs/top_closure.rst |
-| Global-route overflow | none in macro channels | slice 3,066 tracks at the trial route, 8 of them in the channels; top none, placed or routed | runs/port_band.rst, runs/top_closure.rst (dccab58) |
+| Global-route overflow | none in macro channels | slice at the trial route: 8 tracks in the way channels and 217 in the 0.96 um gaps under the context macros, against capacity less the 25% held back (3,066 tracks in the router's last pass, 1,022 in its final report, no edge over its full track count); top none, placed or routed | runs/slice_gaps.rst, runs/top_closure.rst (dccab58) |
 | Placed timing | within 5% of the period | slice +41.3 ps on estimates, -26.1 ps on global routes; top -12.3 ps on global routes (TNS -21 ps) | runs/port_band.rst, runs/top_closure.rst (d034eb6) |
 | Cells | about 295,000 instances as placed | 43,772 per slice and 102,904 at the top at synthesis (277,992 in all); 58,258 per slice and 167,718 at the top routed, buffers and tree included (400,750) | runs/first_signoff.rst, runs/top_closure.rst (5e585fb) |
 | Slice utilization | 62% at first placement | 62.09% | runs/port_band.rst |
@@ -146,7 +146,10 @@ doc/design_review.rst.
   the specification; the slice tree takes 307.6 ps of its 380 ps, so the
   insertion stays at 600.5 ps against 650 ps.
 - The slice's trial global route still overflows by 8 tracks in its way
-  channels.
+  channels and by 217 in the gaps under its context macros, where the
+  read data of ways 0 and 1 cross their column. Closing the gaps to the
+  router moved the overflow into the band and cost the routed slice 13 ps;
+  a wider gap drew more wires in (runs/slice_gaps.rst).
 - Survivors of the mutant draw that no test can catch are explained in the
   bench record: slice 22, top 92, 99 and 109 change no output.
 - `make signoff` from a clean checkout has not been run as one target; its
