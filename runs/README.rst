@@ -310,3 +310,13 @@ one whose RTL and scripts the run used.
      - -
      - -
      - ``top_closure.rst``
+   * - top ECO, egress skid buffers clocked later by a buffer on each of their clock nets, from the routed database of dccab58
+     - lns_engine
+     - routed repair, not kept
+     - -3.1 after the ECO (flat -28.1)
+     - -7 after the ECO (flat -8,826)
+     - +4.6 fast (flat -11.5)
+     - -
+     - 0
+     - -
+     - ``top_closure.rst``

@@ -23,6 +23,9 @@ Gaps closed to M4 alone                                       0         45      
 Gaps closed to M2 alone                                       3         43          0            1,242
 Gaps cut to half their capacity on M2 and M4                  10        751         3            986
 Gap of 1.92 um (40 tracks), die unchanged, placed anew         23        798         1            446
+Band's top 6 um at 50% cell density, placed anew              1         114         0            652
+Band's top 6 um at 30% cell density, placed anew              7         283         0            611
+Band's top 10 um at 50% cell density, placed anew             8         199         1            239
 ============================================================  ========  ==========  ===========  =========
 
 Overflow here is counted against each routing cell's capacity less the
@@ -44,6 +47,12 @@ each gap, widened by 0.45 um above and below so that they reach the routing
 cells that the gap crosses. Closing the gaps moves their wires into the band, where the
 overflow grows by 267 to 605 tracks, and then onto the channels' floors. A
 wider gap draws more of the read data into it and overflows more.
+
+The band's top rows, under the columns, carry the most horizontal overflow
+(240 tracks between y = 45 and 52 um on the signed-off slice's trial), so
+the last three rows kept the cells there at a lower density. The placement
+moved with each, and the gaps' share did not follow the density: these
+were not routed further.
 
 The closure on M4 alone was taken through the slice's routing (the clock
 tree of 45505b3, eight threads): the router left no violation, but the

@@ -599,3 +599,26 @@ shift, fast       +7,987                                               +10.9
 
 The slice-to-skid paths that missed on dccab58 do not appear among the
 worst: the ECO of 5e585fb took their spare hold buffers out.
+
+Tries toward the flat egress paths, beside the whole run
+--------------------------------------------------------
+
+Two ECO-stage tries from the routed database of dccab58, not kept:
+
+* Hold buffers between an input port and its port buffer taken out where
+  the port's paths come within 15 ps of setup, with hold repair then
+  delaying the loads that miss alone. Only ``egr0_ready`` and
+  ``egr1_ready`` qualified, each with one such buffer; ``egr0_ready`` gained
+  1.4 ps and ``egr1_ready`` none, so the port's shared delay is not what
+  holds the flat paths back.
+* The egress skid buffers' 3,600 clock pins behind 135 buffers of their own
+  (BUFx4, LVT), one for each of their clock nets, so that they capture
+  ``egr*_ready`` later. Hold repair then delayed the same port paths that
+  setup needs: the layout read -3.1 ps after the ECO (hold +4.6 ps), and
+  the flat run -28.1 ps (TNS -8.8 ns) at the slow corner and hold -11.5 ps
+  (TNS -2.2 ns) at the fast one, against -29.2 ps and -2.4 ps.
+
+The flat egress misses come from the reference alone: the top's own
+registers are clocked about 29 ps before the mean over all registers, and
+moving them later as the plan balances them costs the crossbar outputs
+the same time (``The ECO stage after dccab58`` above).
