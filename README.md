@@ -9,7 +9,7 @@ and four placed copies of the hardened partition `lns_slice` (two lanes each,
 nine SRAMs a lane), with 8 pool SRAMs at the top. The design is described in
 doc/spec.rst and its ports and registers in doc/interface.rst.
 
-![Routed lns_engine after its ECO, at commit dccab58: four slices around the spine, the pool in its east half](doc/images/lns_engine_eco.png)
+![Routed lns_engine after its ECO, at commit 5e585fb (make pictures-route): four slices around the spine, the pool in its east half](doc/images/lns_engine_eco.png)
 
 `lns_slice` is signed off (SIGNOFF PASS). `lns_engine` is routed to a GDS
 with no router violation but is not signed off. Its whole sign-off run on
