@@ -26,6 +26,13 @@ Gap of 1.92 um (40 tracks), die unchanged, placed anew         23        798    
 Band's top 6 um at 50% cell density, placed anew              1         114         0            652
 Band's top 6 um at 30% cell density, placed anew              7         283         0            611
 Band's top 10 um at 50% cell density, placed anew             8         199         1            239
+Gap 4.08 um, band 48 um (column floor 49.20 um)               14        2           8            1,071
+The same, mouth corners kept free over 12 x 8 um              4         0           7            933
+The same with 16 x 10 um                                      5         0           14           1,924
+Gap 3.12 um, band 49 um, 8 x 5 um corners                     27        238         1            1,132
+Gap 3.744 um, band 48.4 um, 12 x 8 um corners                 0         0           134          2,355
+Gap 4.32 um, band 47.8 um, 12 x 8 um corners (floor 48.96)    0         2           1            904
+Gap 5.04 um, band 47 um, 12 x 8 um corners                    0         0           0            1,793
 ============================================================  ========  ==========  ===========  =========
 
 Overflow here is counted against each routing cell's capacity less the
@@ -63,3 +70,40 @@ the extracted route -26.7 ps with -241 ps TNS, against -13.8 ps and
 signed-off slice stands, and the gaps' overflow stays open. Removing it
 takes a floorplan in which the read data of the ways that share a lane's
 multiplexer do not cross a column, which means a new slice and a new top.
+
+A gap that carries the crossing
+-------------------------------
+
+Since the read data take the gap however it is priced, the last rows make
+the gap wide enough to carry them: the counters hang lower, the band
+becomes shallower by the same amount, and the die stays 264.816 x
+179.280 um. The gap and the column's floor stay on the M4 track grid. Rows
+with a gap of 4 um or more are counted with gaps of up to 6 um taken as
+macro gaps. Each row is a new floorplan and placement of the netlist of
+45505b3.
+
+Three of them were taken through the slice's routing and extraction (clock
+tree, routing and final stage of the flow, eight threads):
+
+=========================================  ==========  =========  ==========  ====  ===========
+Floorplan                                  Routed WNS  TNS        Hold, fast  DRC   Utilization
+                                           (ps)        (ps)       (ps)              routed
+=========================================  ==========  =========  ==========  ====  ===========
+Signed-off slice (45505b3)                 -13.8       -13.8      +7.3        0     64.35%
+Gap 4.08 um, band 48 um, 12 x 8 corners    -4.7        -34        +7.5        0     64.23%
+Gap 4.32 um, band 47.8 um, 12 x 8 corners  +2.5        0          +6.6        0     64.18%
+Gap 5.04 um, band 47 um, 12 x 8 corners    -78.2       -13,703    +5.4        0     64.36%
+=========================================  ==========  =========  ==========  ====  ===========
+
+The 5.04 um gap lost its setup repair on the global routes (a second pass
+went from -71.7 to -153.0 ps and ended it); the 4.32 um gap routed better
+than the signed-off slice, with its worst paths at the ports (``rst_n``,
+``res_ready``, ``dsc_hdr``). Its trial route leaves 2 tracks in the gap of
+lane 0's column and 1 over a macro's lower corner, 3 in all against 225.
+
+None of these was adopted in this round: the slice's pins move with the
+floorplan (a diff of the two LEFs runs to 4,884 lines, most of them pin
+places), so the top must be placed and routed again around the new slice and
+both levels signed off again, which does not fit beside the top's whole run
+of 5e585fb. The floorplan of the 4.32 um gap is the lead for the next round,
+with the pins held where the top expects them.
