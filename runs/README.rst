@@ -320,3 +320,13 @@ one whose RTL and scripts the run used.
      - 0
      - -
      - ``top_closure.rst``
+   * - slice floorplan with a 4.32 um gap under the context macros and a 47.8 um band (4.08 and 5.04 um beside it)
+     - lns_slice
+     - extracted route, not adopted (the pins move)
+     - +2.5 extracted (-4.7 and -78.2 beside it)
+     - 0 extracted (-34 and -13,703)
+     - +6.6 fast
+     - trial: 0 in channels, 2 in gaps, 1 over a macro corner
+     - 0
+     - 64.18% utilization
+     - ``slice_gaps.rst``
