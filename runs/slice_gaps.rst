@@ -107,3 +107,11 @@ places), so the top must be placed and routed again around the new slice and
 both levels signed off again, which does not fit beside the top's whole run
 of 5e585fb. The floorplan of the 4.32 um gap is the lead for the next round,
 with the pins held where the top expects them.
+
+The same floorplan was then built with every signal pin held at its place
+in the signed-off slice (1,231 pins and the clock pin, read from its DEF),
+so that the top could keep its routes. Its trial route had 132 tracks over
+the counter macros' upper corners, and its extracted route read -49.4 ps
+(TNS -4.8 ns, hold +5.4 ps, no router violation): the band's placement
+follows the pins' order, and the floorplan and the pins are to be settled
+together, with the top rebuilt around them.
