@@ -148,8 +148,12 @@ doc/design_review.rst.
 - The slice's trial global route still overflows by 8 tracks in its way
   channels and by 217 in the gaps under its context macros, where the
   read data of ways 0 and 1 cross their column. Closing the gaps to the
-  router moved the overflow into the band and cost the routed slice 13 ps;
-  a wider gap drew more wires in (runs/slice_gaps.rst).
+  router moved the overflow into the band and cost the routed slice 13 ps,
+  and a gap of 1.92 um drew more wires in. A gap of 4.32 um, with the band
+  3.36 um shallower and the die unchanged, left 3 tracks at the trial route
+  and routed at +2.5 ps, but it moves the slice's pins, and with them held
+  it read -49.4 ps; it waits for a rebuild of both levels
+  (runs/slice_gaps.rst).
 - Survivors of the mutant draw that no test can catch are explained in the
   bench record: slice 22, top 92, 99 and 109 change no output.
 - `make signoff` from a clean checkout has not been run as one target; its
