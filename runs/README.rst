@@ -330,3 +330,13 @@ one whose RTL and scripts the run used.
      - 0
      - 64.18% utilization
      - ``slice_gaps.rst``
+   * - top placed and routed anew around the slice with the 4.32 um gap
+     - lns_engine
+     - routed repair, not kept
+     - -19.2 after the ECO (+3.0 placed on global routes, -40.9 routed)
+     - -102 after the ECO
+     - -0.5 fast
+     - -
+     - 0
+     - 75.14% placed
+     - ``slice_gaps.rst``

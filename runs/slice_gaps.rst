@@ -115,3 +115,13 @@ the counter macros' upper corners, and its extracted route read -49.4 ps
 (TNS -4.8 ns, hold +5.4 ps, no router violation): the band's placement
 follows the pins' order, and the floorplan and the pins are to be settled
 together, with the top rebuilt around them.
+
+The top was then placed and routed anew around the slice of the 4.32 um
+gap with its own pins (its views from that extracted route, the flow of
+the top unchanged, eight threads). The placed top read +3.0 ps on global
+routes, the route stage -40.9 ps (TNS -1,735 ps), and after the ECO
+-19.2 ps (TNS -102 ps) with hold at -0.5 ps at the fast corner. The worst
+paths run from crossbar output 1 into slice 1, as in the earlier place-to-
+ECO run of the top (``top_closure.rst``), and from bank 2's SRAM into its
+near skid buffer. Adopting the new slice therefore also asks for closure
+work at the top.
