@@ -152,7 +152,7 @@ tests.
      - yes, passes: slice 0.99% (VDD) and 0.57% (VSS) with M5 straps at
        5.4 um; the top 1.06% and 1.20% with the feeds above, M8 and M9
        straps 10.8 um apart and the slice's supply pins in pieces (whole
-       run on the build of dccab58); ``make ir-sum`` adds them to 2.05%
+       runs on the builds of dccab58 and 5e585fb); ``make ir-sum`` adds them to 2.05%
        and 1.77% (runs/top_closure.rst)
    * - R13
      - Clock insertion with stock trees. The trunk takes about 230 ps and a
@@ -165,7 +165,7 @@ tests.
        slow corner, 380.9 ps and 74.5 ps at the fast one, over 100,235
        sinks of the routed levels (``make clock-insertion`` on the builds
        of dccab58 and 5e585fb; the sign-off's clocks check passes on
-       dccab58). It read 659.0 ps at 93ed8cc and a skew of 121.4 ps at
+       both). It read 659.0 ps at 93ed8cc and a skew of 121.4 ps at
        23f1244 (runs/top_closure.rst)
    * - R14
      - The plan said the kit had no model of fakeram7_64x256. It has LEF

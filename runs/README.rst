@@ -340,3 +340,13 @@ one whose RTL and scripts the run used.
      - 0
      - 75.14% placed
      - ``slice_gaps.rst``
+   * - top whole sign-off on the build of 5e585fb
+     - lns_engine
+     - GDS, SIGNOFF PASS
+     - +5.7 sign-off
+     - 0 sign-off
+     - +10.9 fast, sign-off
+     - -
+     - 0
+     - 25,946 um2 of cells
+     - ``top_closure.rst``

@@ -600,6 +600,42 @@ shift, fast       +7,987                                               +10.9
 The slice-to-skid paths that missed on dccab58 do not appear among the
 worst: the ECO of 5e585fb took their spare hold buffers out.
 
+Whole run
+---------
+
+With the two rows gone from the pending list, the whole run on the same
+build (``signoff run signoff/lns_engine.toml --record``) was started alone
+and took 4 hours 54 minutes; experiments of the layout ran beside it on
+separate build folders. Its verdict line:
+
+::
+
+    SIGNOFF PASS lns_engine: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+================  =======  ===============================================================
+Check             Result   Figure or note
+================  =======  ===============================================================
+slack             PASS     setup +5.7 ps (func, slow, ``egr0_ready``), hold +10.9 ps
+                           (fast); 153,186 timed endpoints
+electrical        PASS     every input port meets a buffer
+ir                PASS     VDD 1.06%, VSS 1.20% (``make ir-sum``: 2.05% and 1.77% with
+                           the slice)
+power             PASS     846.9 mW, each slice at 176.5 mW of its own run
+exceptions,       PASS     the timing audits of the shift and the functional mode at the
+clocks,                    slow corner ran one after the other on one thread each
+constrained, sdc
+lvs, drc          PASS     DRC on 623 of 3,111 windows; only rules that stock blocks break
+every other       PASS     lock, size, structure, design, equiv, rtl, bench, coverage,
+                           gatesim, grid, crossings, mutants, placement, parasitics,
+                           corners, macros, routing, levels, goals
+================  =======  ===============================================================
+
+The figures went into runs/signoff.csv (``--record``). The handoff views of
+the top (LEF and Liberty of each corner, from the ECO's database and its
+extraction) were written for this build and collected with
+``make handoff``.
+
 Tries toward the flat egress paths, beside the whole run
 --------------------------------------------------------
 

@@ -11,24 +11,22 @@ doc/spec.rst and its ports and registers in doc/interface.rst.
 
 ![Routed lns_engine after its ECO, at commit 5e585fb (make pictures-route): four slices around the spine, the pool in its east half](doc/images/lns_engine_eco.png)
 
-`lns_slice` is signed off (SIGNOFF PASS). `lns_engine` is routed to a GDS
-with no router violation but is not signed off. Its whole sign-off run on
-the build of dccab58 ends in SIGNOFF OPEN, with 27 checks passed and two
-open under the pending list: a setup miss of 12.6 ps on 6 endpoints and a
-port without a buffer. The ECO of 5e585fb, after that run, takes out the
-hold buffers behind the setup miss and puts the port buffer back; it has
-not had a sign-off run yet. The flat timing of both levels misses on the
-egress port paths (runs/top_closure.rst).
+Both levels are signed off (SIGNOFF PASS): `lns_slice` on its build of
+commit 45505b3 and `lns_engine` on its build of commit 5e585fb, whose whole
+run passed 29 checks with no pending row of its own. The project's own flat
+timing of both levels still misses on the egress port paths, and the
+slice's trial global route still overflows in its macro gaps (Open,
+below).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, every check | runs/first_signoff.rst (45505b3) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN at dccab58: 27 checks pass, 5 are N/A, slack (setup -12.6 ps) and electrical (reg_wdata[5] without a buffer) are open under the pending list; 5e585fb has not had a sign-off run | runs/top_closure.rst (dccab58) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS at 5e585fb: 29 checks pass, 5 are N/A (4 h 54 min); at dccab58 it was OPEN on slack and electrical | runs/top_closure.rst (5e585fb) |
 | Core clock, slice | 711.111 ps | +9.3 ps setup at sign-off, every corner and mode; CI gate +17.3 ps | runs/port_band.rst, CI at a8db628 |
-| Core clock, top | 711.111 ps | -12.6 ps in sign-off at dccab58 (6 endpoints, -29.5 ps in all), where its ECO read -5.6 ps; at 5e585fb -1.8 ps after the ECO with both corners loaded (TNS -4 ps), +29.5 ps in the gate (one corner a session), flat -29.2 ps (TNS -8.3 ns) | runs/top_closure.rst (dccab58, 5e585fb) |
-| Hold | met at the fast corner | slice +7.5 ps at sign-off; top +11.0 ps in sign-off at dccab58; at 5e585fb +11.1 ps (ECO), +6.1 ps (gate), flat -2.4 ps (TNS -7 ps) | runs/first_signoff.rst, runs/top_closure.rst |
+| Core clock, top | 711.111 ps | +5.7 ps in sign-off at 5e585fb, every mode and corner (egr0_ready); its layout read -1.8 ps after the ECO with both corners loaded (TNS -4 ps), +29.5 ps in the gate (one corner a session), flat -29.2 ps (TNS -8.3 ns); dccab58 read -12.6 ps in sign-off | runs/top_closure.rst (dccab58, 5e585fb) |
+| Hold | met at the fast corner | slice +7.5 ps at sign-off; top +10.9 ps in sign-off at 5e585fb; +11.1 ps (ECO), +6.1 ps (gate), flat -2.4 ps (TNS -7 ps) | runs/first_signoff.rst, runs/top_closure.rst |
 | Router violations | none | 0 at both levels | runs/first_signoff.rst, runs/top_closure.rst |
 | Global-route overflow | none in macro channels | slice at the trial route: 8 tracks in the way channels and 217 in the 0.96 um gaps under the context macros, against capacity less the 25% held back (3,066 tracks in the router's last pass, 1,022 in its final report, no edge over its full track count); top none, placed or routed | runs/slice_gaps.rst, runs/top_closure.rst (dccab58) |
 | Placed timing | within 5% of the period | slice +41.3 ps on estimates, -26.1 ps on global routes; top -12.3 ps on global routes (TNS -21 ps) | runs/port_band.rst, runs/top_closure.rst (d034eb6) |
@@ -36,7 +34,7 @@ egress port paths (runs/top_closure.rst).
 | Slice utilization | 62% at first placement | 62.09% | runs/port_band.rst |
 | Channel between slices | at most 12 um | 11.664 um | runs/trial_placement.rst |
 | Clock insertion | at most 650 ps, skew 120 ps | 600.5 ps, skew 87.2 ps (slow corner, flat, every flop and SRAM); 380.9 ps and 74.5 ps fast | runs/top_closure.rst (5e585fb, make clock-insertion) |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.99% (VDD) and 0.57% (VSS); top 1.06% and 1.20% at dccab58; both levels added 2.05% and 1.77% | runs/first_signoff.rst, runs/top_closure.rst (dccab58, make ir-sum) |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.99% (VDD) and 0.57% (VSS); top 1.06% and 1.20% at 5e585fb (and dccab58); both levels added 2.05% and 1.77% | runs/first_signoff.rst, runs/top_closure.rst (5e585fb, make ir-sum) |
 | SLVT share | at most 25% | 17.24% of the routed instances (69,108 of 400,750) | runs/top_closure.rst (5e585fb, make slvt-share-final) |
 | Scan | every chain shifts | 20 chains pass in the routed netlists | runs/top_closure.rst (5e585fb, make scan-shift) |
 | Lane rate | 0.5 packets a cycle | 0.500 | bench at 35d5fd4 |
@@ -46,11 +44,13 @@ egress port paths (runs/top_closure.rst).
 | Mutants | 26 of 30 and 14 of 20 | slice 29 and 20, top 30 and 17 | runs/bench_and_mutants.rst |
 
 The slice's figures come from its signed-off build at commit 45505b3, which
-a clean checkout repeats to the byte. The top's whole sign-off ran on the
-build of commit dccab58, and its own checks on that of 5e585fb, the newest
-layout change, an ECO that takes 305 hold buffers out of data pins that no
-longer need them; a clean checkout of each commit makes its build (the
-netlist of 5e585fb to the byte). SRAM paths rest on typical-only views and
+a clean checkout repeats to the byte. The top's figures come from its
+build at commit 5e585fb, the newest layout change (an ECO that takes 305
+hold buffers out of data pins that no longer need them), which passed the
+whole sign-off and the own checks; a clean checkout of 5e585fb makes the
+same routed netlist to the byte. Commits after it change documents, the
+congestion map's summary and the pending list, not the design or the
+flow. SRAM paths rest on typical-only views and
 are estimates.
 
 ## Test command
@@ -110,13 +110,13 @@ doc/design_review.rst.
 - The Murphi models pass (`make model`); their scope and the rules they
   settled are in the specification, section "Models".
 - Both levels route with no router violation, and the GDS of both is built
-  (the top's at dccab58).
+  (the top's at 5e585fb).
   `make handoff` collects the views of both levels (run on the build of
-  dccab58).
-- The top's whole sign-off run on the build of dccab58 reached its verdict
-  (SIGNOFF OPEN). Every other check passes, among them LVS, DRC, routing,
-  clocks, SDC, IR and the timing audits of both modes; slack and
-  electrical are open under its pending list.
+  5e585fb).
+- `lns_engine` passes every check of the sign-off command on the build of
+  5e585fb (SIGNOFF PASS, 29 checks, among them slack at +5.7 ps setup and
+  +10.9 ps hold, LVS, DRC, routing, clocks, SDC, IR and the timing audits
+  of both modes), with its figures recorded in runs/signoff.csv.
 - The static drops of both levels add to 2.05% (VDD) and 1.77% (VSS),
   within 3% per rail (`make ir-sum`).
 - The top meets hold in its own flow, its CI gate and its sign-off (the
@@ -128,14 +128,12 @@ doc/design_review.rst.
 
 ## Open
 
-- The top's sign-off (dccab58) misses setup by 12.6 ps at the slow corner,
-  on 6 endpoints, mostly from a slice's `res_valid` through five hold
-  buffers into a pool skid buffer, and `reg_wdata[5]` meets logic without
-  a buffer. The ECO of 5e585fb takes those hold buffers out and gives the
-  port its buffer back; its layout then reads -1.8 ps at worst with both
-  corners loaded, and the sign-off read dccab58 about 7 ps later than its
-  layout did. The sign-off has not run on 5e585fb, and its GDS and views
-  have not been built.
+- The top's setup margin at sign-off is small: +5.7 ps at `egr0_ready`,
+  +6.9 ps from bank 2's skid into its near skid, +8.5 ps from crossbar
+  output 1 into slice 1. A place-and-route of the top from scratch has
+  moved its register tree by 40 ps and left -19 to -24 ps after the ECO,
+  so a new top layout needs closure work again (runs/top_closure.rst,
+  runs/slice_gaps.rst).
 - Flat timing of both levels misses on the egress port paths: setup
   -29.2 ps from `egr*_ready` and hold -2.4 ps into the egress outputs
   (5e585fb). The flat run counts the port budgets from the mean clock
