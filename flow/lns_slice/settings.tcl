@@ -5,17 +5,22 @@ set design lns_slice
 # outline
 set target_utilization 62.0
 set repair_allowance 0.05
-# The counter macro stands 0.96 um below its context macro: abutting, the
-# router could not leave the counter's top pin on M4 beside the context
-# macro's edge. The gap is a whole number of M4 tracks.
-set column_height 126.96
+# The counter macro stands 4.32 um (90 M4 tracks) below its context macro.
+# Abutting, the router could not leave the counter's top pin on M4 beside the
+# context macro's edge. At 0.96 um the gap carried the read data of the
+# context ways that cross a column to their way multiplexer and overflowed
+# there by 217 tracks in the trial global route; at 4.32 um it carries them
+# with 2 tracks over. The die stays as it was: the band gives up what the
+# gap takes. The gap is a whole number of M4 tracks.
+set column_height 130.32
 set min_channel_width 18.0
 
 # The band holds nearly all the logic and all horizontal wiring. At 40.5 um
 # the first route overflowed by 12,000 tracks along the lanes' datapaths and
 # the router left 123 violations there. At 50 um the channels narrow to about
-# 20 um, and the top widens its spine's ends to keep 1.2:1.
-set port_band_height 50.0
+# 20 um, and the top widens its spine's ends to keep 1.2:1. With the
+# column 3.36 um taller for the wider gap, the band is 47.8 um.
+set port_band_height 47.8
 
 set die_margin_bottom 1.08
 
@@ -52,8 +57,10 @@ set max_routing_layer M5
 set place_density 0.60
 set eco_room_density 50
 set eco_room_size {24.0 8.0}
-# width and height of the cell-free corner at a datapath channel's mouth
-set mouth_keepout {8.0 5.0}
+# width and height of the cell-free corner at a datapath channel's mouth;
+# at 8 x 5 um the trial global route of the wider gap still overflowed by 14
+# tracks in the channels where the gaps open into them
+set mouth_keepout {12.0 8.0}
 set setup_margin 0
 set upper_layer_resistance {}
 
