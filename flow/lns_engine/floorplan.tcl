@@ -116,29 +116,51 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # The channels between slices hold no cells: their row pieces and taps go, and
 # a blockage keeps repair and legalization out.
-set channel_x0 [dbu [expr {$west_slice_x + $slice_width}]]
-set channel_x1 [dbu $east_slice_x]
-set spine_y0 [dbu $spine_bottom]
-set spine_y1 [dbu $spine_top]
-proc in_slice_channel {box} {
-  upvar channel_x0 x0 channel_x1 x1 spine_y0 y0 spine_y1 y1
-  return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && ([$box yMin] >= $y1 || [$box yMax] <= $y0)}]
+#
+# The ends beside the slices take cells only near the spine. Placed around the
+# slice with the 4.32 um gap, the placer spilled cells up to 180 um along the
+# east end, among them 38 near-skid flops of bank 0 in the north-east corner.
+# That bank's gated branch then reached 263 ps below its gate, and the tree
+# builder, which balances every branch to the deepest, made every register of
+# the top about 30 ps later. The layout that passed sign-off kept every cell in
+# the ends within 60 um of the spine. The ends beyond end_reach are closed the
+# same way as the channels.
+set closed_regions {}
+foreach y_range [list [list $die_margin $spine_bottom] [list $spine_top [expr {$die_height - $die_margin}]]] {
+  lappend closed_regions [list [expr {$west_slice_x + $slice_width}] [lindex $y_range 0] $east_slice_x [lindex $y_range 1]]
 }
-set channel_rows 0
+set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set south_reach [snap_down [expr {$spine_bottom - $end_reach}] $row_height]
+set north_reach [snap_up [expr {$spine_top + $end_reach}] $row_height]
+foreach x_range [list [list $die_margin $west_slice_x] [list [expr {$east_slice_x + $slice_width}] [expr {$die_width - $die_margin}]]] {
+  lassign $x_range x0 x1
+  lappend closed_regions [list $x0 $die_margin $x1 $south_reach]
+  lappend closed_regions [list $x0 $north_reach $x1 [expr {$die_height - $die_margin}]]
+}
+proc in_closed_region {box regions} {
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1
+    if {[$box xMin] >= [dbu $x0] && [$box xMax] <= [dbu $x1] && [$box yMin] >= [dbu $y0] && [$box yMax] <= [dbu $y1]} {
+      return 1
+    }
+  }
+  return 0
+}
+set closed_rows 0
 foreach row [[ord::get_db_block] getRows] {
-  if {[in_slice_channel [$row getBBox]]} {
+  if {[in_closed_region [$row getBBox] $closed_regions]} {
     odb::dbRow_destroy $row
-    incr channel_rows
+    incr closed_rows
   }
 }
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [in_slice_channel [$inst getBBox]]} {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [in_closed_region [$inst getBBox] $closed_regions]} {
     odb::dbInst_destroy $inst
   }
 }
-puts "floorplan: $channel_rows row pieces removed from the channels between slices"
-foreach y_range [list [list $die_margin $spine_bottom] [list $spine_top [expr {$die_height - $die_margin}]]] {
-  create_blockage -region [list [expr {$west_slice_x + $slice_width}] [lindex $y_range 0] $east_slice_x [lindex $y_range 1]]
+puts "floorplan: $closed_rows row pieces removed from the channels between slices and the far ends"
+foreach region $closed_regions {
+  create_blockage -region $region
 }
 add_short_row_taps $tap_master $tap_distance
 

@@ -8,6 +8,8 @@ set die_margin 2.16
 set outline_step 0.432
 set slice_channel 11.664
 set min_spine_height 140.0
+# how far along the ends beside the slices, from the spine, cells may stand
+set end_reach 60.0
 
 # macros
 set macro_halo 2.0
