@@ -687,9 +687,17 @@ of 55 um overflowed less again but put the lane logic farther from both the
 SRAMs and the pins, and lost 40 ps at placement. The record of these runs
 is in runs/.
 
-Each counter macro stands 0.96 um (20 M4 tracks) below its context macro
-instead of abutting it, because the router could not leave the counter's
-top pin on M4 beside the context macro's edge.
+Each counter macro stands 4.32 um (90 M4 tracks) below its context macro
+instead of abutting it. Abutting, the router could not leave the counter's
+top pin on M4 beside the context macro's edge. A gap of 0.96 um served for
+that, but the read data of the context ways that cross a column to their
+way multiplexer took it as a short way and overflowed it in the trial
+global route (217 tracks, and 8 in the way channels where the gaps open
+into them). At 4.32 um the gap carries them: the trial route leaves 0
+tracks over in the channels, 2 in the gaps and 1 over a macro's corner. The
+die stays as it was, so the band gives up the 3.36 um that the gap takes and
+is 47.8 um deep, and the cell-free corners at the channels' mouths grow from
+8 x 5 um to 12 x 8 um. The record of these runs is in runs/.
 
 The 1,232 slice pins are on the pin edge only, on M5 at two tracks
 (0.096 um), which takes 118 um of the 277 um edge. An 18 um channel with
@@ -701,7 +709,7 @@ Top
 ~~~
 
 The top is a 1.2:1 rectangle of about 566 x 472 um in the plan, and
-604 x 503 um with the slices of the 50 um band. Its height is two slices and
+604 x 503 um with the slices of the 50 um band, which the third floorplan keeps. Its height is two slices and
 the spine, and its width follows from the aspect ratio. What the width
 leaves beside the slices goes to the west and east ends of the spine (29 um
 each), where the ingress and egress stages gain room. The four slices sit
@@ -812,6 +820,26 @@ Top die                                603.94 x 503.28 um
 Spine height                           140.40 um
 Spine ends beside the slices           28.94 um each
 =====================================  ==================
+
+The third floorplan of the slice widens the gap under the context macros
+(above) within the same die:
+
+=====================================  ==================
+Figure                                 Third floorplan
+=====================================  ==================
+Port band depth                        47.8 um
+Gap between counter and context        4.32 um
+Mouth corners free of cells            12 x 8 um
+Slice die                              264.82 x 179.28 um
+Slice utilization, routed              64.18%
+=====================================  ==================
+
+Placed around it, the top spilled cells up to 180 um along its east end,
+beside the north-east slice, and the clock tree, which balances every
+branch to the deepest, came out about 30 ps later. The ends beside the
+slices therefore take cells only within 60 um of the spine; beyond that
+their rows are removed and a blockage closes them, as in the channels
+between the slices.
 
 Power grid and IR drop
 ----------------------

@@ -350,3 +350,23 @@ one whose RTL and scripts the run used.
      - 0
      - 25,946 um2 of cells
      - ``top_closure.rst``
+   * - slice with the 4.32 um gap adopted (7903af9), whole sign-off from a work copy before the record
+     - lns_slice
+     - GDS, every check but the record passes
+     - +2.7 sign-off (CI gate +25.7)
+     - 0 sign-off
+     - +4.7 fast, sign-off (CI gate +13.2)
+     - trial: 0 in channels, 2 in gaps, 1 over a macro corner
+     - 0
+     - 64.18% utilization
+     - ``slice_gaps.rst``
+   * - top placed and routed around the new slice with the far ends closed (82a2261)
+     - lns_engine
+     - ECO on the routed database
+     - -3.8 after the ECO, both corners loaded (CI gate +40.4; -22.1 placed on global routes, -54.6 routed)
+     - -4 after the ECO
+     - +5.7 fast (CI gate +13.6)
+     - -
+     - 0
+     - 76.53% utilization
+     - ``top_closure.rst``

@@ -125,3 +125,33 @@ paths run from crossbar output 1 into slice 1, as in the earlier place-to-
 ECO run of the top (``top_closure.rst``), and from bank 2's SRAM into its
 near skid buffer. Adopting the new slice therefore also asks for closure
 work at the top.
+
+The gap adopted
+---------------
+
+The floorplan of the 4.32 um gap, with the pins where the pin placer puts
+them, is now the slice's (commit 7903af9). A clean build of it from the
+committed scripts repeats the trial build above to the byte (floorplan,
+placement, tree, routed DEF, netlist, extraction, LEF and the three
+Liberty views). Its CI gate reads setup +25.7 ps and hold +13.2 ps at the
+extracted route, one corner a session (+17.3 and +13.2 ps for the old
+slice).
+
+A whole sign-off of it from a work copy of the repository, before the
+record, failed only its record check, since runs/signoff.csv still held
+the old slice's wire length (735,530 um against 751,623 um). The whole run
+on the same build from the repository (``signoff run
+signoff/lns_slice.toml --record``, alone, 12 minutes) then ended in
+``SIGNOFF PASS lns_slice: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``. Setup reads +2.7 ps and hold +4.7 ps,
+against +9.3 ps and +7.5 ps for the old slice; power 176.5 mW, wire
+735,532 um, cells 10,345 um2. Its figures are in runs/signoff.csv.
+
+The congestion map now takes gaps of up to 6 um between stacked macros as
+macro gaps (3 um before), so that its summary finds the new gaps; on the
+old slice's trial route it reads the same 8, 217, 0 and 797 tracks as
+before. ``doc/images/lns_slice_congestion.png`` is drawn from the new
+slice's trial route.
+
+The top was placed and routed again around it (``top_closure.rst``, fifth
+round).

@@ -658,3 +658,63 @@ The flat egress misses come from the reference alone: the top's own
 registers are clocked about 29 ps before the mean over all registers, and
 moving them later as the plan balances them costs the crossbar outputs
 the same time (``The ECO stage after dccab58`` above).
+
+Fifth round: the top around the slice with the 4.32 um gap
+===========================================================
+
+The slice's third floorplan (commit 7903af9, ``slice_gaps.rst``) moves its
+pins, so the top was placed and routed again around it from the same
+netlist, eight threads from the floorplan on. The first such build (with
+the floorplan of the top unchanged) read -19.2 ps after its ECO. Its clock
+tree explained most of it. A report of each clock gate's branch on the
+tree stage's database (arrival at the gate, latest register below it, and
+the box of its registers) showed:
+
+==========================================  ==========  ==========  ================
+Branch                                      Below gate  Gate's      Registers' box
+                                            (ps)        clock (ps)  (um)
+==========================================  ==========  ==========  ================
+dccab58: bank 2 near skid, spare gate       221.1       339.5       199-590 x 183-280
+first rebuild: bank 0 near skid, spare      262.7       331.3       305-589 x 155-500
+gate
+==========================================  ==========  ==========  ================
+
+In the first rebuild the placer had spilled cells up to 180 um along the
+east end beside the north-east slice, 38 near-skid flops of bank 0 in its
+corner among them, where the signed-off top kept every cell in the ends
+within 60 um of the spine. The tree builder balances every branch to the
+deepest, and its trees went 13 to 16 levels deep instead of 11 to 14, with
+every register of the top some 30 ps later (latency 573 to 600 ps against
+537 to 568 ps). The crossbar outputs into slice 1 paid for it.
+
+The floorplan now closes the ends beyond 60 um from the spine the same way
+as the channels between the slices: row pieces and taps removed and a
+blockage over them (commit 82a2261). The build from it:
+
+===============================  ==========  ==========  =========
+Stage (slow corner)              WNS (ps)    TNS (ps)    Hold, fast
+===============================  ==========  ==========  =========
+placed, global routes            -22.1       -66         -
+clock tree, global routes        -43.5       -2,188      +5.3
+routed, extracted                -54.6       -3,330      +1.0
+after the ECO, both corners      -3.8        -4          +5.7
+loaded
+CI gate, one corner a session    +40.4       0           +13.6
+===============================  ==========  ==========  =========
+
+Its tree is 10 to 12 levels deep; three delay stages of 18.6 ps stand ahead
+of the register tree, since the new slice's view gives a clock tree path
+of 325.9 ps where the old one gave 307.6 ps (its latest registers are lane
+0's shifter flops, 15 ps after the old slice's latest). The worst paths
+after the ECO are bank 2's SRAM into its near skid buffer (-3.8 ps), the
+crossbar outputs into slice 1 (+2.4 ps) and ``egr0_ready`` (+2.8 ps).
+``make clock-insertion`` reads 603.8 ps with a skew of 65.7 ps at the slow
+corner (limits 650 and 120 ps), and the flat check -18.7 ps setup (TNS
+-2.3 ns) and -4.7 ps hold (TNS -11 ps) at the egress ports, against -29.2
+and -2.4 ps on 5e585fb.
+
+On the same build the slice trunk reaches the slices' clock pins at 248.2
+to 257.7 ps at the slow corner on the top's extraction (264.5 to 273.7 ps
+on dccab58, the same script), the routed netlists hold 170,858 cells at the
+top and 57,025 in each slice, and the SLVT share is 18.14% (``make
+slvt-share-final``).

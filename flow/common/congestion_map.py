@@ -88,10 +88,11 @@ def stacks(macros, max_gap):
     return boxes
 
 
-def region_of(box, macros, reach=25.0, max_gap=3.0):
+def region_of(box, macros, reach=25.0, max_gap=6.0):
     """Where a gcell lies: over a macro, in the gap between two macros stacked
     in a column, in a channel between macros that face each other within
-    reach, or elsewhere."""
+    reach, or elsewhere. The slice's gaps are 4.32 um and its channels
+    18 um or more, so a gap of up to 6 um is taken as a macro gap."""
     x = (box[0] + box[2]) / 2
     y = (box[1] + box[3]) / 2
     if any(m[0] <= x <= m[2] and m[1] <= y <= m[3] for m in macros):
