@@ -8,9 +8,20 @@ source $block_dir/procs.tcl
 
 read_db $::env(BUILD_DIR)/route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read once on the routed
+# database before any extraction, they picked a register whose arrival on
+# the extraction lay well before the mean, so the ECO of 82a2261 saw the
+# input paths into the ports' clock gates with room, where sign-off read
+# -0.8 ps. They are therefore read again after each extraction, as sign-off
+# reads them. Sign-off extracts the top on its own, and the register it
+# picks may lie a few picoseconds from the flow's.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+}
+read_constraints
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $upper_layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
@@ -58,6 +69,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach corner $corner_names {
     read_spef -corner $corner $::env(BUILD_DIR)/eco.spef
   }
+  read_constraints
   set slack [sta::worst_slack -max]
   puts [format "timing: eco round %d, extracted, worst slack %.1f ps, total %.0f ps, hold %.1f ps" \
     $round $slack [sta::total_negative_slack -max] [sta::worst_slack -min]]
@@ -130,6 +142,7 @@ file delete $::env(BUILD_DIR)/eco.spef
 foreach corner $corner_names {
   read_spef -corner $corner $::env(BUILD_DIR)/final_$corner.spef
 }
+read_constraints
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap input_pins fanout} > $report_dir/eco_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
