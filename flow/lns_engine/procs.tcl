@@ -323,3 +323,58 @@ proc drop_spare_hold_buffers {setup_target hold_margin} {
   puts "eco: $removed spare hold buffers taken out, on $tried late pins with hold buffers"
   return $removed
 }
+
+# The port buffer of an input that reaches a clock gate's enable within two
+# cells becomes the strong buffer. A port's clock gate is clocked some
+# 215 ps ahead of the registers below it, so its enable has the least time
+# of any port path, and the port buffer drives a long wire to it on its own.
+# Setup repair, which weighs each step against the area it costs, left these
+# paths at -3.6 ps in sign-off on the build of 34dde5b (ing3_valid and
+# ing0_valid). Their slack in the ECO's own timing cannot pick them out:
+# with both corners loaded, the register that the port budgets count from
+# lies some 30 ps from the one that sign-off picks at the slow corner.
+proc reaches_gate_enable {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "ENA"} {
+        return 1
+      }
+      continue
+    }
+    if {$depth > 1 && ![[$inst getMaster] isSequential]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_gate_enable [$out getNet] [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+proc strengthen_port_buffers {strong_cell} {
+  set block [ord::get_db_block]
+  set strengthened {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] || $master eq $strong_cell} {
+        continue
+      }
+      set out [$inst findITerm Y]
+      if {[$out getNet] ne "NULL" && [reaches_gate_enable [$out getNet] $::port_gate_depth]} {
+        replace_cell [get_cells [$inst getName]] $strong_cell
+        lappend strengthened [$bterm getName]
+      }
+    }
+  }
+  puts "ports: [llength $strengthened] port buffers before a clock gate strengthened: $strengthened"
+}

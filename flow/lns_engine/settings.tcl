@@ -33,6 +33,10 @@ set egress_layers {M4 M6}
 set north_layers {M5 M7}
 set pin_pitch_tracks 2
 set port_buffer BUFx2_ASAP7_75t_R
+# the port buffer of an input that reaches a clock gate's enable, in the ECO
+set port_buffer_strong BUFx6f_ASAP7_75t_R
+# logic cells between a port buffer and the clock gate enable that it reaches
+set port_gate_depth 2
 
 # scan chains of the top's own flops, by clock port
 set scan_domains {clk_core {16 17 18} clk_reg {19}}
