@@ -156,11 +156,25 @@ if {$routed} {
 if {$parasitics ne "extracted"} {
   estimate_parasitics -placement
 }
+# Once the tree is built, the clocks are timed as built, and the port budgets
+# count from the register nearest the mean clock arrival on these
+# parasitics, as sign-off counts them: the constraints are read again, after
+# the parasitics, with the tree taken as built. Before this, the gate timed a
+# routed level with ideal clocks, and read +40.4 ps at the top of 82a2261
+# where sign-off read -0.8 ps.
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) == 1} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set clocks "propagated clocks"
+} else {
+  set clocks "ideal clocks"
+}
 set setup [sta::worst_slack_cmd max]
-verdict setup [expr {$setup >= 0}] [format "worst setup slack %.1f ps (%s)" [expr {$setup * 1e12}] $parasitics]
+verdict setup [expr {$setup >= 0}] [format "worst setup slack %.1f ps (%s, %s)" [expr {$setup * 1e12}] $parasitics $clocks]
 if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) == 1} {
   set hold [sta::worst_slack_cmd min]
-  verdict hold [expr {$hold >= 0}] [format "worst hold slack %.1f ps (%s)" [expr {$hold * 1e12}] $parasitics]
+  verdict hold [expr {$hold >= 0}] [format "worst hold slack %.1f ps (%s, %s)" [expr {$hold * 1e12}] $parasitics $clocks]
 } else {
   puts "GATE SKIP hold: no clock tree yet, so hold is not judged"
 }
