@@ -153,7 +153,10 @@ tests.
        5.4 um; the top 1.06% and 1.20% with the feeds above, M8 and M9
        straps 10.8 um apart and the slice's supply pins in pieces (whole
        runs on the builds of dccab58 and 5e585fb); ``make ir-sum`` adds them to 2.05%
-       and 1.77% (runs/top_closure.rst)
+       and 1.77% (runs/top_closure.rst). The slice on its new floorplan
+       (7903af9) reads 0.71% and 0.50% in its whole run; the top's run on
+       the build around it has not yet reached its ir check, so the sum is
+       open for that build
    * - R13
      - Clock insertion with stock trees. The trunk takes about 230 ps and a
        stock slice tree up to 480 ps, 710 ps against the 650 ps limit.
@@ -165,8 +168,10 @@ tests.
        slow corner, 380.9 ps and 74.5 ps at the fast one, over 100,235
        sinks of the routed levels (``make clock-insertion`` on the builds
        of dccab58 and 5e585fb; the sign-off's clocks check passes on
-       both). It read 659.0 ps at 93ed8cc and a skew of 121.4 ps at
-       23f1244 (runs/top_closure.rst)
+       both). On the build of f4c36c1, with the new slice, 603.8 ps and
+       65.8 ps slow, 384.7 ps and 70.6 ps fast (its sign-off's clocks
+       check has not run yet). It read 659.0 ps at 93ed8cc and a skew of
+       121.4 ps at 23f1244 (runs/top_closure.rst)
    * - R14
      - The plan said the kit had no model of fakeram7_64x256. It has LEF
        and Liberty, and only its Verilog is an empty stub.

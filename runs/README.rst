@@ -370,3 +370,63 @@ one whose RTL and scripts the run used.
      - 0
      - 76.53% utilization
      - ``top_closure.rst``
+   * - slice whole sign-off with the record on the build of 7903af9
+     - lns_slice
+     - GDS, SIGNOFF PASS
+     - +2.7 sign-off
+     - 0 sign-off
+     - +4.7 fast, sign-off
+     - trial: 0 in channels, 2 in gaps, 1 over a macro corner
+     - 0
+     - 10,345 um2 of cells
+     - ``slice_gaps.rst``
+   * - top whole sign-off on the build of 82a2261, stopped after its slack check failed
+     - lns_engine
+     - GDS, 20 checks passed, slack FAIL, the rest not reached
+     - -0.8 sign-off (ing3_valid into its port's clock gate)
+     - -1.5 sign-off (2 endpoints)
+     - -
+     - top trial route: 216, none at the pin edges
+     - 0
+     - -
+     - ``top_closure.rst``
+   * - top ECO with the constraints read after each extraction (34dde5b), slack and electrical in sign-off
+     - lns_engine
+     - routed repair, sign-off checks
+     - -3.6 sign-off (ing3_valid); -3.2 in the ECO
+     - -7.0 sign-off
+     - +9.4 fast, sign-off
+     - -
+     - 0
+     - -
+     - ``top_closure.rst``
+   * - top ECO tries, setup repair to a 10 ps margin and port buffers picked by slack, not kept
+     - lns_engine
+     - routed repair
+     - -4.3 and -3.8 after the ECO
+     - -4 after the ECO
+     - +8.4 fast
+     - -
+     - 0
+     - -
+     - ``top_closure.rst``
+   * - top place with near skid flops moved 30 um toward their SRAMs, not kept
+     - lns_engine
+     - placement, stopped
+     - -198.9 placed on global routes
+     - -50,368
+     - -
+     - -
+     - -
+     - 75.15% utilization
+     - ``top_closure.rst``
+   * - top ECO with the ports' clock gate buffers made BUFx6f (f4c36c1), slack and electrical in sign-off
+     - lns_engine
+     - routed repair, sign-off checks pass
+     - +1.9 sign-off (egr2_ready); -3.1 in the ECO and the CI gate
+     - 0 sign-off
+     - +9.4 fast, sign-off
+     - -
+     - 0
+     - 26,287 um2 of cells, 76.52% utilization
+     - ``top_closure.rst``

@@ -718,3 +718,146 @@ to 257.7 ps at the slow corner on the top's extraction (264.5 to 273.7 ps
 on dccab58, the same script), the routed netlists hold 170,858 cells at the
 top and 57,025 in each slice, and the SLVT share is 18.14% (``make
 slvt-share-final``).
+
+Whole run on the build of 82a2261, stopped
+------------------------------------------
+
+With the slice's whole run beside it, the top's whole run on this build
+(``signoff run signoff/lns_engine.toml --record``) was started at once.
+While both ran, the machine's memory ran out once and the kernel stopped
+the slice's run, and a second time a memory guard stopped it (the top's
+run went on). After about two hours the top's run had reached:
+
+================  =======  ===============================================================
+Check             Result   Figure or note
+================  =======  ===============================================================
+slack             FAIL     setup -0.8 ps (func, slow) from ``ing3_valid`` into the enable
+                           of ingress 3's port clock gate; 2 of 74,740 endpoints miss, by
+                           1.5 ps in all
+lock, size,       PASS
+design,
+structure, equiv,
+rtl, bench,
+coverage,
+crossings,
+gatesim, mutants,
+grid, placement,
+power, macros,
+lvs, electrical,
+parasitics,
+corners, drc
+ir, routing,      -        not reached
+exceptions,
+clocks,
+constrained, sdc,
+levels, goals
+================  =======  ===============================================================
+
+It was stopped there, since its verdict could no longer pass, so that the
+slice's run could finish alone (it passed, ``slice_gaps.rst``).
+
+Why the flow did not see the miss
+---------------------------------
+
+The port budgets count from the register nearest the mean clock arrival,
+which the constraints pick when they are read. Sign-off reads them after
+its extraction. The ECO stage read them once, from the routed database
+before any extraction, and kept the register picked then; the CI gate read
+them before its parasitics and timed the routed level with ideal clocks.
+So the ECO saw the ``ing*_valid`` paths with room, and the gate read
++40.4 ps on a top that sign-off read at -0.8 ps. A script that times the
+routed top as sign-off does (one corner, the flow's extraction first, then
+the constraints) read -0.55 ps from ``ing3_valid`` and -4.5 ps from
+``egr0_ready`` on this build.
+
+Two changes follow. The ECO stage reads the constraints again after each
+extraction, and the CI gate, once a level has its tree, reads them after
+the parasitics with the clocks propagated. The ECO run again from the
+routed database of 82a2261 with the first change:
+
+==================================  ==========  ==========  =========
+Timed as                            WNS (ps)    TNS (ps)    Hold (ps)
+==================================  ==========  ==========  =========
+ECO's own report, both corners      -3.2        -3          +8.4
+sign-off's way, script above        -3.2        -3.4        -
+new CI gate, both corners           -3.2        -           +8.4
+==================================  ==========  ==========  =========
+
+By the script, ``ing3_valid`` now has +1.6 ps, ``ing0_valid`` +2.3 ps,
+``egr0_ready`` +2.7 ps and ``egr3_ready`` -0.1 ps; the worst path is bank
+2's SRAM into its near skid buffer (-3.2 ps), which sign-off did not list
+on the build before. The ECO took 348 spare hold buffers out.
+
+A try not kept: each near skid flop moved 30 um toward its bank's SRAMs
+after global placement (bank 2's near skid sits at x = 536 um, beside the
+egress skid buffer, 300 um from its SRAMs). The placed top then read
+-198.9 ps on global routes (-22.1 ps without it), with bank 2's SRAM into
+its near skid still the worst, and the run was stopped.
+
+Sign-off's slack check on the ECO of 34dde5b (``--only slack,electrical``,
+38 minutes) read -3.6 ps at ``ing3_valid`` and -3.4 ps at ``ing0_valid``,
+both into their port's clock gate, with the same cells and wires as on
+82a2261: sign-off's register for the port budgets lay 2.8 ps later. Hold
+read +9.4 ps and the electrical check passed. So the flow still cannot
+place the port budgets within a few picoseconds of sign-off, which
+extracts on its own.
+
+The ports' clock gates
+----------------------
+
+A port's clock gate sits at the head of its gated branch and is clocked
+about 215 ps ahead of the registers below it, so the input that enables it
+has the least time of any port path. Its path runs from the port through
+the port buffer (BUFx2, kept by the flow so that every input meets a
+buffer) and one gate to the enable, and the BUFx2 drives the long wire
+alone (58 ps at a slew of 78 ps).
+
+==================================================  ==========  =================
+ECO try from the routed database of 82a2261         WNS (ps)    Ports into their
+(timed one corner a session, as sign-off times)                 gates (ps)
+==================================================  ==========  =================
+34dde5b (constraints read after each extraction)    -3.2        +1.6 to +35.1
+setup repair to a 10 ps margin, not kept            -4.3        +1.8 to +35.3
+port buffers within 10 or 30 ps of failing made     -3.8        not picked (the
+stronger, not kept                                              four egr*_ready
+                                                                were)
+port buffers that reach a clock gate's enable       -3.1        +18.3 to +27.7
+within two cells made BUFx6f (f4c36c1)
+==================================================  ==========  =================
+
+Setup repair with a margin gave up at the same place: it weighs each step
+against its area, and the worst end (bank 2's SRAM into its near skid) is
+out of its reach. Picked by their slack, the ports' buffers were missed,
+since with both corners loaded the ECO's register for the port budgets
+lies some 30 ps from the one that sign-off picks at the slow corner; the
+ports are therefore picked by what they drive. Resized before the hold
+repair, the buffers went back to BUFx2 in the later setup repair, so the
+step comes after the repairs.
+
+On the build of f4c36c1 (the ECO with both changes, from the routed
+database of 82a2261), sign-off's slack and electrical checks alone
+(``signoff run signoff/lns_engine.toml --only slack,electrical``, 42
+minutes) pass:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    figures: period_ns=0.71111 setup_slack_ns=0.001874 hold_slack_ns=0.009405
+
+The worst setup paths at the slow corner in the functional mode are
+``egr2_ready`` (+1.9 ps), ``egr3_ready`` (+2.0 ps) and bank 2's SRAM into
+its near skid buffer (+2.5 ps); hold is +9.4 ps at the fast corner. The
+same build gives ``make clock-insertion`` 603.8 ps with a skew of 65.8 ps
+(slow), ``make flat-timing`` -16.3 ps setup (TNS -988 ps) from
+``egr3_ready`` and -4.3 ps hold (TNS -9.5 ps) into ``egr1_hdr``, ``make
+scan-shift`` 20 chains passing, and an SLVT share of 18.15% (72,363 of
+398,638 routed instances). The CI replica on a clean checkout of e5a614a
+(19 min 21 s) passed every part and rebuilt both levels' routed DEFs equal
+to these builds to the byte; its top gate reads -3.1 ps on the flow's
+extraction (listed in signoff/pending) and +8.4 ps hold, its slice gate
++2.5 ps and +6.6 ps.
+
+The top's whole run on this build has not been made: at about five hours
+alone it does not fit in what is left of this round, and it is the first
+item of the next.
