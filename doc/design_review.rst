@@ -154,9 +154,9 @@ tests.
        straps 10.8 um apart and the slice's supply pins in pieces (whole
        runs on the builds of dccab58 and 5e585fb); ``make ir-sum`` adds them to 2.05%
        and 1.77% (runs/top_closure.rst). The slice on its new floorplan
-       (7903af9) reads 0.71% and 0.50% in its whole run; the top's run on
-       the build around it has not yet reached its ir check, so the sum is
-       open for that build
+       (7903af9) reads 0.71% and 0.50% in its whole run, and the top
+       around it (f4c36c1) 0.97% and 0.92% in sign-off's ir check run
+       alone; checks/ir_sum.py adds them to 1.68% and 1.42%
    * - R13
      - Clock insertion with stock trees. The trunk takes about 230 ps and a
        stock slice tree up to 480 ps, 710 ps against the 650 ps limit.

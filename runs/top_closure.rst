@@ -861,3 +861,9 @@ extraction (listed in signoff/pending) and +8.4 ps hold, its slice gate
 The top's whole run on this build has not been made: at about five hours
 alone it does not fit in what is left of this round, and it is the first
 item of the next.
+
+Sign-off's ir and routing checks alone on the same build (``--only
+ir,routing``, 42 minutes) pass: VDD 0.97% and VSS 0.92% of the 700 mV
+supply against the top's 2%, wire 2,875,800 um. ``checks/ir_sum.py`` on
+that run and the slice's whole run adds the two levels to 1.68% (VDD) and
+1.42% (VSS), within 3% per rail.

@@ -40,7 +40,7 @@ below).
 | Slice utilization | 62% at first placement | 62.08% (64.18% routed) | runs/slice_gaps.rst (7903af9) |
 | Channel between slices | at most 12 um | 11.664 um | runs/trial_placement.rst |
 | Clock insertion | at most 650 ps, skew 120 ps | 603.8 ps, skew 65.8 ps (slow corner, flat, every flop and SRAM); 384.7 ps and 70.6 ps fast | runs/top_closure.rst (f4c36c1, make clock-insertion) |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.71% (VDD) and 0.50% (VSS) on its new floorplan; the top's run on the new build has not reached its ir check (1.06% and 1.20% at 5e585fb, 2.05% and 1.77% with the old slice) | runs/slice_gaps.rst, runs/top_closure.rst |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.71% (VDD) and 0.50% (VSS) on its new floorplan; top 0.97% and 0.92% at f4c36c1 (sign-off's ir check alone); both levels add to 1.68% and 1.42% | runs/slice_gaps.rst, runs/top_closure.rst (f4c36c1, checks/ir_sum.py on those runs) |
 | SLVT share | at most 25% | 18.15% of the routed instances (72,363 of 398,638) | runs/top_closure.rst (f4c36c1, make slvt-share-final) |
 | Scan | every chain shifts | 20 chains pass in the routed netlists | runs/top_closure.rst (f4c36c1, make scan-shift) |
 | Lane rate | 0.5 packets a cycle | 0.500 | bench at 35d5fd4 |
@@ -119,7 +119,9 @@ doc/design_review.rst.
 - Both levels route with no router violation, and the GDS of both is built
   (the top's at f4c36c1).
 - On the top's build of f4c36c1, sign-off's slack (+1.9 ps setup, +9.4 ps
-  hold) and electrical checks pass.
+  hold), electrical, ir (0.97% VDD, 0.92% VSS) and routing checks pass,
+  each run alone; with the slice the drops add to 1.68% and 1.42%, within
+  3% per rail.
 - Clock insertion (603.8 ps) and skew (65.8 ps) are within their limits,
   flat over both levels (f4c36c1).
 - The placed top reads -22.1 ps on global routes, within the 5% that the
@@ -129,16 +131,16 @@ doc/design_review.rst.
 
 - The top's whole sign-off on the current build. The whole run on 82a2261
   failed only slack among the checks it reached; ir, routing, the timing
-  audits, levels and goals were not reached. On f4c36c1, slack and
-  electrical pass alone. The setup margin is thin: `egr2_ready` and
+  audits, levels and goals were not reached. On f4c36c1, slack,
+  electrical, ir and routing pass, each run alone; the timing audits,
+  levels and goals have not run on it. The setup margin is thin: `egr2_ready` and
   `egr3_ready` at +1.9 and +2.0 ps, and bank 2's SRAM into its near skid
   buffer at +2.5 ps. That buffer sits beside the egress skid buffer, 300 um
   from its SRAMs. The flow reads -3.1 ps there on its own extraction, listed
   in signoff/pending. A whole run takes about five hours alone
   (runs/top_closure.rst).
-- The top's static drop and the sum of both levels' drops (`make ir-sum`)
-  have not been taken on the new build. The handoff views of the top were
-  last written for the build of 82a2261.
+- The handoff views of the top were last written for the build of
+  82a2261, not for f4c36c1.
 - Flat timing of both levels misses on the egress port paths: setup
   -16.3 ps from `egr*_ready` and hold -4.3 ps into the egress outputs
   (f4c36c1). The flat run counts port budgets from the mean clock arrival
