@@ -155,8 +155,8 @@ tests.
        runs on the builds of dccab58 and 5e585fb); ``make ir-sum`` adds them to 2.05%
        and 1.77% (runs/top_closure.rst). The slice on its new floorplan
        (7903af9) reads 0.71% and 0.50% in its whole run, and the top
-       around it (f4c36c1) 0.97% and 0.92% in sign-off's ir check run
-       alone; checks/ir_sum.py adds them to 1.68% and 1.42%
+       around it (f4c36c1) 0.98% and 0.94% in its whole run; ``make
+       ir-sum`` adds them to 1.69% and 1.44%
    * - R13
      - Clock insertion with stock trees. The trunk takes about 230 ps and a
        stock slice tree up to 480 ps, 710 ps against the 650 ps limit.
@@ -169,8 +169,8 @@ tests.
        sinks of the routed levels (``make clock-insertion`` on the builds
        of dccab58 and 5e585fb; the sign-off's clocks check passes on
        both). On the build of f4c36c1, with the new slice, 603.8 ps and
-       65.8 ps slow, 384.7 ps and 70.6 ps fast (its sign-off's clocks
-       check has not run yet). It read 659.0 ps at 93ed8cc and a skew of
+       65.8 ps slow, 384.7 ps and 70.6 ps fast, and the sign-off's clocks
+       check passes in the whole run. It read 659.0 ps at 93ed8cc and a skew of
        121.4 ps at 23f1244 (runs/top_closure.rst)
    * - R14
      - The plan said the kit had no model of fakeram7_64x256. It has LEF
@@ -179,7 +179,8 @@ tests.
      - Wording fixed. The project writes the simulation model only, and
        figures that rest on the pool are marked as estimates.
      - sign-off ``macros``
-     - passes at both levels (the top's whole run at 93ed8cc)
+     - passes at both levels (the top's whole runs at 93ed8cc and
+       f4c36c1)
    * - S1
      - A packet beyond the hold window whose session had packets held was
        delivered at once. E moved past every held packet, and each was

@@ -430,3 +430,13 @@ one whose RTL and scripts the run used.
      - 0
      - 26,287 um2 of cells, 76.52% utilization
      - ``top_closure.rst``
+   * - top whole sign-off on the build of f4c36c1
+     - lns_engine
+     - GDS, SIGNOFF PASS (29 checks)
+     - +1.9 sign-off (egr2_ready)
+     - 0 sign-off
+     - +9.4 fast, sign-off
+     - top trial route: 216, none at the pin edges
+     - 0
+     - 26,287 um2 of cells
+     - ``top_closure.rst``

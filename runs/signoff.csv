@@ -2,19 +2,19 @@ name,figure,value
 lns_engine,bench_engine_gpps,5.625
 lns_engine,bench_lane_packets_per_cycle,0.5
 lns_engine,bench_random_gpps,3.326
-lns_engine,cell_area_um2,25946.5
-lns_engine,core_area_um2,299184
+lns_engine,cell_area_um2,26287.2
+lns_engine,core_area_um2,156392
 lns_engine,die_area_um2,303949
 lns_engine,excepted_endpoints,416
 lns_engine,exceptions,22
-lns_engine,hold_slack_ns,0.010949
+lns_engine,hold_slack_ns,0.009405
 lns_engine,max_delays_ns,14.7111
 lns_engine,period_ns,0.711111
-lns_engine,power_mw,846.887
-lns_engine,setup_slack_ns,0.005693
+lns_engine,power_mw,845.377
+lns_engine,setup_slack_ns,0.001874
 lns_engine,synth_cells,102892
 lns_engine,timed_endpoints,153186
-lns_engine,wire_length_um,2.93078e+06
+lns_engine,wire_length_um,2.87584e+06
 lns_slice,bench_lane_latency_cycles,10
 lns_slice,bench_lane_packets_per_cycle,0.5
 lns_slice,cell_area_um2,10344.9

@@ -11,27 +11,24 @@ doc/spec.rst and its ports and registers in doc/interface.rst.
 
 ![Routed lns_engine after its ECO, at commit f4c36c1 (make pictures-route): four slices around the spine, the pool in its east half, the ends beyond 60 um from the spine closed](doc/images/lns_engine_eco.png)
 
-`lns_slice` is signed off (SIGNOFF PASS) on its new floorplan, which
-gives the gaps under its context macros 4.32 um, so that its trial global
-route no longer overflows in the way channels; its record is at commit
-d87e11a. `lns_engine` was placed and routed again around the new slice,
-whose pins moved. Its whole sign-off has not yet passed on that build: the
-whole run on 82a2261 failed slack by 0.8 ps at two ingress ports' clock
-gates and was stopped. After two changes to the ECO, sign-off's slack and
-electrical checks on the build of f4c36c1 pass (setup +1.9 ps, hold
-+9.4 ps), and the whole run on that build is the first open item. The last
-whole SIGNOFF PASS of the top is at commit 5e585fb, with the old slice.
-The project's own flat timing still misses on the egress port paths (Open,
-below).
+Both levels pass the sign-off command (SIGNOFF PASS). `lns_slice` passes
+on its new floorplan, which gives the gaps under its context macros
+4.32 um, so that its trial global route no longer overflows in the way
+channels; its record is at commit d87e11a. `lns_engine`, placed and routed
+again around the new slice, passes on its build of commit f4c36c1 (setup
++1.9 ps, hold +9.4 ps); its whole run's figures are in runs/signoff.csv.
+The design is not signed off as a whole yet: the project's own flat timing
+still misses on the egress port paths, and `make signoff` has not run as
+one target (Open, below).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS on its new floorplan (4.32 um gaps), 28 checks, recorded at d87e11a; at 45505b3 on the old floorplan | runs/slice_gaps.rst (7903af9) |
-| Sign-off, top | SIGNOFF PASS | not yet on the current build. Whole run on 82a2261: slack FAIL (-0.8 ps, ing3_valid into its port's clock gate), 20 checks passed, stopped after about 2 h before ir, routing, the timing audits and levels. Slack and electrical alone on f4c36c1: both pass. SIGNOFF PASS at 5e585fb with the old slice (29 checks) | runs/top_closure.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS on the build of f4c36c1 around the new slice, 29 checks, 5 h 10 min alone | runs/top_closure.rst (f4c36c1, sixth round) |
 | Core clock, slice | 711.111 ps | +2.7 ps at sign-off, every corner and mode (rst_n); CI gate +2.5 ps with propagated clocks | runs/slice_gaps.rst (7903af9) |
-| Core clock, top | 711.111 ps | +1.9 ps in sign-off at f4c36c1, every mode and corner (egr2_ready; slack check alone); -3.1 ps in the ECO and the CI gate on the flow's extraction (bank 2's SRAM into its near skid buffer, listed in signoff/pending); flat -16.3 ps (TNS -988 ps); +5.7 ps in the whole sign-off of 5e585fb | runs/top_closure.rst (f4c36c1) |
+| Core clock, top | 711.111 ps | +1.9 ps in the whole sign-off of f4c36c1, every mode and corner (egr2_ready); -3.1 ps in the ECO and the CI gate on the flow's extraction (bank 2's SRAM into its near skid buffer, listed in signoff/pending); flat -16.3 ps (TNS -988 ps); +5.7 ps in the whole sign-off of 5e585fb | runs/top_closure.rst (f4c36c1) |
 | Hold | met at the fast corner | slice +4.7 ps at sign-off (gate +6.6 ps); top +9.4 ps in sign-off at f4c36c1, +8.4 ps in the ECO and the gate, flat -4.3 ps (TNS -9.5 ps) | runs/slice_gaps.rst, runs/top_closure.rst (f4c36c1) |
 | Router violations | none | 0 at both levels | runs/slice_gaps.rst, runs/top_closure.rst (f4c36c1) |
 | Global-route overflow | none in macro channels | slice at the trial route: 0 tracks in the way channels, 2 in the gaps under the context macros, 1 over a macro's corner (907 in all, 904 in the band), against capacity less the 25% held back; top at its trial route: 216 tracks, none at the pin edges (214 beside the pool macros, 2 over macros) | runs/slice_gaps.rst (7903af9), runs/top_closure.rst (82a2261) |
@@ -40,7 +37,7 @@ below).
 | Slice utilization | 62% at first placement | 62.08% (64.18% routed) | runs/slice_gaps.rst (7903af9) |
 | Channel between slices | at most 12 um | 11.664 um | runs/trial_placement.rst |
 | Clock insertion | at most 650 ps, skew 120 ps | 603.8 ps, skew 65.8 ps (slow corner, flat, every flop and SRAM); 384.7 ps and 70.6 ps fast | runs/top_closure.rst (f4c36c1, make clock-insertion) |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.71% (VDD) and 0.50% (VSS) on its new floorplan; top 0.97% and 0.92% at f4c36c1 (sign-off's ir check alone); both levels add to 1.68% and 1.42% | runs/slice_gaps.rst, runs/top_closure.rst (f4c36c1, checks/ir_sum.py on those runs) |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.71% (VDD) and 0.50% (VSS) on its new floorplan; top 0.98% and 0.94% in the whole sign-off of f4c36c1; both levels add to 1.69% and 1.44% | runs/slice_gaps.rst, runs/top_closure.rst (f4c36c1, make ir-sum on both whole runs) |
 | SLVT share | at most 25% | 18.15% of the routed instances (72,363 of 398,638) | runs/top_closure.rst (f4c36c1, make slvt-share-final) |
 | Scan | every chain shifts | 20 chains pass in the routed netlists | runs/top_closure.rst (f4c36c1, make scan-shift) |
 | Lane rate | 0.5 packets a cycle | 0.500 | bench at 35d5fd4 |
@@ -52,8 +49,7 @@ below).
 The slice's figures come from its signed-off build of commit 7903af9
 (recorded at d87e11a). The top's figures come from its build of commit
 f4c36c1: the floorplan of 82a2261 and the ECO changes of 34dde5b and
-f4c36c1. Sign-off has run its slack and electrical checks on it, not yet
-the whole run. Commit e5a614a changes the CI gate and the pending list, not
+f4c36c1, signed off in a whole run. Commit e5a614a changes the CI gate and the pending list, not
 the layout. A clean checkout of e5a614a rebuilds both levels' routed DEFs
 equal to these builds to the byte. SRAM paths rest on typical-only views
 and are estimates.
@@ -118,10 +114,12 @@ doc/design_review.rst.
   settled are in the specification, section "Models".
 - Both levels route with no router violation, and the GDS of both is built
   (the top's at f4c36c1).
-- On the top's build of f4c36c1, sign-off's slack (+1.9 ps setup, +9.4 ps
-  hold), electrical, ir (0.97% VDD, 0.92% VSS) and routing checks pass,
-  each run alone; with the slice the drops add to 1.68% and 1.42%, within
-  3% per rail.
+- `lns_engine` passes every check of the sign-off command on its build of
+  f4c36c1 (SIGNOFF PASS, 29 checks): setup +1.9 ps, hold +9.4 ps, IR drop
+  0.98% (VDD) and 0.94% (VSS), which add with the slice's to 1.69% and
+  1.44%, within 3% per rail.
+- The handoff views of both levels (`make handoff`) were written for the
+  signed-off builds.
 - Clock insertion (603.8 ps) and skew (65.8 ps) are within their limits,
   flat over both levels (f4c36c1).
 - The placed top reads -22.1 ps on global routes, within the 5% that the
@@ -129,18 +127,12 @@ doc/design_review.rst.
 
 ## Open
 
-- The top's whole sign-off on the current build. The whole run on 82a2261
-  failed only slack among the checks it reached; ir, routing, the timing
-  audits, levels and goals were not reached. On f4c36c1, slack,
-  electrical, ir and routing pass, each run alone; the timing audits,
-  levels and goals have not run on it. The setup margin is thin: `egr2_ready` and
+- The top's setup margin at sign-off is thin: `egr2_ready` and
   `egr3_ready` at +1.9 and +2.0 ps, and bank 2's SRAM into its near skid
   buffer at +2.5 ps. That buffer sits beside the egress skid buffer, 300 um
   from its SRAMs. The flow reads -3.1 ps there on its own extraction, listed
-  in signoff/pending. A whole run takes about five hours alone
+  in signoff/pending. A whole run of the top takes about five hours alone
   (runs/top_closure.rst).
-- The handoff views of the top were last written for the build of
-  82a2261, not for f4c36c1.
 - Flat timing of both levels misses on the egress port paths: setup
   -16.3 ps from `egr*_ready` and hold -4.3 ps into the egress outputs
   (f4c36c1). The flat run counts port budgets from the mean clock arrival
