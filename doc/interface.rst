@@ -40,8 +40,10 @@ Port                               Dir  Width  Clock      Function
 
 A transfer on an ingress or egress channel takes place in every cycle in
 which valid and ready are both high. ``ing<c>_ready`` and ``egr<s>_valid``
-are flop outputs. The parser may hold or change a descriptor while ready is
-low, and valid may fall without a transfer.
+are flop outputs. Once ``egr<s>_valid`` is high, it stays high, with
+``egr<s>_hdr`` and ``egr<s>_verdict`` unchanged, until the transfer. The
+parser may hold or change a descriptor while ready is low, and valid may fall
+without a transfer.
 
 Bytes in vectors
 ~~~~~~~~~~~~~~~~
@@ -103,7 +105,8 @@ Bits      Field
 5:2       reason, see below
 6         replayed: the result was held in the reorder pool
 7         forced: the pool released it before it was due
-8         inner header is IPv6 (PPP protocol 0x0057)
+8         inner header is IPv6 (PPP protocol 0x0057), 0 with reasons 4
+          and 7
 11:9      zero
 13:12     ingress port, from the metadata
 37:14     buffer handle, from the metadata
@@ -226,31 +229,34 @@ keeps them so until it sees ``reg_ack``. The engine raises ``reg_ack`` when
 the access is done, with ``reg_rdata`` valid for a read, and keeps it until
 ``reg_req`` falls. The requester must not raise ``reg_req`` again until
 ``reg_ack`` has fallen. Accesses to the session tables wait while the lane is
-stalled by egress back-pressure and while the core is in reset or sweeping
-its memories. Unmapped addresses read zero and ignore writes.
+stalled by egress back-pressure. During the memory sweep after a core reset,
+the registers from ``ID`` to ``POOL_FREE<s>`` answer, and the slice registers
+and session tables answer once the sweep has ended.
 
 Address map
 ~~~~~~~~~~~
 
-Addresses are word addresses.
+Addresses are word addresses. Unmapped addresses, and bits outside a
+register's fields, read zero and ignore writes.
 
-=====================  =====================  ====  =====================================
-Address                Name                   Type  Function
-=====================  =====================  ====  =====================================
-0x000000               ``ID``                 RO    0x4C4E5301
-0x000001               ``CONFIG``             RO    lanes per slice (3:0), slices (7:4),
-                                                    pool slots per slice (15:8)
-0x000002               ``POOL_HOLD_LIMIT``    RW    age in ticks at which a held packet
-                                                    is forced (3:0), reset 8
-0x000003               ``POOL_LOW_SLOTS``     RW    free slots of a slice below which the
-                                                    pool forces (6:0), reset 4
-0x000004               ``POOL_TICK_CYCLES``   RW    least cycles per age tick (15:0),
-                                                    reset 64
-0x000005               ``STATUS``             RO    bit 0: every lane has finished its
-                                                    memory sweep
-0x000008 + s           ``POOL_FREE<s>``       RO    free pool slots of slice s (6:0)
-0x100000 + s * 0x10000 slice s, see below
-=====================  =====================  ====  =====================================
+======================  =====================  ====  =====================================
+Address                 Name                   Type  Function
+======================  =====================  ====  =====================================
+0x000000                ``ID``                 RO    0x4C4E5301
+0x000001                ``CONFIG``             RO    lanes per slice (3:0), slices (7:4),
+                                                     pool slots per slice (15:8)
+0x000002                ``POOL_HOLD_LIMIT``    RW    age in ticks at which a held packet
+                                                     is forced (3:0), reset 8
+0x000003                ``POOL_LOW_SLOTS``     RW    free slots of a slice below which the
+                                                     pool forces (6:0), reset 4
+0x000004                ``POOL_TICK_CYCLES``   RW    least cycles per age tick (15:0),
+                                                     reset 64
+0x000005                ``STATUS``             RO    bit 0: every lane has finished its
+                                                     memory sweep
+0x000008 + s            ``POOL_FREE<s>``       RO    pool slots of slice s that hold no
+                                                     packet (6:0), 64 when idle
+0x100000 + s * 0x10000  slice s, see below
+======================  =====================  ====  =====================================
 
 Within slice s, address bits 15:0 select:
 
@@ -260,7 +266,7 @@ Bits 15:0                                      Name                 Type  Functi
 ``0 lane[14] table[13:12] bucket[11:4]``       session tables       RW    see below
 ``way[3:2] word[1:0]``
 0x8000                                         ``STATUS``           RO    bit l: lane l has finished its
-                                                                          memory sweep; other bits read 0
+                                                                          memory sweep
 0x8001                                         ``HOLD_WINDOW``      RW    hold window W (7:0), reset 32
 =============================================  ===================  ====  ===================================
 
@@ -272,8 +278,10 @@ Table       Words  Content of one way of one bucket
 ==========  =====  =======================================================
 0 key       1      word 0: the session key, 0 marks an empty way
 1 context   2      word 0: bits 31:0, word 1: bits 63:32, see below
-2 counters  4      word *n*: bits 32n+31:32n; reading word 0 takes a
-                   snapshot of all four words, which words 1 to 3 return
+2 counters  4      word *n*: bits 32n+31:32n. Reading word 0 takes a
+                   snapshot of the entry, and each lane keeps one snapshot.
+                   Words 1 to 3 of any entry of the lane return the
+                   snapshot of the lane's last word 0 read.
 ==========  =====  =======================================================
 
 Word addresses of the key table other than word 0, and table 3, read zero
@@ -287,22 +295,25 @@ Bits    Context field
 23      sequenced
 29:24   generation, changed by software at each install
 30      check peer
-31      zero
+31      reads 0, writes ignored
 47:32   subscriber interface
 63:48   peer signature
 ======  =================================================================
 
-======  =================================================================
-Bits    Counter field
-======  =================================================================
-47:0    bytes of counted packets
-79:48   packets counted
-103:80  sequence drops (reason 2)
-127:104 packets held
-======  =================================================================
+=======  =================================================================
+Bits     Counter field
+=======  =================================================================
+47:0     bytes of counted packets
+79:48    packets counted
+103:80   sequence drops (reason 2)
+127:104  packets held on arrival, with or without force. A drop with
+         reason 3 is not counted, and neither is a replayed packet that
+         stays in the pool.
+=======  =================================================================
 
-To install a session, software writes the context (held count zero and a new
-generation) and then the key. To remove one, it writes the key to zero.
+To install a session, software writes the four counter words to zero, then
+the context (held count zero and a new generation) and then the key. To
+remove one, it writes the key to zero.
 
 Resets
 ------
@@ -317,18 +328,27 @@ descriptor in flight.
 ============  ============================  =========================================
 Reset         Minimum low time              What it does
 ============  ============================  =========================================
-rst_core_n    16 clk_core cycles (11.4 ns)  discards every descriptor, result and held
+rst_core_n    16 clk_core cycles (11.4 ns)  Discards every descriptor, result and held
                                             packet without a result, clears the pool,
-                                            then zeroes every session table (256
-                                            cycles), with ingress not ready until that
-                                            ends; a register access that is waiting
-                                            completes after the sweep
-rst_reg_n     4 clk_reg cycles (16 ns)      returns the register port to idle; a new
-                                            request is taken only once an access the
-                                            core had in progress has drained
+                                            and returns ``POOL_HOLD_LIMIT``,
+                                            ``POOL_LOW_SLOTS``, ``POOL_TICK_CYCLES``
+                                            and every ``HOLD_WINDOW`` to their reset
+                                            values. Then zeroes every session table
+                                            (256 cycles), with ingress not ready until
+                                            that ends. A register access that is
+                                            waiting completes after the reset.
+rst_reg_n     4 clk_reg cycles (16 ns)      Returns the register port to idle and
+                                            leaves ``POOL_*`` and ``HOLD_WINDOW`` as
+                                            they are. A request that the port has not
+                                            yet passed to the core when the reset acts
+                                            is dropped. A new request, including a
+                                            ``reg_req`` still high after the reset, is
+                                            taken only once an access the core had in
+                                            progress has drained.
 ============  ============================  =========================================
 
-Both clocks must run during a reset.
+A register access in progress when both resets are asserted may or may not
+take effect, and is not acknowledged. Both clocks must run during a reset.
 
 Scan
 ----

@@ -167,7 +167,7 @@ Port                   Dir  Width       Function
 ``dsc_kind``           in   1           0 packet, 1 replay
 ``dsc_lane``           in   1           lane within the slice
 ``dsc_bucket``         in   8           bucket
-``dsc_key``            in   32          session key (packet)
+``dsc_key``            in   32          session key (packet), ignored for a replay
 ``dsc_hdr``            in   512         header vector (packet), zero for a replay
 ``dsc_meta``           in   64          metadata (packet) or replay fields
 ``dsc_credit``         out  LANES       one pulse for each entry that leaves a lane queue
@@ -259,9 +259,10 @@ into the snapshot register.
 After reset each lane writes zero to all 256 words of its nine macros, one
 word a cycle, and only then reports its sweep done. The slice's
 ``dsc_credit`` stays low and table accesses wait until every lane is done,
-and the top keeps ingress not ready until every slice is done. The slice's
-own registers (``STATUS`` and ``HOLD_WINDOW``) answer during the sweep too,
-because the top learns from ``STATUS`` that the sweep has ended.
+and the top keeps ingress not ready until every slice is done. At the
+slice's ``rbus_*`` port, its own registers (``STATUS`` and ``HOLD_WINDOW``)
+answer during the sweep too, because the top learns from ``STATUS`` that the
+sweep has ended.
 
 Pool credits
 ~~~~~~~~~~~~
@@ -597,10 +598,13 @@ rst_core_n     Every valid bit of the core is cleared. Descriptors in the
                slices' free-slot counts to 64, and the register master
                forgets an access in progress, with acknowledge and busy
                low. After the reset each lane sweeps its macros for 256
-               cycles. Ingress stays not ready and register accesses wait
-               until every lane is done. The register side is not reset.
-               Its request level stays high for an access that was
-               waiting, and the core serves it after the sweep.
+               cycles. Ingress stays not ready until every lane is done.
+               The register master answers the top's registers during the
+               sweep and holds every slice access, the slices' ``STATUS``
+               and ``HOLD_WINDOW`` included, until it has ended. The
+               register side is not reset. Its request level stays high
+               for an access that was waiting, and the core serves it
+               once the reset has ended.
 rst_reg_n      The register port returns to idle with its request level
                and ``reg_ack`` low. The core finishes an access it has in
                progress (a write lands, read data is not used) and lowers
@@ -626,9 +630,8 @@ twice or take a result of the old traffic. That needs k + 1 cycles of
 synchronized reset and k + 2 of raw reset. At 16 cycles the synchronized
 reset lasts at least 15, so up to 14 stages fit, which leaves placement
 free to pipeline the reset's fanout into the slices. The register side
-needs nothing from this length. After a core reset the core holds
-acknowledge and busy low through the 256-cycle sweep (182 ns, 45 clk_reg
-cycles), so the register side always sees them low.
+needs nothing from this length, because it keeps its request raised until
+the core acknowledges it, however long the core stays in reset.
 
 **rst_reg_n, 4 clk_reg cycles.** The register side may have raised a
 request at the last edge before its synchronized reset acts, and the first
