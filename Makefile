@@ -85,7 +85,7 @@ slvt-share-final:
 
 # Whole sign-off of both levels from their routed GDS, then the project's own
 # checks. Every part runs, and the target fails at the end if one failed.
-SIGNOFF_PARTS := signoff-slice signoff-engine flat-timing clock-insertion ir-sum scan-shift slvt-share-final check-floorplan
+SIGNOFF_PARTS := signoff-slice signoff-engine flat-timing clock-insertion ir-sum scan-shift slvt-share-final check-floorplan xcheck
 .PHONY: signoff signoff-slice signoff-engine
 
 signoff-slice: $(SLICE_DIR)/final.gds $(SLICE_DIR)/lns_slice.lef

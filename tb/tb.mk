@@ -76,10 +76,17 @@ bench:
 	@status=0; $(MAKE) -f $(ROOT)/tb/tb.mk bench-engine || status=1; \
 	$(MAKE) -f $(ROOT)/tb/tb.mk bench-slice || status=1; exit $$status
 
-# four-state run in the simulator, memories and flops starting unknown
+# Four-state run in the simulator, memories and flops starting unknown. A
+# failed run shows its first reports as well as its last lines.
 xcheck: $(KIT_RAMS)
 	mkdir -p $(TB_BUILD)/xcheck
-	cd $(TB_BUILD)/xcheck && $(call simulate_rtl,lns_xcheck_tb,1) \
+	@cd $(TB_BUILD)/xcheck && begin=$$(date +%s.%N); \
+	  $(call simulate_rtl,lns_xcheck_tb,1) \
 	  $(RTL_FILES) $(KIT_RAMS) $(KIT_CELLS) $(ROOT)/tb/lns_xcheck_tb.sv > xcheck.log 2>&1; \
-	  status=$$?; tail -n 3 xcheck.log; \
-	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 xcheck.log)" != "XCHECK PASS" ]; then echo "FAIL xcheck"; exit 1; fi
+	  status=$$?; seconds=$$(awk -v a=$$begin -v b=$$(date +%s.%N) 'BEGIN { printf "%.2f", b - a }'); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 xcheck.log)" = "XCHECK PASS" ]; then \
+	    tail -n 3 xcheck.log; echo "PASS xcheck ($$seconds s)"; \
+	  else \
+	    grep '^XCHECK:' xcheck.log | head -n 20; tail -n 3 xcheck.log; \
+	    echo "FAIL xcheck ($$seconds s, exit $$status, $(TB_BUILD)/xcheck/xcheck.log)"; exit 1; \
+	  fi
