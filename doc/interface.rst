@@ -190,7 +190,9 @@ ready, since the last tick, and at least ``POOL_TICK_CYCLES`` cycles have
 passed. Back-pressure alone therefore never forces a packet out.
 
 Each slice owns 64 pool slots. A packet that must wait when all of them are
-taken is dropped with reason 3.
+taken is dropped with reason 3. A packet held for a session whose key is
+written (removed or replaced) leaves soon after the write with reason 6,
+replayed and forced set.
 
 Results from one lane leave their egress channel in the order in which the
 lane decided them. A result that leaves the pool takes the place in that
@@ -212,8 +214,9 @@ Register access and packet on one session   the access sees every update of the 
 Replay and fresh packet of one Ns           whichever reaches the lane first is delivered,
                                             the other is dropped with reason 2
 Install or removal during traffic           a packet sees the key and context either before or
-                                            after the write, never a mix of one word; held
-                                            packets of the old generation leave with reason 6
+                                            after the write, never a mix of one word; packets
+                                            held for the old session leave with reason 6,
+                                            whatever generation the new session has
 Two ingress channels to one lane            the crossbar serves them in turn, replays first;
                                             the order between channels is free
 Counter snapshot during updates             reading counter word 0 takes all 128 bits at once;
@@ -229,7 +232,8 @@ keeps them so until it sees ``reg_ack``. The engine raises ``reg_ack`` when
 the access is done, with ``reg_rdata`` valid for a read, and keeps it until
 ``reg_req`` falls. The requester must not raise ``reg_req`` again until
 ``reg_ack`` has fallen. Accesses to the session tables wait while the lane is
-stalled by egress back-pressure. During the memory sweep after a core reset,
+stalled by egress back-pressure, and a key write also waits while a replay of
+its slice's pool bank is in flight. During the memory sweep after a core reset,
 the registers from ``ID`` to ``POOL_FREE<s>`` answer, and the slice registers
 and session tables answer once the sweep has ended.
 

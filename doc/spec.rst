@@ -173,12 +173,12 @@ Port                   Dir  Width       Function
 ``dsc_credit``         out  LANES       one pulse for each entry that leaves a lane queue
 ``res_valid``          out  1           message offered
 ``res_ready``          in   1           top accepts
-``res_kind``           out  2           0 result, 1 hold, 2 answer
+``res_kind``           out  2           0 result, 1 hold, 2 answer, 3 purge
 ``res_hdr``            out  384         inner header (result, hold)
 ``res_verdict``        out  64          verdict (result, hold)
 ``res_lane``           out  1           lane
-``res_bucket``         out  8           bucket of the session (hold, query)
-``res_way``            out  2           way of the session (hold, query)
+``res_bucket``         out  8           bucket of the session (hold, query, purge)
+``res_way``            out  2           way of the session (hold, query, purge)
 ``res_ns``             out  16          Ns of the held packet (hold), else query Ns
 ``res_generation``     out  6           session generation (hold, query)
 ``res_length``         out  16          packet length (hold)
@@ -202,8 +202,12 @@ Port                   Dir  Width       Function
 =====================  ===  ==========  ==============================================
 
 A replay carries its fields on ``dsc_meta``: slot (5:0), Ns (23:8),
-generation (29:24), forced (30), way (33:32) and the packet length (63:48).
-Its bucket comes on ``dsc_bucket``.
+generation (29:24), forced (30), purged (31), way (33:32) and the packet
+length (63:48). Its bucket comes on ``dsc_bucket``.
+
+A key write sends a purge message with the lane, bucket and way of the
+written key. It leaves behind the messages of every descriptor that the lane
+took before the write and ahead of those it takes after.
 
 Lane queues and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,7 +289,7 @@ stream, one a cycle, so the banks never conflict. A slot stores the inner
 header (511:128), the verdict (127:64) and the packet length (15:0). For the
 scanner it also stores the Ns (31:16) and the session key, that is lane,
 bucket, way and generation (48:32). Its tag is kept in flops: valid, in
-flight, lane, bucket, way, Ns, generation and a four-bit age.
+flight, purged, lane, bucket, way, Ns, generation and a four-bit age.
 
 ========================  ===============================================================
 Message from the slice    Pool action
@@ -298,19 +302,28 @@ answer deliver            reads the slot and sends its result to egress in the a
                           returns a pool credit; a query goes to the query queue
 answer drop               as deliver, with action drop and the answer's reason
 answer keep               clears the slot's in-flight bit; nothing goes to egress
+purge                     marks every valid entry of its lane, bucket and way purged;
+                          nothing goes to egress
 ========================  ===============================================================
 
-Each slice has a query queue of four entries. A query that finds it full is
-dropped. The pool takes one query at a time per bank, searches the bank's
-tags for a valid entry that is not in flight with the query's lane, bucket,
-way, generation and Ns, and on a hit sets the in-flight bit, puts a replay
-into the bank's replay queue, and searches again for Ns + 1. The chain ends
-at the first miss. A replay queue holds four replays, and the crossbar sends
-them ahead of packets when the lane has a credit.
+Each slice has a query queue of four entries, which holds one query a
+session. A query whose session already waits in the queue replaces that
+entry's Ns, since E has moved past the older Ns. A query of another session
+that finds the queue full is dropped. The bank's chain compares the query
+at the head of the queue with all 64 tags in the cycle that it takes it,
+for a valid entry that is neither in flight nor purged with the query's
+lane, bucket, way, generation and Ns. A miss costs that one cycle, and the
+next query is taken in the following one. On a hit the chain sets the
+in-flight bit, puts a replay into the bank's replay queue, and searches
+again for Ns + 1, one launch every two cycles, until the first miss. A
+replay queue holds four replays, and the crossbar sends them ahead of
+packets when the lane has a credit.
 
 A slot in flight matches no search, does not age and is never forced. An
 answer names its slot, and the pool acts on it only while that slot is valid
-and in flight.
+and in flight. A purged slot that is not in flight is sent back at once as a
+purged replay, which the lane drops with reason 6. It matches no query, and
+no walk of the scanner counts it.
 
 A scanner per bank looks at the flags of one slot a cycle. It picks a
 trigger: a slot whose age has reached ``POOL_HOLD_LIMIT``, or, while the
@@ -318,7 +331,9 @@ bank's free slots are below ``POOL_LOW_SLOTS``, the first valid slot that is
 not in flight. A hold with force is a trigger too, and takes precedence. The
 scanner then walks over all 64 slots once to find the trigger session's
 entry with the lowest Ns in serial order, where a is lower than b when
-(b - a) mod 2^16 is below 2^15, and sends it as a forced replay.
+(b - a) mod 2^16 is below 2^15, and sends it as a forced replay. A purged
+slot is a trigger of its own, and the pass reads that slot alone and sends
+it.
 
 The walk reads every valid slot that is not in flight from the bank's
 memory and compares the key and Ns stored in its word. It reads only in a
@@ -362,9 +377,20 @@ necessary.
    (``res_query`` with ``res_ns``). The query waits in its slice's query
    queue and is dropped only when that queue is full. Nothing in the pool can
    stall a slice's result stream. A stall there would back up into the lanes,
-   which would then take no replays, and the pool would wait on itself. A
-   dropped query costs only time, since aging later forces the session's
-   lowest held packet.
+   which would then take no replays, and the pool would wait on itself.
+
+   A dropped query is not free. Its due packet waits for aging, and the
+   session holds its later packets meanwhile, up to the window. If a bank's
+   slots run out first, every packet that must wait is dropped with reason
+   3, and a packet beyond the window loses its force with it. Queries are
+   therefore kept one a session: a delivery in a run of replays queries for
+   the next Ns, which the chain has mostly launched already, and such a
+   query only moves its session's waiting entry on. The queue fills only
+   when more than four sessions of one slice wait for the chain at once,
+   and the chain takes a query a cycle when it misses. With a queue that
+   took every query and a chain that took three cycles for each, sessions
+   that swapped neighbouring packets at the line rate overflowed the queue,
+   emptied the banks in this way and lost most of their packets.
 
 3. **Chained search.** A query that finds its Ns sets that slot in flight,
    queues a replay, and searches again for Ns + 1 until the first miss. The
@@ -392,12 +418,28 @@ necessary.
    order. Keep is the answer to a replay that is not yet due. It only clears
    the in-flight bit, and the slot waits for a later query or for aging.
 
-6. **Generations.** Each held entry carries the session's generation from the
+6. **Removal.** Each held entry carries the session's generation from the
    context, and a query matches only entries of its own generation. The lane
    drops a replay with reason 6 when its generation differs from the
-   context's or its key is no longer installed. Software changes the
-   generation at every install, so packets held for a removed session never
-   join the order of the session installed in its place.
+   context's, its key is no longer installed, or it is purged. A generation
+   alone cannot keep a removed session's packets apart, because software may
+   give a later session of the way the same one, and a packet may stay held
+   for as long as aging is stopped.
+
+   Every key write (an install or a removal) is therefore fenced. The
+   register master raises the fence of the slice's bank with the written
+   lane, bucket and way. The bank launches no replay while the fence is up,
+   and a chain run of that way ends. The register master waits until no
+   replay of the bank is in flight, then sends the write. The lane's purge
+   message, behind every result that the lane produced under the old key,
+   reaches the bank while the fence is still up, and in the next cycle the
+   chain's comparators mark every held entry of the way purged. Those leave
+   as purged replays with reason 6 and change no session, while entries
+   held after the purge belong to the new session. Packets held for a
+   removed session thus never join the order of a later session of its
+   way, whatever generation that session has. A replay launched before the
+   fence has been answered under the old key before the write reaches the
+   lane.
 
 7. **Aging and forcing.** Slots age in ticks of progress, as given under
    "Aging". A channel sets its flag whenever its oldest descriptor moves, so
@@ -556,7 +598,11 @@ Register bus
 
 The core register master takes one access at a time from the crossing. Top
 registers answer in the next cycle. A slice access is sent as a
-``rbus_valid`` pulse to that slice and completes with its ``rbus_done``.
+``rbus_valid`` pulse to that slice and completes with its ``rbus_done``. A
+key write first raises the fence of the slice's pool bank with its lane,
+bucket and way (sequencing rule 6), waits for the bank's quiet flag, and
+only then sends the write. The fence falls when the lane's purge reaches the
+bank, and a later key write to that slice waits for it.
 
 The register port samples ``reg_*`` in clk_reg, holds address, data and
 direction in flops, and passes a request level to the core through a

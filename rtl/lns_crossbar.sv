@@ -86,10 +86,12 @@ module lns_crossbar
   logic [SLICES-1:0][HDR_BITS-1:0]                next_hdr;
   logic [SLICES-1:0][META_BITS-1:0]               next_meta;
 
-  // replay inputs, one skid buffer per slice
+  // replay inputs, one skid buffer per slice, whose ready comes from the
+  // arbitration beside it
   for (genvar s = 0; s < SLICES; s++) begin : gen_replay
     lns_skid #(
-      .WIDTH(REPLAY_BITS)
+      .WIDTH(REPLAY_BITS),
+      .LATE_READY(1'b0)
     ) u_replay (
       .clk(clk_core),
       .rst_n(rst_n),

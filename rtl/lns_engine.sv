@@ -89,6 +89,12 @@ module lns_engine
   logic [SLICES-1:0][LANE_BITS-1:0]            replay_lane;
   logic [SLICES-1:0][BUCKET_BITS-1:0]          replay_bucket;
   logic [SLICES-1:0][META_BITS-1:0]            replay_meta;
+  logic [SLICES-1:0]                           fence;
+  logic [SLICES-1:0][LANE_BITS-1:0]            fence_lane;
+  logic [SLICES-1:0][BUCKET_BITS-1:0]          fence_bucket;
+  logic [SLICES-1:0][WAY_BITS-1:0]             fence_way;
+  logic [SLICES-1:0]                           fence_quiet;
+  logic [SLICES-1:0]                           purge_seen;
 
   // slice descriptor ports
   logic [SLICES-1:0]                           dsc_valid;
@@ -477,7 +483,13 @@ module lns_engine
     .ingress_progress(ingress_progress),
     .hold_limit(hold_limit),
     .low_slots(low_slots),
-    .tick_cycles(tick_cycles)
+    .tick_cycles(tick_cycles),
+    .fence(fence),
+    .fence_lane(fence_lane),
+    .fence_bucket(fence_bucket),
+    .fence_way(fence_way),
+    .fence_quiet(fence_quiet),
+    .purge_seen(purge_seen)
   );
 
   // egress ports
@@ -534,7 +546,13 @@ module lns_engine
     .rbus_addr(rbus_addr),
     .rbus_wdata(rbus_wdata),
     .rbus_done(rbus_done),
-    .rbus_rdata(rbus_rdata)
+    .rbus_rdata(rbus_rdata),
+    .fence(fence),
+    .fence_lane(fence_lane),
+    .fence_bucket(fence_bucket),
+    .fence_way(fence_way),
+    .fence_quiet(fence_quiet),
+    .purge_seen(purge_seen)
   );
 
   // scan

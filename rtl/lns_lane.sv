@@ -3,7 +3,9 @@
 // stages together at slot boundaries, so every macro is read at the end of A
 // and written at the end of B. A packet in L1 takes the result registers of
 // the packet just ahead in place of its read data when both name the same
-// bucket and way, because that packet writes after the read.
+// bucket and way, because that packet writes after the read. A key write
+// also sends a purge message behind the results of the packets ahead of it,
+// so that the pool can mark the entries held for the way's old session.
 module lns_lane (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -148,6 +150,7 @@ module lns_lane (
   logic         l2_packet;
   logic         l2_replay;
   logic         l2_access;
+  logic         l2_key_write;
   logic         l2_hit;
   logic [1:0]   l2_way;
   logic [7:0]   l2_bucket;
@@ -548,12 +551,14 @@ module lns_lane (
       l2_packet <= 1'b0;
       l2_replay <= 1'b0;
       l2_access <= 1'b0;
+      l2_key_write <= 1'b0;
       l2_hit <= 1'b0;
     end else if (advance_b) begin
       l2_valid <= l1_valid;
       l2_packet <= l1_packet;
       l2_replay <= l1_replay;
       l2_access <= l1_access;
+      l2_key_write <= l1_key_write;
       l2_hit <= l1_hit;
     end
   end
@@ -646,7 +651,7 @@ module lns_lane (
 
   // replay checks
   assign replay_forced = l2_meta[R_FORCED];
-  assign stale = !l2_hit | (generation != l2_meta[R_GENERATION +: 6]);
+  assign stale = !l2_hit | (generation != l2_meta[R_GENERATION +: 6]) | l2_meta[R_PURGED];
   assign replay_deliver = !stale & (replay_forced ? !behind : in_order);
   assign replay_late = !stale & behind;
 
@@ -775,6 +780,9 @@ module lns_lane (
         reason_next = REASON_CONTROL_PROTOCOL;
       end
     end
+    if (l2_access) begin
+      kind_next = RES_PURGE;
+    end
   end
 
   always_comb begin
@@ -839,7 +847,7 @@ module lns_lane (
       l3_message <= 1'b0;
       l3_access <= 1'b0;
     end else if (advance_a) begin
-      l3_message <= l2_valid & !l2_access;
+      l3_message <= l2_valid & (!l2_access | l2_key_write);
       l3_access <= l2_valid & l2_access;
     end
   end

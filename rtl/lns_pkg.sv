@@ -36,6 +36,7 @@ package lns_pkg;
   localparam logic [1:0] RES_RESULT = 2'd0;
   localparam logic [1:0] RES_HOLD = 2'd1;
   localparam logic [1:0] RES_ANSWER = 2'd2;
+  localparam logic [1:0] RES_PURGE = 2'd3;
 
   // replay answers
   localparam logic [1:0] ANSWER_DELIVER = 2'd0;
@@ -95,6 +96,7 @@ package lns_pkg;
   localparam int R_NS = 8;
   localparam int R_GENERATION = 24;
   localparam int R_FORCED = 30;
+  localparam int R_PURGED = 31;
   localparam int R_WAY = 32;
   localparam int R_LENGTH = 48;
 
@@ -113,6 +115,7 @@ package lns_pkg;
   localparam int LENGTH_BITS = 16;
   localparam int REASON_BITS = 4;
   localparam int POOL_QUEUE_DEPTH = 4;
+  localparam int QUERY_QUEUE_DEPTH = 4;
 
   // slot word fields
   localparam int W_LENGTH = 0;

@@ -46,7 +46,15 @@ module lns_pool
   input  logic [AGE_BITS-1:0]                    hold_limit,
   input  logic [FREE_BITS-1:0]                   low_slots,
   input  logic [TICK_BITS-1:0]                   tick_cycles,
-  output logic [SLICES-1:0][FREE_BITS-1:0]       free_slots
+  output logic [SLICES-1:0][FREE_BITS-1:0]       free_slots,
+
+  // fences around key writes
+  input  logic [SLICES-1:0]                      fence,
+  input  logic [SLICES-1:0][LANE_BITS-1:0]       fence_lane,
+  input  logic [SLICES-1:0][BUCKET_BITS-1:0]     fence_bucket,
+  input  logic [SLICES-1:0][WAY_BITS-1:0]        fence_way,
+  output logic [SLICES-1:0]                      fence_quiet,
+  output logic [SLICES-1:0]                      purge_seen
 );
 
   localparam int MESSAGE_BITS = 2 + INNER_BITS + VERDICT_BITS + LANE_BITS + BUCKET_BITS + WAY_BITS
@@ -96,8 +104,10 @@ module lns_pool
     logic                      ready_seen;
 
     // slice boundary
+    // The bank's ready comes from beside it, so the output register is gated.
     lns_skid #(
-      .WIDTH(MESSAGE_BITS)
+      .WIDTH(MESSAGE_BITS),
+      .LATE_READY(1'b0)
     ) u_skid (
       .clk(clk_core),
       .rst_n(rst_n),
@@ -158,7 +168,13 @@ module lns_pool
       .egress_ready(ready_seen),
       .hold_limit(hold_limit),
       .low_slots(low_slots),
-      .tick_cycles(tick_cycles)
+      .tick_cycles(tick_cycles),
+      .fence(fence[s]),
+      .fence_lane(fence_lane[s]),
+      .fence_bucket(fence_bucket[s]),
+      .fence_way(fence_way[s]),
+      .fence_quiet(fence_quiet[s]),
+      .purge_seen(purge_seen[s])
     );
 
     lns_egress u_egress (

@@ -5,7 +5,11 @@
 // holds with force and aged or low-room slots feed the scanner, which reads
 // slot words in cycles that the stream leaves the memory port free. Both
 // launch replays, which take the port for one cycle to read the packet
-// length and enter the replay queue in the next.
+// length and enter the replay queue in the next. A key write to one of the
+// slice's ways is fenced: the bank launches no replay until the lane's purge
+// has come, and the register master sends the write once no replay is in
+// flight. The purge marks the way's held entries, which then leave as purged
+// replays.
 module lns_pool_bank
   import lns_pkg::*;
 (
@@ -60,10 +64,18 @@ module lns_pool_bank
   input  logic                      egress_ready,
   input  logic [AGE_BITS-1:0]       hold_limit,
   input  logic [FREE_BITS-1:0]      low_slots,
-  input  logic [TICK_BITS-1:0]      tick_cycles
+  input  logic [TICK_BITS-1:0]      tick_cycles,
+
+  // fence around a key write
+  input  logic                      fence,
+  input  logic [LANE_BITS-1:0]      fence_lane,
+  input  logic [BUCKET_BITS-1:0]    fence_bucket,
+  input  logic [WAY_BITS-1:0]       fence_way,
+  output logic                      fence_quiet,
+  output logic                      purge_seen
 );
 
-  localparam int LAUNCH_WIDTH = LANE_BITS + BUCKET_BITS + SLOT_BITS + NS_BITS + GEN_BITS + 1 + WAY_BITS;
+  localparam int LAUNCH_WIDTH = LANE_BITS + BUCKET_BITS + SLOT_BITS + NS_BITS + GEN_BITS + 2 + WAY_BITS;
   localparam int REPLAY_WIDTH = LAUNCH_WIDTH + LENGTH_BITS;
   localparam int KEY_WIDTH = LANE_BITS + BUCKET_BITS + WAY_BITS + GEN_BITS;
 
@@ -75,6 +87,7 @@ module lns_pool_bank
   // tags
   logic [POOL_SLOTS-1:0]                  tag_valid;
   logic [POOL_SLOTS-1:0]                  tag_in_flight;
+  logic [POOL_SLOTS-1:0]                  tag_purged;
   logic [POOL_SLOTS-1:0]                  tag_forced;
   logic [POOL_SLOTS-1:0][AGE_BITS-1:0]    tag_age;
   logic [POOL_SLOTS-1:0][LANE_BITS-1:0]   tag_lane;
@@ -88,6 +101,8 @@ module lns_pool_bank
   logic                       is_result;
   logic                       is_hold;
   logic                       is_answer;
+  logic                       is_purge;
+  logic                       purge;
   logic                       answer_live;
   logic                       release_slot;
   logic                       keep_slot;
@@ -110,6 +125,9 @@ module lns_pool_bank
 
   // launches
   logic                       tick;
+  logic                       chain_fenced;
+  logic                       purging;
+  logic [POOL_SLOTS-1:0]      chain_way_match;
   logic                       chain_busy;
   logic                       chain_launching;
   logic                       chain_launch;
@@ -120,6 +138,7 @@ module lns_pool_bank
   logic [GEN_BITS-1:0]        chain_generation;
   logic [NS_BITS-1:0]         chain_ns;
   logic                       scan_launch;
+  logic                       scan_purged;
   logic [SLOT_BITS-1:0]       scan_slot;
   logic [LANE_BITS-1:0]       scan_lane;
   logic [BUCKET_BITS-1:0]     scan_bucket;
@@ -146,6 +165,7 @@ module lns_pool_bank
   logic [NS_BITS-1:0]         replay_ns;
   logic [GEN_BITS-1:0]        replay_generation;
   logic                       replay_forced;
+  logic                       replay_purged;
   logic [WAY_BITS-1:0]        replay_way;
   logic [LENGTH_BITS-1:0]     replay_length;
 
@@ -157,6 +177,7 @@ module lns_pool_bank
   assign is_result = (message_kind == RES_RESULT);
   assign is_hold = (message_kind == RES_HOLD);
   assign is_answer = (message_kind == RES_ANSWER);
+  assign is_purge = (message_kind == RES_PURGE);
 
   // An answer acts only on a slot that is valid and in flight. Any other
   // answer is stale and leaves no result. A slot is launched only while
@@ -167,6 +188,7 @@ module lns_pool_bank
                         & ((message_answer == ANSWER_DELIVER) | (message_answer == ANSWER_DROP));
   assign keep_slot = accept & is_answer & answer_live & (message_answer == ANSWER_KEEP);
   assign hold = accept & is_hold;
+  assign purge = accept & is_purge;
 
   // egress stage
   assign stage_valid = (accept & is_result) | release_slot;
@@ -281,11 +303,14 @@ module lns_pool_bank
     .release_slot(release_slot),
     .keep_slot(keep_slot),
     .answer_slot(message_slot),
+    .purge(purging),
+    .purge_match(chain_way_match),
     .launch(launch),
     .launch_forced(!chain_launch),
     .tick(tick),
     .valid(tag_valid),
     .in_flight(tag_in_flight),
+    .purged(tag_purged),
     .forced(tag_forced),
     .age(tag_age),
     .lane(tag_lane),
@@ -308,12 +333,17 @@ module lns_pool_bank
     .query_ns(message_ns),
     .valid(tag_valid),
     .in_flight(tag_in_flight),
+    .purged(tag_purged),
     .lane(tag_lane),
     .bucket(tag_bucket),
     .way(tag_way),
     .ns(tag_ns),
     .generation(tag_generation),
-    .allow(room & !reread),
+    .purging(purging),
+    .fence_key({fence_lane, fence_bucket, fence_way}),
+    .way_match(chain_way_match),
+    .allow(room & !fence & !reread),
+    .fenced(chain_fenced),
     .busy(chain_busy),
     .launching(chain_launching),
     .launch(chain_launch),
@@ -339,6 +369,7 @@ module lns_pool_bank
     .low(low),
     .valid(tag_valid),
     .in_flight(tag_in_flight),
+    .purged(tag_purged),
     .age(tag_age),
     .fill(hold),
     .fill_slot(free_slot),
@@ -347,9 +378,10 @@ module lns_pool_bank
     .read_slot(scan_read_slot),
     .read_key(read_data[W_KEY +: KEY_WIDTH]),
     .read_ns(read_data[W_NS +: NS_BITS]),
-    .allow(room & !reread & !chain_busy),
+    .allow(room & !fence & !reread & !chain_busy),
     .pushing(scan_pushing),
     .launch(scan_launch),
+    .launch_purged(scan_purged),
     .launch_slot(scan_slot),
     .launch_lane(scan_lane),
     .launch_bucket(scan_bucket),
@@ -357,6 +389,25 @@ module lns_pool_bank
     .launch_generation(scan_generation),
     .launch_ns(scan_ns)
   );
+
+  // Fence. No replay starts while it is up, and a launch decided before it
+  // shows in the in-flight flags when it is seen, so the bank is quiet once
+  // no slot is in flight. A chain run of the fenced way ends, because its
+  // slot will be purged. The purge comes while its fence is up, and in the
+  // next cycle the chain's comparators find the way's entries.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_quiet <= 1'b0;
+      chain_fenced <= 1'b0;
+      purging <= 1'b0;
+      purge_seen <= 1'b0;
+    end else begin
+      fence_quiet <= fence & (tag_in_flight == '0);
+      chain_fenced <= fence & ({chain_lane, chain_bucket, chain_way} == {fence_lane, fence_bucket, fence_way});
+      purging <= purge;
+      purge_seen <= purge;
+    end
+  end
 
   // The scanner launches only while the chain is idle, so the chosen slot
   // alone gives the launch vector.
@@ -368,7 +419,7 @@ module lns_pool_bank
   // uses registered state only, and only with room, so a full replay queue
   // never holds up the answers that drain it.
   assign room = !occupancy[POOL_QUEUE_DEPTH-1] & !(occupancy[POOL_QUEUE_DEPTH-2] & push);
-  assign claim = (chain_launching | (scan_pushing & !chain_busy)) & room;
+  assign claim = (chain_launching | (scan_pushing & !chain_busy)) & room & !fence;
 
   // Launch fields wait a cycle for the length from the macro. They are taken
   // from the launching unit's own registers, which hold them through that
@@ -385,9 +436,9 @@ module lns_pool_bank
 
   always_comb begin
     if (push_chain) begin
-      launch_data = {chain_lane, chain_bucket, chain_slot, chain_ns, chain_generation, 1'b0, chain_way};
+      launch_data = {chain_lane, chain_bucket, chain_slot, chain_ns, chain_generation, 1'b0, 1'b0, chain_way};
     end else begin
-      launch_data = {scan_lane, scan_bucket, scan_slot, scan_ns, scan_generation, 1'b1, scan_way};
+      launch_data = {scan_lane, scan_bucket, scan_slot, scan_ns, scan_generation, 1'b1, scan_purged, scan_way};
     end
   end
 
@@ -407,8 +458,8 @@ module lns_pool_bank
     .occupancy(occupancy)
   );
 
-  assign {replay_lane, replay_bucket, replay_slot, replay_ns, replay_generation, replay_forced, replay_way,
-          replay_length} = head_data;
+  assign {replay_lane, replay_bucket, replay_slot, replay_ns, replay_generation, replay_forced, replay_purged,
+          replay_way, replay_length} = head_data;
 
   always_comb begin
     replay_meta = '0;
@@ -416,6 +467,7 @@ module lns_pool_bank
     replay_meta[R_NS +: NS_BITS] = replay_ns;
     replay_meta[R_GENERATION +: GEN_BITS] = replay_generation;
     replay_meta[R_FORCED] = replay_forced;
+    replay_meta[R_PURGED] = replay_purged;
     replay_meta[R_WAY +: WAY_BITS] = replay_way;
     replay_meta[R_LENGTH +: LENGTH_BITS] = replay_length;
   end
@@ -434,6 +486,13 @@ module lns_pool_bank
   always_ff @(posedge clk) begin
     if (rst_n & hold) begin
       assert (free_found);
+    end
+  end
+
+  // a purge names the way that is fenced
+  always_ff @(posedge clk) begin
+    if (rst_n & purge) begin
+      assert (fence & ({message_lane, message_bucket, message_way} == {fence_lane, fence_bucket, fence_way}));
     end
   end
 

@@ -1,9 +1,11 @@
-// Query chain of one pool bank. Queries wait in a four-entry queue and are
-// dropped when it is full. The chain compares one Ns with all 64 tags in one
-// cycle and registers the matches, picks the lowest matching slot in the
-// next, and launches it as a replay in the third while it compares Ns + 1,
-// so a run of held packets leaves one every two cycles until a miss. A
-// launch waits while the bank denies it the replay queue or the memory port.
+// Query chain of one pool bank. Queries wait in a short queue, one a
+// session, and are dropped only when it is full. The head query is compared
+// with all 64 tags in the cycle it is taken, and a miss takes the next query
+// in the following cycle. A hit launches its slot as a replay while Ns + 1 is
+// compared, so a run of held packets leaves one every two cycles until a
+// miss. A launch waits while the bank denies it, and a run whose way is
+// fenced for a key write ends at once. In the cycle after a purge the
+// comparators find the fenced way's entries for the bank instead.
 module lns_pool_chain
   import lns_pkg::*;
 (
@@ -22,14 +24,21 @@ module lns_pool_chain
   // tags
   input  logic [POOL_SLOTS-1:0]                  valid,
   input  logic [POOL_SLOTS-1:0]                  in_flight,
+  input  logic [POOL_SLOTS-1:0]                  purged,
   input  logic [POOL_SLOTS-1:0][LANE_BITS-1:0]   lane,
   input  logic [POOL_SLOTS-1:0][BUCKET_BITS-1:0] bucket,
   input  logic [POOL_SLOTS-1:0][WAY_BITS-1:0]    way,
   input  logic [POOL_SLOTS-1:0][NS_BITS-1:0]     ns,
   input  logic [POOL_SLOTS-1:0][GEN_BITS-1:0]    generation,
 
+  // purge of a fenced way
+  input  logic                                   purging,
+  input  logic [LANE_BITS+BUCKET_BITS+WAY_BITS-1:0] fence_key,
+  output logic [POOL_SLOTS-1:0]                  way_match,
+
   // replay launch
   input  logic                                   allow,
+  input  logic                                   fenced,
   output logic                                   busy,
   output logic                                   launching,
   output logic                                   launch,
@@ -41,23 +50,27 @@ module lns_pool_chain
   output logic [NS_BITS-1:0]                     launch_ns
 );
 
-  localparam int KEY_WIDTH = LANE_BITS + BUCKET_BITS + WAY_BITS + GEN_BITS;
-  localparam int QUERY_WIDTH = KEY_WIDTH + NS_BITS;
+  localparam int WAY_KEY_WIDTH = LANE_BITS + BUCKET_BITS + WAY_BITS;
+  localparam int KEY_WIDTH = WAY_KEY_WIDTH + GEN_BITS;
 
   typedef enum logic [1:0] {
     CHAIN_IDLE,
-    CHAIN_COMPARE,
     CHAIN_SELECT,
     CHAIN_LAUNCH
   } chain_state_t;
 
   chain_state_t           state;
   logic                   head_valid;
-  logic [QUERY_WIDTH-1:0] head_data;
+  logic [KEY_WIDTH-1:0]   head_key;
+  logic [NS_BITS-1:0]     head_ns;
   logic                   start;
   logic                   compare;
   logic [KEY_WIDTH-1:0]   key;
   logic [NS_BITS-1:0]     search_ns;
+  logic [KEY_WIDTH-1:0]   compare_key;
+  logic [WAY_KEY_WIDTH-1:0] compare_way;
+  logic [NS_BITS-1:0]     compare_ns;
+  logic [POOL_SLOTS-1:0]  entry_match;
   logic [POOL_SLOTS-1:0]  match;
   logic [POOL_SLOTS-1:0]  grant;
   logic                   step;
@@ -68,26 +81,27 @@ module lns_pool_chain
   logic [SLOT_BITS-1:0]   index;
   logic                   hit;
 
-  logic [POOL_QUEUE_DEPTH-1:0] unused_occupancy;
   logic [POOL_SLOTS-1:0]       unused_grant;
 
   // query queue
-  lns_pool_queue #(
-    .WIDTH(QUERY_WIDTH),
-    .DEPTH(POOL_QUEUE_DEPTH)
+  lns_pool_query_queue #(
+    .KEY_WIDTH(KEY_WIDTH),
+    .NS_WIDTH(NS_BITS),
+    .DEPTH(QUERY_QUEUE_DEPTH)
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .push(query),
-    .push_data({query_lane, query_bucket, query_way, query_generation, query_ns}),
+    .push_key({query_lane, query_bucket, query_way, query_generation}),
+    .push_ns(query_ns),
     .pop(start),
     .head_valid(head_valid),
-    .head_data(head_data),
-    .occupancy(unused_occupancy)
+    .head_key(head_key),
+    .head_ns(head_ns)
   );
 
-  assign start = (state == CHAIN_IDLE) & head_valid;
+  assign start = ((state == CHAIN_IDLE) | ((state == CHAIN_SELECT) & !hit)) & head_valid & !purging;
 
   // state
   always_ff @(posedge clk) begin
@@ -97,21 +111,20 @@ module lns_pool_chain
       case (state)
         CHAIN_IDLE: begin
           if (head_valid) begin
-            state <= CHAIN_COMPARE;
+            state <= CHAIN_SELECT;
           end
-        end
-        CHAIN_COMPARE: begin
-          state <= CHAIN_SELECT;
         end
         CHAIN_SELECT: begin
           if (hit) begin
             state <= CHAIN_LAUNCH;
-          end else begin
+          end else if (!head_valid) begin
             state <= CHAIN_IDLE;
           end
         end
         CHAIN_LAUNCH: begin
-          if (launch) begin
+          if (fenced) begin
+            state <= CHAIN_IDLE;
+          end else if (launch) begin
             state <= CHAIN_SELECT;
           end
         end
@@ -133,7 +146,7 @@ module lns_pool_chain
   );
 
   always_ff @(posedge key_clk) begin
-    key <= head_data[QUERY_WIDTH-1:NS_BITS];
+    key <= head_key;
   end
 
   lns_clock_gate u_ns_gate (
@@ -144,13 +157,25 @@ module lns_pool_chain
   );
 
   always_ff @(posedge ns_clk) begin
-    search_ns <= start ? head_data[NS_BITS-1:0] : search_ns + NS_BITS'(1);
+    search_ns <= start ? head_ns : search_ns + NS_BITS'(1);
   end
 
-  // The compare for Ns + 1 runs beside the launch of Ns, and again in every
-  // cycle that the launch waits. The slot being launched holds Ns, so it
-  // cannot match.
-  assign compare = (state == CHAIN_COMPARE) | (state == CHAIN_LAUNCH);
+  // A taken query is compared straight from the queue head. The compare for
+  // Ns + 1 runs beside the launch of Ns, and again in every cycle that the
+  // launch waits. The slot being launched holds Ns, so it cannot match. A
+  // purge takes the way compare for one cycle, while the fence holds every
+  // launch, and the chain compares again in the next.
+  assign compare = start | ((state == CHAIN_LAUNCH) & !purging);
+  assign compare_key = (state == CHAIN_LAUNCH) ? key : head_key;
+  assign compare_way = purging ? fence_key : compare_key[KEY_WIDTH-1:GEN_BITS];
+  assign compare_ns = (state == CHAIN_LAUNCH) ? search_ns : head_ns;
+
+  always_comb begin
+    for (int i = 0; i < POOL_SLOTS; i++) begin
+      way_match[i] = {lane[i], bucket[i], way[i]} == compare_way;
+      entry_match[i] = way_match[i] & (generation[i] == compare_key[GEN_BITS-1:0]) & (ns[i] == compare_ns);
+    end
+  end
 
   lns_clock_gate u_match_gate (
     .clk(clk),
@@ -161,14 +186,15 @@ module lns_pool_chain
 
   always_ff @(posedge match_clk) begin
     for (int i = 0; i < POOL_SLOTS; i++) begin
-      match[i] <= valid[i] & !in_flight[i] & ({lane[i], bucket[i], way[i], generation[i]} == key) & (ns[i] == search_ns);
+      match[i] <= valid[i] & !in_flight[i] & !purged[i] & entry_match[i];
     end
   end
 
-  // The scanner launches nothing while the chain is busy, and no other update
-  // can make a matched slot unfit, so the registered matches still hold.
+  // The scanner launches nothing while the chain is busy, but it may launch
+  // in the cycle that an idle chain compares a query, and a purge may mark a
+  // slot at any time, so the pick masks both flags again.
   lns_pool_pick u_pick (
-    .request(match),
+    .request(match & ~in_flight & ~purged),
     .grant(grant),
     .index(index),
     .found(hit)
@@ -191,7 +217,7 @@ module lns_pool_chain
 
   assign busy = (state != CHAIN_IDLE);
   assign launching = (state == CHAIN_LAUNCH);
-  assign launch = launching & allow;
+  assign launch = launching & allow & !fenced;
   assign {launch_lane, launch_bucket, launch_way, launch_generation} = key;
 
 endmodule

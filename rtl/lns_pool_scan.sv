@@ -4,7 +4,8 @@
 // each idle one from the bank's memory in a cycle that the stream leaves the
 // port free, and keeps the trigger session's entry with the lowest Ns in
 // serial order. That slot is launched as a forced replay if it is still idle
-// and has not been held again since it was read.
+// and has not been held again since it was read. A slot purged by the removal
+// of its session is launched on its own, marked purged, and no walk counts it.
 module lns_pool_scan
   import lns_pkg::*;
 (
@@ -26,6 +27,7 @@ module lns_pool_scan
   // tag flags
   input  logic [POOL_SLOTS-1:0]               valid,
   input  logic [POOL_SLOTS-1:0]               in_flight,
+  input  logic [POOL_SLOTS-1:0]               purged,
   input  logic [POOL_SLOTS-1:0][AGE_BITS-1:0] age,
 
   // holds, which may refill the chosen slot
@@ -43,6 +45,7 @@ module lns_pool_scan
   input  logic                                allow,
   output logic                                pushing,
   output logic                                launch,
+  output logic                                launch_purged,
   output logic [SLOT_BITS-1:0]                launch_slot,
   output logic [LANE_BITS-1:0]                launch_lane,
   output logic [BUCKET_BITS-1:0]              launch_bucket,
@@ -68,12 +71,15 @@ module lns_pool_scan
   logic                  slot_in_flight;
   logic [AGE_BITS-1:0]   slot_age;
   logic                  slot_idle;
+  logic                  slot_doomed;
+  logic                  slot_ready;
 
   logic                  pending;
   logic [KEY_WIDTH-1:0]  pending_key;
   logic [KEY_WIDTH-1:0]  key;
   logic                  keyed;
   logic                  force_pass;
+  logic                  purge_pass;
   logic                  best_valid;
   logic [SLOT_BITS-1:0]  best_slot;
   logic [NS_BITS-1:0]    best_ns;
@@ -89,14 +95,18 @@ module lns_pool_scan
   logic [NS_BITS-1:0]    distance;
   logic                  lower;
   logic                  better;
-  logic                  still_idle;
+  logic                  still_ready;
+  logic                  settled;
+  logic                  ready_seen;
   logic                  pending_clk;
 
   // flags of the slot under the pointer, live
   assign slot_valid = valid[pointer];
   assign slot_in_flight = in_flight[pointer];
   assign slot_age = age[pointer];
-  assign slot_idle = slot_valid & !slot_in_flight;
+  assign slot_idle = slot_valid & !slot_in_flight & !purged[pointer];
+  assign slot_doomed = slot_valid & !slot_in_flight & purged[pointer];
+  assign slot_ready = purge_pass ? slot_doomed : slot_idle;
 
   // One force waits at a time, and a force that finds it taken is dropped.
   // Its session forces again with its next packet beyond the window, or by
@@ -131,11 +141,11 @@ module lns_pool_scan
 
   // The walk reads an idle slot when the port is free and checks the word a
   // cycle later. A slot that is not idle is stepped over without a read,
-  // except the trigger slot of an aged or low-room pass, whose word gives the
-  // session. If that slot has become busy the pass ends.
-  assign read = (state == SCAN_READ) & !take_pending & slot_idle & port_free;
+  // except the trigger slot of an aged, low-room or purge pass, whose word
+  // gives the session. If that slot has become busy the pass ends.
+  assign read = (state == SCAN_READ) & !take_pending & slot_ready & port_free;
   assign read_slot = pointer;
-  assign skip = (state == SCAN_READ) & !take_pending & !slot_idle & keyed;
+  assign skip = (state == SCAN_READ) & !take_pending & !slot_ready & keyed;
   assign step = skip | ((state == SCAN_CHECK) & !take_pending);
   assign last = (count == '1);
 
@@ -145,11 +155,27 @@ module lns_pool_scan
   assign better = (state == SCAN_CHECK) & !take_pending
                   & (!keyed | ((read_key == key) & (!best_valid | lower)));
 
-  // The launch checks the slot's flags live, because the query chain may
-  // have launched it meanwhile, and a hold into the slot marks it stale.
-  assign still_idle = slot_idle & !stale;
-  assign pushing = (state == SCAN_PUSH);
-  assign launch = pushing & still_idle & allow;
+  // The launch checks the chosen slot's flags as they were a cycle earlier,
+  // so the pointer's multiplexers stay off the launch path. That is safe:
+  // the chain can launch the slot only while it is busy, which holds the
+  // scanner back in the next cycle too, an answer needs the slot in flight,
+  // a purge comes only while the fence holds every launch, and a hold into
+  // the slot marks it stale at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= (state == SCAN_PUSH) & !(launch | !still_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_seen <= slot_ready;
+  end
+
+  assign still_ready = !settled | (ready_seen & !stale);
+  assign pushing = (state == SCAN_PUSH) & settled;
+  assign launch = pushing & ready_seen & !stale & allow;
 
   // state
   always_ff @(posedge clk) begin
@@ -158,14 +184,14 @@ module lns_pool_scan
     end else begin
       case (state)
         SCAN_SEARCH: begin
-          if (take_pending | trigger) begin
+          if (take_pending | trigger | slot_doomed) begin
             state <= SCAN_READ;
           end
         end
         SCAN_READ: begin
           if (take_pending) begin
             state <= SCAN_READ;
-          end else if (!slot_idle & !keyed) begin
+          end else if (!slot_ready & !keyed) begin
             state <= SCAN_SEARCH;
           end else if (skip & last) begin
             state <= SCAN_LOAD;
@@ -176,7 +202,7 @@ module lns_pool_scan
         SCAN_CHECK: begin
           if (take_pending) begin
             state <= SCAN_READ;
-          end else if (last) begin
+          end else if (last | purge_pass) begin
             state <= SCAN_LOAD;
           end else begin
             state <= SCAN_READ;
@@ -190,7 +216,7 @@ module lns_pool_scan
           end
         end
         SCAN_PUSH: begin
-          if (launch | !still_idle) begin
+          if (launch | !still_ready) begin
             state <= SCAN_SEARCH;
           end
         end
@@ -206,9 +232,11 @@ module lns_pool_scan
     if (take_pending) begin
       keyed <= 1'b1;
       force_pass <= 1'b1;
-    end else if ((state == SCAN_SEARCH) & trigger) begin
+      purge_pass <= 1'b0;
+    end else if ((state == SCAN_SEARCH) & (trigger | slot_doomed)) begin
       keyed <= 1'b0;
       force_pass <= 1'b0;
+      purge_pass <= slot_doomed;
     end else if (better) begin
       keyed <= 1'b1;
     end
@@ -261,11 +289,11 @@ module lns_pool_scan
       pointer <= '0;
     end else if (state == SCAN_LOAD) begin
       pointer <= best_slot;
-    end else if ((state == SCAN_SEARCH) & !take_pending & !trigger) begin
+    end else if ((state == SCAN_SEARCH) & !take_pending & !trigger & !slot_doomed) begin
       pointer <= pointer + SLOT_BITS'(1);
     end else if (step) begin
       pointer <= pointer + SLOT_BITS'(1);
-    end else if ((state == SCAN_READ) & !take_pending & !slot_idle & !keyed) begin
+    end else if ((state == SCAN_READ) & !take_pending & !slot_ready & !keyed) begin
       pointer <= pointer + SLOT_BITS'(1);
     end
   end
@@ -273,5 +301,6 @@ module lns_pool_scan
   assign launch_slot = best_slot;
   assign {launch_lane, launch_bucket, launch_way, launch_generation} = key;
   assign launch_ns = best_ns;
+  assign launch_purged = purge_pass;
 
 endmodule

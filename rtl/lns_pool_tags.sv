@@ -1,7 +1,7 @@
 // Tags of the 64 slots of one pool bank. The session fields of a slot are
 // loaded only by a hold into that slot, so each slot's fields sit behind a
-// clock gate. The flags and the age change under the answers, the replays
-// and the age tick, which never meet on one slot in one cycle.
+// clock gate. The flags and the age change under the answers, the replays,
+// the purges and the age tick, which never meet on one slot in one cycle.
 module lns_pool_tags
   import lns_pkg::*;
 (
@@ -23,6 +23,10 @@ module lns_pool_tags
   input  logic                                   keep_slot,
   input  logic [SLOT_BITS-1:0]                   answer_slot,
 
+  // removal of a session's way, whose entries the bank has found
+  input  logic                                   purge,
+  input  logic [POOL_SLOTS-1:0]                  purge_match,
+
   // replays
   input  logic [POOL_SLOTS-1:0]                  launch,
   input  logic                                   launch_forced,
@@ -32,6 +36,7 @@ module lns_pool_tags
 
   output logic [POOL_SLOTS-1:0]                  valid,
   output logic [POOL_SLOTS-1:0]                  in_flight,
+  output logic [POOL_SLOTS-1:0]                  purged,
   output logic [POOL_SLOTS-1:0]                  forced,
   output logic [POOL_SLOTS-1:0][AGE_BITS-1:0]    age,
   output logic [POOL_SLOTS-1:0][LANE_BITS-1:0]   lane,
@@ -44,6 +49,7 @@ module lns_pool_tags
   logic [POOL_SLOTS-1:0] fill;
   logic [POOL_SLOTS-1:0] answered;
   logic [POOL_SLOTS-1:0] freed;
+  logic [POOL_SLOTS-1:0] doomed;
 
   // slot decode
   always_comb begin
@@ -51,6 +57,7 @@ module lns_pool_tags
       fill[i] = hold & (hold_slot == SLOT_BITS'(i));
       answered[i] = (release_slot | keep_slot) & (answer_slot == SLOT_BITS'(i));
       freed[i] = release_slot & (answer_slot == SLOT_BITS'(i));
+      doomed[i] = purge & purge_match[i];
     end
   end
 
@@ -80,6 +87,18 @@ module lns_pool_tags
         in_flight[i] <= 1'b0;
       end else if (launch[i]) begin
         in_flight[i] <= 1'b1;
+      end
+    end
+
+    // A purge marks every entry of the way, whatever its generation, because
+    // software may give the next session of the way any generation.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        purged[i] <= 1'b0;
+      end else if (fill[i]) begin
+        purged[i] <= 1'b0;
+      end else if (doomed[i] & valid[i]) begin
+        purged[i] <= 1'b1;
       end
     end
 

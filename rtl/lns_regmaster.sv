@@ -3,7 +3,10 @@
 // sends a slice address as a one-cycle register-bus access, which completes
 // with the slice's done pulse. After every core reset it reads each slice's
 // status word until all lanes report their sweep done, and only then opens
-// the ingress channels and the register bus to slice accesses.
+// the ingress channels and the register bus to slice accesses. A key write
+// first fences its way in the slice's pool bank and goes out only once no
+// replay of that way is in flight; the fence ends when the lane's purge
+// reaches the bank.
 module lns_regmaster
   import lns_pkg::*;
 (
@@ -32,16 +35,25 @@ module lns_regmaster
   output logic [RBUS_ADDR_BITS-1:0]         rbus_addr,
   output logic [31:0]                       rbus_wdata,
   input  logic [SLICES-1:0]                 rbus_done,
-  input  logic [SLICES-1:0][31:0]           rbus_rdata
+  input  logic [SLICES-1:0][31:0]           rbus_rdata,
+
+  // fences around key writes
+  output logic [SLICES-1:0]                 fence,
+  output logic [SLICES-1:0][LANE_BITS-1:0]  fence_lane,
+  output logic [SLICES-1:0][BUCKET_BITS-1:0] fence_bucket,
+  output logic [SLICES-1:0][WAY_BITS-1:0]   fence_way,
+  input  logic [SLICES-1:0]                 fence_quiet,
+  input  logic [SLICES-1:0]                 purge_seen
 );
 
   localparam logic [RBUS_ADDR_BITS-1:0] SLICE_STATUS = 16'h8000;
   localparam logic [31:0] CONFIG_VALUE = {16'h0000, 8'(POOL_SLOTS), 4'(SLICES), 4'(LANES)};
   localparam int SLICE_INDEX_BITS = $clog2(SLICES);
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     DECODE,
+    FENCE,
     SLICE_WAIT,
     ANSWER
   } state_t;
@@ -54,6 +66,11 @@ module lns_regmaster
   logic                                top_space;
   logic                                slice_space;
   logic [SLICE_INDEX_BITS-1:0]         slice_index;
+  logic                                key_write;
+  logic                                fence_start;
+  logic                                issue;
+  logic [SLICES-1:0]                   quiet_sampled;
+  logic [SLICES-1:0]                   purge_sampled;
   logic [31:0]                         top_rdata;
 
   logic [SLICES-1:0]                   done_sampled;
@@ -86,6 +103,18 @@ module lns_regmaster
   assign top_space = (current_addr[23:4] == 20'h00000);
   assign slice_space = (current_addr[23:20] == 4'h1) & (32'(current_addr[19:16]) < SLICES);
   assign slice_index = current_addr[16 +: SLICE_INDEX_BITS];
+
+  // a write of a mapped key word, as the slice decodes it
+  assign key_write = current_write & slice_space & !current_addr[15] & (32'(current_addr[14]) < LANES)
+                     & (current_addr[13:12] == 2'd0) & (current_addr[1:0] == 2'd0);
+
+  // A key write waits for the fence of an earlier one in the same slice to
+  // end, and for that fence's quiet flag to fall, then raises its own. Every
+  // other slice access goes out at once.
+  assign fence_start = (state == DECODE) & slice_space & sweep_done & key_write & !fence[slice_index]
+                       & !quiet_sampled[slice_index];
+  assign issue = ((state == DECODE) & slice_space & sweep_done & !key_write)
+                 | ((state == FENCE) & quiet_sampled[slice_index]);
 
   always_comb begin
     top_rdata = 32'h0000_0000;
@@ -128,7 +157,14 @@ module lns_regmaster
           if (!slice_space) begin
             access_acknowledge <= 1'b1;
             state <= ANSWER;
-          end else if (sweep_done) begin
+          end else if (fence_start) begin
+            state <= FENCE;
+          end else if (issue) begin
+            state <= SLICE_WAIT;
+          end
+        end
+        FENCE: begin
+          if (issue) begin
             state <= SLICE_WAIT;
           end
         end
@@ -207,7 +243,7 @@ module lns_regmaster
       sweep_done <= &slice_swept;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        rbus_valid[s] <= (state == DECODE) & slice_space & (slice_index == SLICE_INDEX_BITS'(s));
+        rbus_valid[s] <= issue & (slice_index == SLICE_INDEX_BITS'(s));
       end
     end
   end
@@ -217,10 +253,45 @@ module lns_regmaster
       rbus_write <= 1'b0;
       rbus_addr <= SLICE_STATUS;
       rbus_wdata <= 32'h0000_0000;
-    end else if (sweep_done & (state == DECODE) & slice_space) begin
+    end else if (issue) begin
       rbus_write <= current_write;
       rbus_addr <= current_addr[RBUS_ADDR_BITS-1:0];
       rbus_wdata <= current_wdata;
+    end
+  end
+
+  // fences, one a slice, with the bank's answers registered at the boundary
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      quiet_sampled <= '0;
+      purge_sampled <= '0;
+    end else begin
+      quiet_sampled <= fence_quiet;
+      purge_sampled <= purge_seen;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      fence <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (fence_start & (slice_index == SLICE_INDEX_BITS'(s))) begin
+          fence[s] <= 1'b1;
+        end else if (purge_sampled[s]) begin
+          fence[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (fence_start & (slice_index == SLICE_INDEX_BITS'(s))) begin
+        fence_lane[s] <= LANE_BITS'(current_addr[14]);
+        fence_bucket[s] <= current_addr[11:4];
+        fence_way[s] <= current_addr[3:2];
+      end
     end
   end
 

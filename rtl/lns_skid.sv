@@ -2,12 +2,13 @@
 // valid and data towards the receiver. The spare register sits behind a clock
 // gate that opens whenever the output is full and the spare empty, so only
 // flops drive the gate's enable, and neither the sender's valid nor the
-// receiver's ready reaches it. The output register holds
-// by a multiplexer instead of a gate, because its load depends on that ready,
-// which arrives late from the far side of a boundary and a gate's enable is
-// checked against the early clock at the gate.
+// receiver's ready reaches it. Where the receiver's ready arrives late from
+// the far side of a boundary (LATE_READY), the output register holds by a
+// multiplexer, because a gate's enable is checked against the early clock at
+// the gate. Elsewhere it sits behind a gate too.
 module lns_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit LATE_READY = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -43,8 +44,23 @@ module lns_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
+  if (LATE_READY) begin : g_held
+    always_ff @(posedge clk) begin
+      if (out_load) begin
+        out_data <= spare_valid ? spare_data : in_data;
+      end
+    end
+  end else begin : g_gated
+    logic out_clk;
+
+    lns_clock_gate u_out_gate (
+      .clk(clk),
+      .enable(out_load),
+      .test_mode(test_mode),
+      .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
   end

@@ -94,6 +94,7 @@ module lns_engine_tb;
   bit      taken [4];
   int      gap_percent [4];
   int      change_percent [4];
+  int      offer_rate [4];
 
   // egress control
   int      ready_percent [4];
@@ -107,6 +108,14 @@ module lns_engine_tb;
   longint  lane_last [GLOBAL_LANES];
   longint  last_result_cycle;
   longint  measure_accepted [4];
+
+  // reorder runs
+  bit      watch_order;
+  longint  watch_start;
+  longint  first_no_room_at;
+  packet_c case_packets [$];
+  logic [15:0] case_first [$];
+  int      case_sent [$];
 
   // reset tracking
   bit      core_reset_on;
@@ -255,6 +264,15 @@ module lns_engine_tb;
       if (egr_valid[s] === 1'b1 && egr_ready[s] && cleared) begin
         sb.result(s, egr_hdr[s], egr_verdict[s], cycle, 0);
         last_result_cycle = cycle;
+        if (watch_order && sb.packets.exists(int'(egr_verdict[s][37:14]))) begin
+          p = sb.packets[int'(egr_verdict[s][37:14])];
+          if (p.session != null && egr_verdict[s][1:0] == 2'd0) begin
+            p.session.egress_order.push_back(p.dec.ns);
+          end
+          if (egr_verdict[s][5:2] == 4'(RSN_NO_ROOM) && first_no_room_at < 0) begin
+            first_no_room_at = cycle - watch_start;
+          end
+        end
         if (measuring && sb.packets.exists(int'(egr_verdict[s][37:14]))) begin
           int g;
           measure_results++;
@@ -269,6 +287,14 @@ module lns_engine_tb;
     end
   end
 
+  // offer rate in parts of 10,000 where set, else the gap in percent
+  function automatic bit offered(int c);
+    if (offer_rate[c] > 0) begin
+      return $urandom_range(9999) < offer_rate[c];
+    end
+    return $urandom_range(99) >= gap_percent[c];
+  endfunction
+
   // ingress and egress drivers
   always @(negedge clk_core) begin
     for (int c = 0; c < 4; c++) begin
@@ -278,7 +304,7 @@ module lns_engine_tb;
         taken[c] = 0;
       end
       presented_index[c] = 0;
-      if (txq[c].size() > 0 && $urandom_range(99) >= gap_percent[c]) begin
+      if (txq[c].size() > 0 && offered(c)) begin
         if (presented[c] != null && txq[c].size() > 1 && $urandom_range(99) < change_percent[c]) begin
           if (txq[c][1].dec.key != txq[c][0].dec.key) begin
             presented_index[c] = 1;
@@ -914,6 +940,21 @@ module lns_engine_tb;
     configure(limit, low, tick);
   endtask
 
+  // power-on, every register left at its reset value
+  task automatic start_at_reset();
+    power_on();
+    reg_expect(A_ID, ID_VALUE, "ID");
+    reg_expect(A_HOLD_LIMIT, 32'd8, "POOL_HOLD_LIMIT reset");
+    reg_expect(A_LOW_SLOTS, 32'd4, "POOL_LOW_SLOTS reset");
+    reg_expect(A_TICK_CYCLES, 32'd64, "POOL_TICK_CYCLES reset");
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(slice_address(s, S_HOLD_WINDOW), 32'd32, "HOLD_WINDOW reset");
+    end
+    hold_limit = 4'd8;
+    low_slots = 7'd4;
+    tick_cycles = 16'd64;
+  endtask
+
   // traffic mixes
   task automatic random_traffic(input session_c list [$], input int per_channel, input int odd_percent);
     session_c choice;
@@ -1315,6 +1356,218 @@ module lns_engine_tb;
     sb.set_context(s, context_value);
     reg_wr(context_address(s, 0), context_value[31:0]);
     sb.commit(s);
+  endtask
+
+  // Sequenced sessions with adjacent swaps, two in every lane, each session
+  // fed from its own channel so that its lane sees the swaps as sent.
+  task automatic reorder_sessions(output session_c list [$]);
+    session_c s;
+    case_first.delete();
+    case_sent.delete();
+    case_packets.delete();
+    for (int g = 0; g < GLOBAL_LANES; g++) begin
+      for (int k = 0; k < 2; k++) begin
+        // every channel feeds one session in each slice
+        new_session(s, g, -1, $urandom_range(3), 1, 0, (g + 2 * k) % 4);
+        list.push_back(s);
+        case_first.push_back(s.next_ns);
+        case_sent.push_back(0);
+      end
+    end
+  endtask
+
+  function automatic string outcome(int errors_before);
+    if (bench_errors + sb.errors == errors_before) begin
+      return "checked";
+    end
+    return "failed";
+  endfunction
+
+  function automatic void case_send(session_c list [$], int index, logic [15:0] ns);
+    packet_c p;
+    p = session_packet(list[index], ns, list[index].channel);
+    send(list[index].channel, p);
+    case_packets.push_back(p);
+    case_sent[index]++;
+  endfunction
+
+  function automatic void channel_sessions(session_c list [$], int channel, output int mine [$]);
+    mine.delete();
+    foreach (list[i]) begin
+      if (list[i].channel == channel) begin
+        mine.push_back(i);
+      end
+    end
+  endfunction
+
+  // Runs the queued traffic at a rate per channel and judges its outcome at
+  // the egress ports alone.
+  task automatic reorder_run(input string name, input session_c list [$], input int rate);
+    longint first_accept;
+    longint last_accept;
+    longint cycles;
+    int delivered;
+    int no_room;
+    int other;
+    int missing;
+    int forced;
+    int out_of_order;
+    int shown;
+    foreach (list[i]) begin
+      list[i].egress_order.delete();
+    end
+    first_no_room_at = -1;
+    watch_start = cycle;
+    watch_order = 1;
+    for (int c = 0; c < 4; c++) begin
+      offer_rate[c] = rate;
+    end
+    wait_outstanding(40000, $sformatf("reorder %s", name));
+    watch_order = 0;
+    for (int c = 0; c < 4; c++) begin
+      offer_rate[c] = 0;
+    end
+    cycles = last_result_cycle - watch_start;
+
+    // outcome of every packet
+    delivered = 0;
+    no_room = 0;
+    other = 0;
+    missing = 0;
+    forced = 0;
+    first_accept = -1;
+    last_accept = 0;
+    foreach (case_packets[i]) begin
+      packet_c p;
+      p = case_packets[i];
+      if (p.state != PKT_DONE) begin
+        missing++;
+        continue;
+      end
+      if (first_accept < 0 || p.accept_cycle < first_accept) begin
+        first_accept = p.accept_cycle;
+      end
+      if (p.accept_cycle > last_accept) begin
+        last_accept = p.accept_cycle;
+      end
+      if (p.verdict[1:0] == 2'(ACT_DELIVER) && p.verdict[5:2] == 4'(RSN_NONE)) begin
+        delivered++;
+        forced = forced + p.verdict[7];
+      end else if (p.verdict[1:0] == 2'(ACT_DROP) && p.verdict[5:2] == 4'(RSN_NO_ROOM)) begin
+        no_room++;
+      end else begin
+        other++;
+      end
+    end
+
+    // each session's deliveries in Ns order, none missing
+    out_of_order = 0;
+    shown = 0;
+    foreach (list[i]) begin
+      int backwards;
+      bit complete;
+      backwards = 0;
+      complete = list[i].egress_order.size() == case_sent[i];
+      foreach (list[i].egress_order[k]) begin
+        if (list[i].egress_order[k] != case_first[i] + 16'(k)) begin
+          complete = 0;
+        end
+        if (k > 0 && !serial_before(list[i].egress_order[k - 1], list[i].egress_order[k])) begin
+          backwards++;
+        end
+      end
+      if (!complete || backwards > 0) begin
+        out_of_order++;
+        if (shown < 4) begin
+          shown++;
+          fail($sformatf("reorder %s: session %08h delivered %0d of %0d packets from Ns %0d on, %0d of them after a higher Ns",
+                         name, list[i].key, list[i].egress_order.size(), case_sent[i], case_first[i], backwards));
+        end
+      end
+    end
+
+    $display("reorder %s: %0d packets taken between cycles %0d and %0d (%0.2f a cycle), %0d delivered, %0d of them forced",
+             name, case_packets.size(), first_accept, last_accept,
+             real'(case_packets.size()) / real'(last_accept - first_accept + 1), delivered, forced);
+    if (first_no_room_at >= 0) begin
+      $display("reorder %s: first drop with reason 3 %0d cycles into the traffic", name, first_no_room_at);
+    end
+    $display("FIGURE reorder_%s_delivered %0d", name, delivered);
+    $display("FIGURE reorder_%s_no_room_drops %0d", name, no_room);
+    $display("FIGURE reorder_%s_other_drops %0d", name, other);
+    $display("FIGURE reorder_%s_cycles %0d", name, cycles);
+    if (delivered != case_packets.size()) begin
+      fail($sformatf("reorder %s: %0d of %0d packets delivered, %0d dropped with reason 3, %0d other results, %0d without a result",
+                     name, delivered, case_packets.size(), no_room, other, missing));
+    end
+    if (out_of_order > 0) begin
+      fail($sformatf("reorder %s: %0d of %0d sessions did not deliver each of their packets once and in Ns order", name,
+                     out_of_order, list.size()));
+    end
+  endtask
+
+  task automatic test_reorder();
+    session_c list [$];
+    logic [15:0] stream [2 * GLOBAL_LANES][$];
+    int mine [$];
+    int errors_before;
+    start_at_reset();
+
+    // pairs E + 1 then E, every channel offering in a quarter of the cycles
+    errors_before = bench_errors + sb.errors;
+    reorder_sessions(list);
+    for (int c = 0; c < 4; c++) begin
+      channel_sessions(list, c, mine);
+      for (int k = 0; k < 750; k++) begin
+        int i;
+        i = mine[$urandom_range(mine.size() - 1)];
+        case_send(list, i, list[i].next_ns + 16'd1);
+        case_send(list, i, list[i].next_ns);
+        list[i].next_ns = list[i].next_ns + 16'd2;
+      end
+    end
+    reorder_run("pairs", list, 2500);
+    settle_and_check("reorder pairs");
+    $display("CASE reorder pairs %s: 16 sequenced sessions, 6,000 packets sent as E + 1 then E, each channel offering in a quarter of the cycles",
+             outcome(errors_before));
+
+    // line rate, 1.69 descriptors a cycle, one packet in ten swapped with its successor
+    errors_before = bench_errors + sb.errors;
+    list.delete();
+    reorder_sessions(list);
+    foreach (list[i]) begin
+      for (int group = 0; group < 55; group++) begin
+        int swapped;
+        swapped = $urandom_range(8);
+        for (int n = 0; n < 10; n++) begin
+          int m;
+          m = n == swapped ? n + 1 : (n == swapped + 1 ? n - 1 : n);
+          stream[i].push_back(list[i].next_ns + 16'(10 * group + m));
+        end
+      end
+      list[i].next_ns = list[i].next_ns + 16'd550;
+    end
+    for (int c = 0; c < 4; c++) begin
+      channel_sessions(list, c, mine);
+      forever begin
+        int left [$];
+        int i;
+        foreach (mine[k]) begin
+          if (stream[mine[k]].size() > 0) begin
+            left.push_back(mine[k]);
+          end
+        end
+        if (left.size() == 0) begin
+          break;
+        end
+        i = left[$urandom_range(left.size() - 1)];
+        case_send(list, i, stream[i].pop_front());
+      end
+    end
+    reorder_run("line_rate", list, 4225);
+    settle_and_check("reorder");
+    $display("CASE reorder line rate %s: 16 sequenced sessions, 8,800 packets at 1.69 descriptors a cycle, one in ten swapped with its successor",
+             outcome(errors_before));
   endtask
 
   // Runs of held packets in every bank, session kept on lane 0 of each slice
@@ -2053,6 +2306,303 @@ module lns_engine_tb;
     settle_and_check("registers");
   endtask
 
+  // install in a chosen way and generation: counters cleared, then the context, then the key
+  task automatic install_in_way(output session_c s, input logic [31:0] key, input int way, input logic [5:0] generation,
+                                input logic [15:0] subscriber, input logic [15:0] expected, input int channel);
+    logic [63:0] context_value;
+    s = sb.add_session(key, way);
+    s.generation = generation;
+    s.subscriber = subscriber;
+    s.peer = $urandom;
+    s.channel = channel;
+    s.next_ns = expected;
+    for (int k = 0; k < 4; k++) begin
+      reg_wr(counter_address(s, k), 32'd0);
+    end
+    sb.clear_counters(s.lane, s.bucket, way);
+    context_value = make_context(expected, 1, generation, 0, subscriber, s.peer);
+    sb.set_context(s, context_value);
+    reg_wr(context_address(s, 0), context_value[31:0]);
+    reg_wr(context_address(s, 1), context_value[63:32]);
+    sb.set_installed(s, 1);
+    reg_wr(key_address(s), key);
+    sb.commit(s);
+  endtask
+
+  // A packet is held for session A while no bank can age, A is removed, and
+  // its way takes 64 new sessions until the generation comes round to A's
+  // own. The held packet must still leave as stale.
+  task automatic test_reinstall();
+    session_c a;
+    session_c s;
+    session_c blocked;
+    packet_c held;
+    bit subscriber_used [logic [15:0]];
+    logic [15:0] subscriber;
+    logic [31:0] data;
+    int lane;
+    int way;
+    int stalled;
+    int waited;
+    start_at_reset();
+    // a key write may wait for a replay of its way, so accesses get a long time-out
+    reg_timeout_cycles = 25000;
+    lane = $urandom_range(GLOBAL_LANES - 1);
+    way = $urandom_range(WAYS - 1);
+    stalled = (lane / 2 + 1 + $urandom_range(2)) % SLICES;
+    subscriber = 16'($urandom);
+    subscriber_used[subscriber] = 1;
+    install_in_way(a, find_key(lane, -1), way, 6'd10, subscriber, 16'd100, 1);
+    new_session(blocked, 2 * stalled + $urandom_range(1), -1, $urandom_range(3), 0, 0, 0);
+
+    // channel 0 waits behind the stalled egress of another slice, so no bank ages
+    egress_stall[stalled] = 1;
+    for (int n = 0; n < 40; n++) begin
+      send(0, new_packet(build_header(data_fields(blocked.key, 16'(n), 0)), random_length(), blocked.peer, 0));
+    end
+    wait_cycles(150);
+    if (!ing_valid[0] || ing_ready[0] !== 1'b0) begin
+      fail($sformatf("setup: channel 0 does not wait behind the stalled slice %0d", stalled));
+    end
+    held = session_packet(a, 16'd106, 1);
+    send(1, held);
+    waited = 0;
+    while (txq[1].size() > 0 && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(60);
+    reg_expect(context_address(a, 0), {a.context_now()[31:23], 7'd1, 16'd100}, "setup: Ns 106 held with E at 100");
+    reg_expect(A_POOL_FREE + 24'(lane / 2), 32'd63, "setup: one slot of the bank taken");
+    $display("reinstall: session %08h (subscriber %04h) in lane %0d bucket %0d way %0d holds Ns 106, egress %0d stalled",
+             a.key, a.subscriber, lane, a.bucket, way, stalled);
+
+    // removal, then 64 installs in the way, generations 11 to 63 and 0 to 10
+    remove(a);
+    for (int i = 0; i < 64; i++) begin
+      do begin
+        subscriber = 16'($urandom);
+      end while (subscriber_used.exists(subscriber));
+      subscriber_used[subscriber] = 1;
+      install_in_way(s, find_key(lane, a.bucket), way, 6'd11 + 6'(i), subscriber, 16'd100, 1);
+      if (i < 63) begin
+        remove(s);
+      end
+    end
+    $display("reinstall: 64 installs done at cycle %0d, the last with key %08h, generation %0d and subscriber %04h", cycle,
+             s.key, s.generation, s.subscriber);
+    if (held.state == PKT_DONE) begin
+      $display("reinstall: the held packet left during the installs");
+    end
+
+    // traffic resumes, and the pool ages again
+    egress_stall[stalled] = 0;
+    wait_outstanding(20000, "reinstall");
+    if (held.state != PKT_DONE) begin
+      fail("the held packet of the removed session got no result");
+    end else begin
+      $display("reinstall: the held packet of the removed session left as %s", verdict_text(held.verdict));
+      if (held.verdict[1:0] != 2'(ACT_DROP) || held.verdict[5:2] != 4'(RSN_STALE)) begin
+        fail($sformatf("the held packet of the removed session left with action %0d reason %0d (replayed %0d, forced %0d, subscriber %04h), expected a drop with reason 6",
+                       held.verdict[1:0], held.verdict[5:2], held.verdict[6], held.verdict[7], held.verdict[53:38]));
+      end
+    end
+    reg_rd(context_address(s, 0), data);
+    $display("reinstall: context word 0 of the last session reads E %0d, held count %0d", data[15:0], data[22:16]);
+    if (data !== {s.context_now()[31:23], 7'd0, 16'd100}) begin
+      fail($sformatf("context word 0 of the last session reads %08h (E %0d, held count %0d), expected E 100 and nothing held",
+                     data, data[15:0], data[22:16]));
+    end
+    settle_and_check("reinstall");
+    $display("CASE reinstall %s: a held packet outlived 64 installs in its way, the last with its own generation",
+             outcome(0));
+    reinstall_during_run(lane, way);
+  endtask
+
+  // Session A has E lost and 24 packets held behind it. The lost packet
+  // arrives, the pool starts to replay the run, and some cycles later
+  // software removes A and installs B in the same way with A's generation
+  // and E, half the time under A's own key. Each of A's packets must leave
+  // once, delivered if the lane took it before the key write and dropped as
+  // stale otherwise, and B's packets must follow B's own order.
+  task automatic reinstall_during_run(input int lane, input int way);
+    session_c a;
+    session_c b;
+    packet_c lost;
+    packet_c old_packets [$];
+    packet_c new_packets [$];
+    int offsets [$];
+    bit subscriber_used [logic [15:0]];
+    logic [15:0] subscriber;
+    logic [63:0] context_value;
+    logic [127:0] counter;
+    logic [47:0] bytes;
+    logic [31:0] data;
+    logic [31:0] key;
+    longint started;
+    int errors_before;
+    int bucket;
+    int channel;
+    int delivered;
+    int dropped;
+    int replayed;
+    int removal_cycles;
+    int idle_cycles;
+    bit first_drop_seen;
+    localparam int HELD = 24;
+    localparam int FRESH = 8;
+    localparam logic [15:0] FIRST = 16'd500;
+    localparam logic [5:0] GENERATION = 6'd20;
+    errors_before = bench_errors + sb.errors;
+    offsets = '{0, 4, 8, 12, 16, 20, 25, 30, 35, 40};
+    channel = 2;
+    configure(4'd15, 7'd4, 16'hFFFF);
+    watch_start = cycle;
+    watch_order = 1;
+    foreach (offsets[i]) begin
+      do begin
+        key = find_key(lane, -1);
+      end while (free_way(key, way) != way);
+      bucket = key_bucket(key);
+      do begin
+        subscriber = 16'($urandom);
+      end while (subscriber_used.exists(subscriber));
+      subscriber_used[subscriber] = 1;
+      install_in_way(a, key, way, GENERATION, subscriber, FIRST, channel);
+      old_packets.delete();
+      new_packets.delete();
+
+      // E lost, the run behind it held
+      for (int n = 1; n <= HELD; n++) begin
+        old_packets.push_back(session_packet(a, FIRST + 16'(n), channel));
+        send(channel, old_packets[$]);
+      end
+      wait_sent(2000);
+      wait_cycles(60);
+      reg_expect(context_address(a, 0), {a.context_now()[31:23], 7'(HELD), FIRST},
+                 $sformatf("reinstall during a run, offset %0d: E lost and the run held", offsets[i]));
+
+      // the lost packet, and the key writes some cycles after it is taken
+      lost = session_packet(a, FIRST, channel);
+      old_packets.push_front(lost);
+      send(channel, lost);
+      wait_sent(2000);
+      wait_cycles(offsets[i]);
+      started = cycle;
+      remove(a);
+      removal_cycles = int'(cycle - started) - 30;
+      do begin
+        subscriber = 16'($urandom);
+      end while (subscriber_used.exists(subscriber));
+      subscriber_used[subscriber] = 1;
+      install_in_way(b, i % 2 == 0 ? a.key : find_key(lane, bucket), way, GENERATION, subscriber, FIRST, channel);
+
+      // B swaps its first two packets, so it holds and replays too
+      new_packets.push_back(session_packet(b, FIRST + 16'd1, channel));
+      new_packets.push_back(session_packet(b, FIRST, channel));
+      for (int n = 2; n < FRESH; n++) begin
+        new_packets.push_back(session_packet(b, FIRST + 16'(n), channel));
+      end
+      foreach (new_packets[k]) begin
+        send(channel, new_packets[k]);
+      end
+      wait_outstanding(4000, $sformatf("reinstall during a run, offset %0d", offsets[i]));
+
+      // A: delivered in Ns order up to the key write, dropped as stale after it
+      delivered = 0;
+      dropped = 0;
+      first_drop_seen = 0;
+      foreach (old_packets[n]) begin
+        packet_c p;
+        p = old_packets[n];
+        if (p.state != PKT_DONE) begin
+          fail($sformatf("reinstall during a run, offset %0d: Ns %0d of the removed session got no result", offsets[i],
+                         p.dec.ns));
+          continue;
+        end
+        if (p.verdict[53:38] == b.subscriber) begin
+          fail($sformatf("reinstall during a run, offset %0d: Ns %0d of the removed session left under the new session's subscriber %04h: %s",
+                         offsets[i], p.dec.ns, b.subscriber, verdict_text(p.verdict)));
+        end
+        if (p.verdict[1:0] == 2'(ACT_DELIVER) && p.verdict[5:2] == 4'(RSN_NONE) && !first_drop_seen &&
+            p.verdict[6] == (n > 0) && !p.verdict[7] && p.verdict[53:38] == a.subscriber) begin
+          delivered++;
+        end else if (p.verdict[1:0] == 2'(ACT_DROP) && p.verdict[5:2] == 4'(RSN_STALE) && p.verdict[7:6] == 2'b11 &&
+                     n > 0) begin
+          dropped++;
+          first_drop_seen = 1;
+        end else begin
+          fail($sformatf("reinstall during a run, offset %0d: Ns %0d of the removed session left as %s, after %0d delivered and %0d dropped",
+                         offsets[i], p.dec.ns, verdict_text(p.verdict), delivered, dropped));
+        end
+      end
+      if (a.egress_order.size() != delivered) begin
+        fail($sformatf("reinstall during a run, offset %0d: %0d deliveries of the removed session at egress, %0d counted",
+                       offsets[i], a.egress_order.size(), delivered));
+      end
+      foreach (a.egress_order[k]) begin
+        if (a.egress_order[k] != FIRST + 16'(k)) begin
+          fail($sformatf("reinstall during a run, offset %0d: delivery %0d of the removed session was Ns %0d", offsets[i], k,
+                         a.egress_order[k]));
+        end
+      end
+
+      // B: every packet delivered in Ns order from E
+      replayed = 0;
+      bytes = '0;
+      foreach (new_packets[k]) begin
+        packet_c p;
+        p = new_packets[k];
+        if (p.state != PKT_DONE || p.verdict[1:0] != 2'(ACT_DELIVER) || p.verdict[5:2] != 4'(RSN_NONE) ||
+            p.verdict[53:38] != b.subscriber) begin
+          fail($sformatf("reinstall during a run, offset %0d: Ns %0d of the new session left as %s", offsets[i], p.dec.ns,
+                         p.state == PKT_DONE ? verdict_text(p.verdict) : "nothing"));
+        end
+        replayed = replayed + p.verdict[6];
+        bytes = bytes + 48'(p.meta[15:0]);
+      end
+      if (b.egress_order.size() != FRESH) begin
+        fail($sformatf("reinstall during a run, offset %0d: %0d of %0d packets of the new session delivered", offsets[i],
+                       b.egress_order.size(), FRESH));
+      end
+      foreach (b.egress_order[k]) begin
+        if (b.egress_order[k] != FIRST + 16'(k)) begin
+          fail($sformatf("reinstall during a run, offset %0d: delivery %0d of the new session was Ns %0d", offsets[i], k,
+                         b.egress_order[k]));
+        end
+      end
+
+      // B's context and counters hold its own packets alone
+      context_value = b.context_now();
+      reg_expect(context_address(b, 0), {context_value[31:23], 7'd0, FIRST + 16'(FRESH)},
+                 $sformatf("reinstall during a run, offset %0d: context word 0 of the new session", offsets[i]));
+      reg_expect(context_address(b, 1), context_value[63:32],
+                 $sformatf("reinstall during a run, offset %0d: context word 1 of the new session", offsets[i]));
+      counter = '0;
+      counter[47:0] = bytes;
+      counter[79:48] = 32'(FRESH);
+      counter[127:104] = 24'(replayed);
+      for (int k = 0; k < 4; k++) begin
+        reg_rd(counter_address(b, k), data);
+        if (data !== counter[32*k +: 32]) begin
+          fail($sformatf("reinstall during a run, offset %0d: counter word %0d of the new session reads %08h, expected %08h (bytes %0d packets %0d held %0d)",
+                         offsets[i], k, data, counter[32*k +: 32], bytes, FRESH, replayed));
+        end
+      end
+      reg_expect(A_POOL_FREE + 24'(lane / 2), 32'd64,
+                 $sformatf("reinstall during a run, offset %0d: free slots of bank %0d", offsets[i], lane / 2));
+      started = cycle;
+      remove(b);
+      idle_cycles = int'(cycle - started) - 30;
+      $display("reinstall during a run: removal %0d cycles after the lost packet was taken, its key write took %0d cycles (%0d with nothing in flight), old session %0d delivered and %0d dropped with reason 6, new session %0d delivered with %0d held",
+               offsets[i], removal_cycles, idle_cycles, delivered, dropped, b.egress_order.size(), replayed);
+    end
+    watch_order = 0;
+    settle_and_check("reinstall during a run");
+    $display("CASE reinstall during a run %s: removal and reinstall with the same generation and E 0 to 40 cycles after a lost packet released a run of 24, each old packet delivered or dropped with reason 6 once, the new session delivered in order and counted alone",
+             outcome(errors_before));
+  endtask
+
   task automatic test_malformed();
     session_c a;
     session_c b;
@@ -2624,6 +3174,8 @@ module lns_engine_tb;
     next_generation = 6'd0;
     reg_timeout_cycles = 3000;
     measuring = 0;
+    watch_order = 0;
+    first_no_room_at = -1;
     last_result_cycle = 0;
     out_of_reset = 0;
     core_reset_on = 0;
@@ -2648,6 +3200,7 @@ module lns_engine_tb;
       taken[c] = 0;
       gap_percent[c] = 0;
       change_percent[c] = 0;
+      offer_rate[c] = 0;
       ready_percent[c] = 100;
       egress_stall[c] = 0;
     end
@@ -2661,8 +3214,10 @@ module lns_engine_tb;
       "workload": test_workload();
       "random": test_random();
       "sequence": test_sequence();
+      "reorder": test_reorder();
       "pool": test_pool();
       "registers": test_registers();
+      "reinstall": test_reinstall();
       "malformed": test_malformed();
       "backpressure": test_backpressure();
       "reset_core": test_reset_core();

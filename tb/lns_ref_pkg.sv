@@ -29,6 +29,7 @@ package lns_ref_pkg;
   localparam int MSG_RESULT = 0;
   localparam int MSG_HOLD = 1;
   localparam int MSG_ANSWER = 2;
+  localparam int MSG_PURGE = 3;
 
   localparam int ANS_DELIVER = 0;
   localparam int ANS_DROP = 1;
@@ -670,7 +671,7 @@ package lns_ref_pkg;
       m.way = way;
       m.length = meta[63:48];
       context_value = tables.contexts[bucket][way];
-      stale = tables.keys[bucket][way] == 32'd0 || context_value[29:24] != meta[29:24];
+      stale = tables.keys[bucket][way] == 32'd0 || context_value[29:24] != meta[29:24] || meta[31];
       outcome = replay_decide(meta[23:8], context_value[15:0], meta[30], stale);
       held = int'(context_value[22:16]);
       case (outcome)
@@ -721,6 +722,7 @@ package lns_ref_pkg;
   typedef struct {
     bit           valid;
     bit           in_flight;
+    bit           purged;
     int           lane;
     int           bucket;
     int           way;
@@ -729,14 +731,19 @@ package lns_ref_pkg;
     logic [15:0]  length;
   } pool_slot_t;
 
-  // The reorder pool's part for a bench of one slice: slots, queries and forced replays
+  // The reorder pool's part for a bench of one slice: slots, queries, forced
+  // and purged replays, and the fence around a key write
   class slice_pool;
     pool_slot_t        slots [POOL_SLOTS];
     slice_descriptor_t replays [LANES][$];
+    bit                fenced;
+    int                fence_lane;
+    int                fence_bucket;
+    int                fence_way;
 
     function int first_held();
       foreach (slots[i]) begin
-        if (slots[i].valid && !slots[i].in_flight) begin
+        if (slots[i].valid && !slots[i].in_flight && !slots[i].purged) begin
           return i;
         end
       end
@@ -747,10 +754,58 @@ package lns_ref_pkg;
       foreach (slots[i]) begin
         slots[i].valid = 0;
         slots[i].in_flight = 0;
+        slots[i].purged = 0;
       end
       for (int l = 0; l < LANES; l++) begin
         replays[l].delete();
       end
+      fenced = 0;
+    endfunction
+
+    function bit in_way(int slot, int lane, int bucket, int way);
+      return slots[slot].lane == lane && slots[slot].bucket == bucket && slots[slot].way == way;
+    endfunction
+
+    // no replay of the fenced way is launched until its purge
+    function bit launchable(int slot);
+      return !(fenced && in_way(slot, fence_lane, fence_bucket, fence_way));
+    endfunction
+
+    function void fence(int lane, int bucket, int way);
+      fenced = 1;
+      fence_lane = lane;
+      fence_bucket = bucket;
+      fence_way = way;
+    endfunction
+
+    function int way_in_flight(int lane, int bucket, int way);
+      int count;
+      count = 0;
+      foreach (slots[i]) begin
+        if (slots[i].valid && slots[i].in_flight && in_way(i, lane, bucket, way)) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Every entry of the way, whatever its generation, goes back at once as a
+    // purged replay. Its forced flag is random, because the lane drops a
+    // purged replay either way.
+    function int purge(int lane, int bucket, int way);
+      int count;
+      count = 0;
+      foreach (slots[i]) begin
+        if (slots[i].valid && in_way(i, lane, bucket, way)) begin
+          slots[i].purged = 1;
+          if (!slots[i].in_flight) begin
+            send_replay(i, 1'($urandom));
+          end
+          count++;
+        end
+      end
+      fenced = 0;
+      return count;
     endfunction
 
     function int held_slots();
@@ -780,6 +835,7 @@ package lns_ref_pkg;
       meta[23:8] = slots[slot].ns;
       meta[29:24] = slots[slot].generation;
       meta[30] = forced;
+      meta[31] = slots[slot].purged;
       meta[33:32] = 2'(slots[slot].way);
       meta[63:48] = slots[slot].length;
       return meta;
@@ -804,8 +860,9 @@ package lns_ref_pkg;
       while (found) begin
         found = 0;
         foreach (slots[i]) begin
-          if (slots[i].valid && !slots[i].in_flight && slots[i].lane == lane && slots[i].bucket == bucket &&
-              slots[i].way == way && slots[i].generation == generation && slots[i].ns == ns) begin
+          if (slots[i].valid && !slots[i].in_flight && !slots[i].purged && slots[i].lane == lane &&
+              slots[i].bucket == bucket && slots[i].way == way && slots[i].generation == generation &&
+              slots[i].ns == ns && launchable(i)) begin
             send_replay(i, 0);
             found = 1;
             ns = ns + 16'd1;
@@ -820,8 +877,8 @@ package lns_ref_pkg;
       int best;
       best = -1;
       foreach (slots[i]) begin
-        if (slots[i].valid && !slots[i].in_flight && slots[i].lane == lane && slots[i].bucket == bucket &&
-            slots[i].way == way && slots[i].generation == generation) begin
+        if (slots[i].valid && !slots[i].in_flight && !slots[i].purged && slots[i].lane == lane &&
+            slots[i].bucket == bucket && slots[i].way == way && slots[i].generation == generation) begin
           if (best < 0 || serial_before(slots[i].ns, slots[best].ns)) begin
             best = i;
           end
@@ -837,7 +894,7 @@ package lns_ref_pkg;
       start = $urandom_range(POOL_SLOTS - 1);
       for (int k = 0; k < POOL_SLOTS; k++) begin
         slot = (start + k) % POOL_SLOTS;
-        if (slots[slot].valid && !slots[slot].in_flight) begin
+        if (slots[slot].valid && !slots[slot].in_flight && !slots[slot].purged && launchable(slot)) begin
           slot = lowest_slot(slots[slot].lane, slots[slot].bucket, slots[slot].way, slots[slot].generation);
           send_replay(slot, 1);
           return 1;
@@ -891,6 +948,7 @@ package lns_ref_pkg;
     string       trace [$];
     logic [15:0] counted [$];
     logic [15:0] planned [$];
+    logic [15:0] egress_order [$];
 
     function new(logic [31:0] key_value, int way_value);
       key = key_value;
@@ -931,6 +989,7 @@ package lns_ref_pkg;
     longint       accept_cycle;
     int           order;
     logic [63:0]  verdict;
+    bit           hold_cleared;
   endclass
 
   // Descriptors for the benches
@@ -952,6 +1011,7 @@ package lns_ref_pkg;
       p.meta = {peer, 6'($urandom), 2'($urandom), 24'(p.id), length};
       p.state = PKT_FLIGHT;
       p.session = null;
+      p.hold_cleared = 0;
       return p;
     endfunction
 
@@ -1061,6 +1121,21 @@ package lns_ref_pkg;
       s.expected = context_value[15:0];
       s.e_window.delete();
       s.e_window.push_back(context_value[15:0]);
+    endfunction
+
+    // Software zeroes a way's counters. A replay of a removed session that
+    // leaves after this was held before the removal, and the lane counted
+    // that hold in the words now cleared, so its result adds nothing.
+    function void clear_counters(int lane, int bucket, int way);
+      counters[lane][bucket][way] = '0;
+      foreach (packets[id]) begin
+        if ((packets[id].state == PKT_FLIGHT || packets[id].state == PKT_HELD) && packets[id].session != null) begin
+          if (packets[id].session.dead && packets[id].session.lane == lane && packets[id].session.bucket == bucket &&
+              packets[id].session.way == way) begin
+            packets[id].hold_cleared = 1;
+          end
+        end
+      end
     endfunction
 
     function void set_installed(session_c s, bit value);
@@ -1298,7 +1373,9 @@ package lns_ref_pkg;
           error($sformatf("handle %0h: held packet of a removed session: %s", p.id, verdict_text(v)));
         end
       end
-      counters[p.lane][p.session.bucket][p.session.way] = count_held(counters[p.lane][p.session.bucket][p.session.way]);
+      if (!p.hold_cleared) begin
+        counters[p.lane][p.session.bucket][p.session.way] = count_held(counters[p.lane][p.session.bucket][p.session.way]);
+      end
       if (v[5:2] != RSN_STALE) begin
         count_result(p, p.lane, p.session.bucket, p.session.way, {v[63:7], 1'b0, v[5:0]}, 1);
       end

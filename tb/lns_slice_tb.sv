@@ -104,8 +104,34 @@ module lns_slice_tb;
   int           latency_max;
   bit           measuring;
   longint       lane_results [LANES];
+  bit           burst_recording;
+  int           burst_latency [$];
+  longint       burst_sent [$];
   bit           swept;
   bit           cleared;
+
+  // key writes and their purges
+  longint       sent_count [LANES];
+  longint       taken_count [LANES];
+  bit           purge_due;
+  bit           purge_bounded;
+  bit           key_write_busy;
+  int           purge_lane;
+  int           purge_bucket;
+  int           purge_way;
+  logic [31:0]  purge_key;
+  longint       purge_after_least;
+  longint       purge_after_most;
+  int           purges_total;
+  int           purged_slots_total;
+  longint       purge_position;
+  int           stale_total;
+
+  // last answer of each lane
+  int           answer_slot [LANES];
+  int           answer_kind [LANES];
+  int           answer_reason [LANES];
+  bit           answer_query [LANES];
 
   // result port
   bit           offer_held;
@@ -115,6 +141,7 @@ module lns_slice_tb;
   bit           rbus_busy;
   logic [31:0]  rbus_answer;
   int           rbus_waited;
+  int           fence_waited;
 
   function automatic void fail(string text);
     errors++;
@@ -148,6 +175,36 @@ module lns_slice_tb;
     return ((seen ^ expected) & mask) == 64'd0;
   endfunction
 
+  // A purge stands where the lane took its key write: after the messages of
+  // every descriptor that had left the lane queue when the write was sent,
+  // and before those of descriptors sent after its done. The model takes the
+  // new key at this point, so the messages on either side are checked
+  // against the key that the lane saw.
+  function automatic void purge_message();
+    int lane;
+    int count;
+    lane = int'(res_lane);
+    purges_total++;
+    if (!purge_due || lane != purge_lane) begin
+      fail($sformatf("lane %0d sent a purge for bucket %0d way %0d with no key write of its own outstanding", lane,
+                     res_bucket, res_way));
+      return;
+    end
+    purge_due = 0;
+    if (int'(res_bucket) != purge_bucket || int'(res_way) != purge_way) begin
+      fail($sformatf("lane %0d purge names bucket %0d way %0d, the key write was to bucket %0d way %0d", lane, res_bucket,
+                     res_way, purge_bucket, purge_way));
+    end
+    if (taken_count[lane] < purge_after_least) begin
+      fail($sformatf("lane %0d purge of bucket %0d way %0d came after %0d descriptor messages, but %0d descriptors had left the queue before the key write",
+                     lane, purge_bucket, purge_way, taken_count[lane], purge_after_least));
+    end
+    purge_position = taken_count[lane];
+    lanes[lane].tables.keys[purge_bucket][purge_way] = purge_key;
+    count = pool.purge(lane, int'(res_bucket), int'(res_way));
+    purged_slots_total = purged_slots_total + count;
+  endfunction
+
   // one message of the result port against the lane model
   function automatic void message(longint now);
     slice_descriptor_t d;
@@ -156,17 +213,30 @@ module lns_slice_tb;
     bit room;
     messages++;
     lane = int'(res_lane);
+    if (res_kind == 2'(MSG_PURGE)) begin
+      purge_message();
+      return;
+    end
     if (decided[lane].size() == 0) begin
       fail($sformatf("lane %0d sent a message with no descriptor outstanding (kind %0d)", lane, res_kind));
       return;
     end
+    if (purge_due && purge_bounded && purge_lane == lane && taken_count[lane] >= purge_after_most) begin
+      fail($sformatf("lane %0d: the message of a descriptor sent after the done of the key write to bucket %0d way %0d came before its purge",
+                     lane, purge_bucket, purge_way));
+    end
     d = decided[lane].pop_front();
+    taken_count[lane]++;
     // the output register presented the message at the edge before the one that takes it
     if (now - 1 - d.sent > latency_max && measuring) begin
       latency_max = int'(now - 1 - d.sent);
     end
     if (measuring) begin
       lane_results[lane]++;
+    end
+    if (burst_recording) begin
+      burst_latency.push_back(int'(now - 1 - d.sent));
+      burst_sent.push_back(d.sent);
     end
     if (d.replay) begin
       m = lanes[lane].replay(d.bucket, d.meta);
@@ -215,6 +285,7 @@ module lns_slice_tb;
         end else begin
           pool.slots[slot].valid = 1;
           pool.slots[slot].in_flight = 0;
+          pool.slots[slot].purged = 0;
           pool.slots[slot].lane = lane;
           pool.slots[slot].bucket = int'(res_bucket);
           pool.slots[slot].way = int'(res_way);
@@ -224,7 +295,7 @@ module lns_slice_tb;
           if (res_force) begin
             int lowest;
             lowest = pool.lowest_slot(lane, int'(res_bucket), int'(res_way), res_generation);
-            if (lowest >= 0) begin
+            if (lowest >= 0 && pool.launchable(lowest)) begin
               pool.send_replay(lowest, 1);
             end
           end
@@ -234,6 +305,13 @@ module lns_slice_tb;
         int slot;
         answers_total++;
         slot = int'(res_slot);
+        answer_slot[lane] = slot;
+        answer_kind[lane] = int'(res_answer);
+        answer_reason[lane] = int'(res_reason);
+        answer_query[lane] = res_query;
+        if (res_answer == 2'(ANS_DROP) && res_reason == 4'(RSN_STALE)) begin
+          stale_total++;
+        end
         if (slot != m.slot || int'(res_answer) != m.answer || (m.answer == ANS_DROP && int'(res_reason) != m.reason)) begin
           fail($sformatf("lane %0d answer: slot %0d answer %0d reason %0d, expected slot %0d answer %0d reason %0d", lane,
                          res_slot, res_answer, res_reason, m.slot, m.answer, m.reason));
@@ -308,6 +386,11 @@ module lns_slice_tb;
         end
         rbus_busy = 0;
         rbus_answer = rbus_rdata;
+        if (key_write_busy) begin
+          key_write_busy = 0;
+          purge_after_most = sent_count[purge_lane];
+          purge_bounded = 1;
+        end
       end
     end
   end
@@ -344,6 +427,7 @@ module lns_slice_tb;
     end
     if (sent) begin
       credits[d.lane]--;
+      sent_count[d.lane]++;
       d.sent = cycle + 1;
       decided[d.lane].push_back(d);
       dsc_valid = 1'b1;
@@ -361,14 +445,40 @@ module lns_slice_tb;
     res_ready = results_stalled ? 1'b0 : ($urandom_range(99) < res_ready_percent);
   end
 
-  // register bus, one access at a time
+  // Register bus, one access at a time. As the top does, the bench fences a
+  // key write: it launches no replay of the way, waits until none is in
+  // flight, and returns only once the lane's purge has come.
   task automatic rbus(input bit write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] rdata);
+    bit key_write;
+    key_write = write && address[15] == 1'b0 && int'(address[13:12]) == TBL_KEY && address[1:0] == 2'd0;
+    if (key_write) begin
+      pool.fence(int'(address[14]), int'(address[11:4]), int'(address[3:2]));
+      fence_waited = 0;
+      while (pool.way_in_flight(int'(address[14]), int'(address[11:4]), int'(address[3:2])) > 0) begin
+        @(negedge clk_core);
+        fence_waited++;
+        if (fence_waited > 5000) begin
+          fail($sformatf("replays of the way of %04h still in flight after 5000 cycles", address));
+          break;
+        end
+      end
+    end
     @(negedge clk_core);
     rbus_valid = 1'b1;
     rbus_write = write;
     rbus_addr = address;
     rbus_wdata = data;
     rbus_busy = 1;
+    if (key_write) begin
+      purge_due = 1;
+      purge_bounded = 0;
+      key_write_busy = 1;
+      purge_lane = int'(address[14]);
+      purge_bucket = int'(address[11:4]);
+      purge_way = int'(address[3:2]);
+      purge_key = data;
+      purge_after_least = sent_count[purge_lane] - (4 - credits[purge_lane]);
+    end
     @(negedge clk_core);
     rbus_valid = 1'b0;
     rbus_write = 1'($urandom);
@@ -384,8 +494,20 @@ module lns_slice_tb;
       end
     end
     rdata = rbus_answer;
-    // the model follows the access when it is done
-    if (address[15] == 1'b0) begin
+    if (key_write) begin
+      rbus_waited = 0;
+      while (purge_due) begin
+        @(negedge clk_core);
+        rbus_waited++;
+        if (rbus_waited > 5000) begin
+          fail($sformatf("no purge for the key write to %04h", address));
+          purge_due = 0;
+          pool.fenced = 0;
+        end
+      end
+    end
+    // the model follows the access when it is done, and a key write at its purge
+    if (address[15] == 1'b0 && !key_write) begin
       logic [31:0] value;
       value = lanes[address[14]].tables.access(write, int'(address[13:12]), int'(address[11:4]), int'(address[3:2]),
                                                 int'(address[1:0]), data);
@@ -437,9 +559,13 @@ module lns_slice_tb;
       credits[l] = 4;
       fresh[l].delete();
       decided[l].delete();
+      sent_count[l] = 0;
+      taken_count[l] = 0;
     end
     pool.clear();
     credits_owed = 0;
+    purge_due = 0;
+    key_write_busy = 0;
     last_status = '0;
     status = '0;
     for (int i = 0; i < 200 && status !== 32'd3; i++) begin
@@ -508,6 +634,18 @@ module lns_slice_tb;
         return key;
       end
     end
+    return 32'h0001_0001;
+  endfunction
+
+  function automatic logic [31:0] bucket_key(int lane, int bucket);
+    logic [31:0] key;
+    for (int tries = 0; tries < 1000000; tries++) begin
+      key = $urandom;
+      if (key[31:16] != 0 && key[15:0] != 0 && key_lane(key) % 2 == lane && key_bucket(key) == bucket) begin
+        return key;
+      end
+    end
+    fail($sformatf("no key for lane %0d bucket %0d", lane, bucket));
     return 32'h0001_0001;
   endfunction
 
@@ -693,6 +831,77 @@ module lns_slice_tb;
     drain_and_check("workload");
   endtask
 
+  // Bursts of one to four descriptors in consecutive cycles, each into lane 0
+  // after it has been idle for 30 cycles, with nothing else at the ports.
+  task automatic test_burst();
+    int worst [4];
+    int overall;
+    int waited;
+    string text;
+    reset_slice(-1);
+    add_session(0, 1, 16'($urandom));
+    add_session(0, 0, 16'($urandom));
+    wait_quiet(1000);
+    worst = '{0, 0, 0, 0};
+    overall = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int size = 1; size <= 4; size++) begin
+        waited = 0;
+        while (decided[0].size() + fresh[0].size() > 0 && waited < 1000) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        repeat (30) @(posedge clk_core);
+        if (credits[0] != 4) begin
+          fail($sformatf("lane 0 holds %0d credits after 30 idle cycles", credits[0]));
+        end
+        burst_latency.delete();
+        burst_sent.delete();
+        burst_recording = 1;
+        for (int k = 0; k < size; k++) begin
+          send_session(0, k % 2, next_ns[0][k % 2]);
+          next_ns[0][k % 2] = next_ns[0][k % 2] + 16'd1;
+        end
+        waited = 0;
+        while (decided[0].size() + fresh[0].size() > 0 && waited < 200) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        burst_recording = 0;
+        if (burst_latency.size() != size) begin
+          fail($sformatf("burst of %0d: %0d results within 200 cycles", size, burst_latency.size()));
+          continue;
+        end
+        text = "";
+        for (int k = 0; k < size; k++) begin
+          if (burst_sent[k] != burst_sent[0] + k) begin
+            fail($sformatf("burst of %0d: descriptor %0d sent at edge %0d, not in the cycle after the one before it", size,
+                           k + 1, burst_sent[k]));
+          end
+          if (burst_latency[k] > worst[k]) begin
+            worst[k] = burst_latency[k];
+          end
+          if (burst_latency[k] > overall) begin
+            overall = burst_latency[k];
+          end
+          text = {text, $sformatf(" %0d", burst_latency[k])};
+        end
+        $display("burst of %0d, round %0d: latency%s cycles", size, round + 1, text);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      $display("FIGURE burst latency position %0d: %0d cycles", k + 1, worst[k]);
+    end
+    $display("FIGURE burst latency worst: %0d cycles", overall);
+    if (overall > 10) begin
+      $display("LIMIT lane latency 10 cycles: worst %0d cycles, MISS", overall);
+    end else begin
+      $display("LIMIT lane latency 10 cycles: worst %0d cycles, met", overall);
+    end
+    wait_quiet(1000);
+    drain_and_check("burst");
+  endtask
+
   task automatic test_stalls();
     reset_slice(1);
     res_ready_percent = 45;
@@ -822,6 +1031,188 @@ module lns_slice_tb;
     rbus_expect(S_HOLD_WINDOW, 32'd32, "HOLD_WINDOW after a second reset");
   endtask
 
+  function automatic string outcome(int errors_before);
+    if (errors == errors_before) begin
+      return "checked";
+    end
+    return "failed";
+  endfunction
+
+  function automatic int held_slot(int lane, int bucket, int way, logic [15:0] ns);
+    foreach (pool.slots[i]) begin
+      if (pool.slots[i].valid && !pool.slots[i].in_flight && pool.in_way(i, lane, bucket, way) && pool.slots[i].ns == ns) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // context words 0 and 1 and the four counter words of a session
+  task automatic session_words(input int lane, input int index, output logic [31:0] words [6]);
+    int bucket;
+    bucket = key_bucket(keys[lane][index]);
+    rbus(0, local_address(lane, TBL_CONTEXT, bucket, ways[lane][index], 0), 32'd0, words[0]);
+    rbus(0, local_address(lane, TBL_CONTEXT, bucket, ways[lane][index], 1), 32'd0, words[1]);
+    for (int k = 0; k < 4; k++) begin
+      rbus(0, local_address(lane, TBL_COUNTER, bucket, ways[lane][index], k), 32'd0, words[2 + k]);
+    end
+  endtask
+
+  // A replay marked purged for an installed, sequenced session of the
+  // replay's own generation, due in lane 0 (software has moved E onto its Ns)
+  // and forced in lane 1. Either would be delivered without the mark.
+  task automatic test_purged_replay();
+    logic [31:0] words_before [6];
+    logic [31:0] words_after [6];
+    logic [63:0] context_value;
+    logic [15:0] expected;
+    int errors_before;
+    int bucket;
+    int way;
+    int slot;
+    errors_before = errors;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bucket = key_bucket(keys[lane][0]);
+      way = ways[lane][0];
+      expected = lanes[lane].tables.contexts[bucket][way][15:0];
+      send_session(lane, 0, expected + 16'd2);
+      wait_quiet(2000);
+      slot = held_slot(lane, bucket, way, expected + 16'd2);
+      if (slot < 0) begin
+        fail($sformatf("purged replay: Ns %04h of lane %0d was not held", expected + 16'd2, lane));
+        continue;
+      end
+      if (lane == 0) begin
+        context_value = lanes[lane].tables.contexts[bucket][way];
+        rbus_write_word(local_address(lane, TBL_CONTEXT, bucket, way, 0), {context_value[31:16], expected + 16'd2});
+      end
+      session_words(lane, 0, words_before);
+      answer_slot[lane] = -1;
+      pool.slots[slot].purged = 1;
+      pool.send_replay(slot, lane == 1);
+      wait_quiet(2000);
+      if (answer_slot[lane] != slot || answer_kind[lane] != ANS_DROP || answer_reason[lane] != RSN_STALE ||
+          answer_query[lane]) begin
+        fail($sformatf("purged replay in lane %0d: slot %0d answer %0d reason %0d query %0d, expected slot %0d dropped with reason 6 and no query",
+                       lane, answer_slot[lane], answer_kind[lane], answer_reason[lane], answer_query[lane], slot));
+      end
+      if (pool.slots[slot].valid) begin
+        fail($sformatf("purged replay in lane %0d: slot %0d still held after the answer", lane, slot));
+      end
+      session_words(lane, 0, words_after);
+      for (int k = 0; k < 6; k++) begin
+        if (words_after[k] !== words_before[k]) begin
+          fail($sformatf("purged replay in lane %0d: %s word %0d reads %08h after the answer, %08h before it", lane,
+                         k < 2 ? "context" : "counter", k < 2 ? k : k - 2, words_after[k], words_before[k]));
+        end
+      end
+      if (words_before[0][22:16] != 7'd1) begin
+        fail($sformatf("purged replay in lane %0d: held count %0d before the replay, expected 1", lane, words_before[0][22:16]));
+      end
+
+      // the pool holds nothing for the session now, so software clears its held count
+      context_value = lanes[lane].tables.contexts[bucket][way];
+      context_value[22:16] = 7'd0;
+      rbus_write_word(local_address(lane, TBL_CONTEXT, bucket, way, 0), context_value[31:0]);
+      next_ns[lane][0] = context_value[15:0];
+    end
+    $display("CASE purged replay %s: a purged replay of a sequenced session of its own generation, due in lane 0 and forced in lane 1, dropped with reason 6, E, held count and counters unchanged",
+             outcome(errors_before));
+  endtask
+
+  // A key write of zero to a way with three packets held, sent while a
+  // fourth packet of the session and traffic of another session of the lane
+  // wait in the lane queue, and while a forced replay of the lowest entry is
+  // in flight. The write waits for that replay, every entry held before the
+  // write comes back purged, and a new session in the way with the same
+  // generation and E sees none of them.
+  task automatic test_removal();
+    logic [31:0] words [6];
+    logic [63:0] context_value;
+    logic [31:0] key;
+    logic [15:0] expected;
+    int errors_before;
+    int lane;
+    int bucket;
+    int way;
+    int stale_before;
+    int purged_before;
+    errors_before = errors;
+    lane = 1;
+    bucket = key_bucket(keys[lane][1]);
+    way = ways[lane][1];
+    context_value = lanes[lane].tables.contexts[bucket][way];
+    expected = context_value[15:0];
+    send_session(lane, 1, expected + 16'd1);
+    send_session(lane, 1, expected + 16'd3);
+    send_session(lane, 1, expected + 16'd4);
+    wait_quiet(2000);
+    if (pool.held_slots() != 3) begin
+      fail($sformatf("removal: %0d slots held before the key write, expected 3", pool.held_slots()));
+    end
+
+    // removal behind traffic
+    next_ns[lane][2] = lanes[lane].tables.contexts[key_bucket(keys[lane][2])][ways[lane][2]][15:0];
+    send_session(lane, 1, expected + 16'd5);
+    for (int k = 0; k < 20; k++) begin
+      send_session(lane, 2, next_ns[lane][2]);
+      next_ns[lane][2] = next_ns[lane][2] + 16'd1;
+    end
+    repeat (4) @(posedge clk_core);
+    if (!pool.force_some()) begin
+      fail("removal: nothing held to force");
+    end
+    stale_before = stale_total;
+    purged_before = purged_slots_total;
+    rbus_write_word(local_address(lane, TBL_KEY, bucket, way, 0), 32'd0);
+    $display("removal: the key write waited %0d cycles for the forced replay, its purge came after descriptor message %0d of lane %0d, %0d to %0d allowed",
+             fence_waited, purge_position, lane, purge_after_least, purge_after_most);
+    if (fence_waited == 0) begin
+      fail("removal: the key write found no replay of its way in flight");
+    end
+    wait_quiet(2000);
+    if (pool.held_slots() != 0) begin
+      fail($sformatf("removal: %0d slots still held after the purge", pool.held_slots()));
+    end
+    $display("removal: %0d held entries purged, %0d answers with reason 6", purged_slots_total - purged_before,
+             stale_total - stale_before);
+    if (purged_slots_total - purged_before < 3 || stale_total - stale_before != purged_slots_total - purged_before) begin
+      fail($sformatf("removal: %0d entries purged and %0d answers with reason 6, expected at least 3 and one answer for each",
+                     purged_slots_total - purged_before, stale_total - stale_before));
+    end
+    rbus(0, local_address(lane, TBL_CONTEXT, bucket, way, 0), 32'd0, words[0]);
+    if (words[0][15:0] != expected + 16'd2) begin
+      fail($sformatf("removal: E reads %04h after the forced replay and the purged drops, expected %04h", words[0][15:0],
+                     expected + 16'd2));
+    end
+
+    // a new session in the way, same generation and E
+    key = bucket_key(lane, bucket);
+    for (int k = 0; k < 4; k++) begin
+      rbus_write_word(local_address(lane, TBL_COUNTER, bucket, way, k), 32'd0);
+    end
+    context_value[22:16] = 7'd0;
+    rbus_write_word(local_address(lane, TBL_CONTEXT, bucket, way, 0), context_value[31:0]);
+    rbus_write_word(local_address(lane, TBL_CONTEXT, bucket, way, 1), context_value[63:32]);
+    rbus_write_word(local_address(lane, TBL_KEY, bucket, way, 0), key);
+    keys[lane][1] = key;
+    send_session(lane, 1, expected + 16'd1);
+    send_session(lane, 1, expected);
+    wait_quiet(2000);
+    send_session(lane, 1, expected + 16'd2);
+    next_ns[lane][1] = expected + 16'd3;
+    wait_quiet(2000);
+    session_words(lane, 1, words);
+    if (words[0][22:0] != {7'd0, expected + 16'd3} || words[3][31:16] != 16'd3 || words[4] != 32'd0 ||
+        words[5] != 32'h0000_0100) begin
+      fail($sformatf("removal: new session reads E %04h held %0d, %0d packets, %0d sequence drops, %0d held on arrival, expected E %04h, 3 packets, 1 held",
+                     words[0][15:0], words[0][22:16], {words[4][15:0], words[3][31:16]}, {words[5][7:0], words[4][31:16]},
+                     words[5][31:8], expected + 16'd3));
+    end
+    $display("CASE removal %s: a key write of zero waited for a forced replay of its way, the packets still held came back purged and were dropped with reason 6, and a new session of the same generation and E in the way counted only its own three packets",
+             outcome(errors_before));
+  endtask
+
   task automatic test_sequence();
     reset_slice(0);
     rbus_write_word(S_HOLD_WINDOW, 32'd6);
@@ -854,6 +1245,9 @@ module lns_slice_tb;
                     {1'b0, lanes[1].tables.contexts[key_bucket(keys[1][1])][ways[1][1]][30], 6'(generation_count),
                      1'b1, 7'd0, next_ns[1][1]});
     drain_and_check("stale");
+    test_purged_replay();
+    test_removal();
+    drain_and_check("removal");
     // no room: fill the pool without returning slots
     rbus_write_word(S_HOLD_WINDOW, 32'd255);
     for (int k = 0; k < 70; k++) begin
@@ -877,6 +1271,13 @@ module lns_slice_tb;
     cycle = 0;
     latency_max = 0;
     measuring = 0;
+    burst_recording = 0;
+    purge_due = 0;
+    purge_bounded = 0;
+    key_write_busy = 0;
+    purges_total = 0;
+    purged_slots_total = 0;
+    stale_total = 0;
     holds_total = 0;
     answers_total = 0;
     no_room_total = 0;
@@ -909,6 +1310,9 @@ module lns_slice_tb;
       lanes[l] = new();
       lane_results[l] = 0;
       credits[l] = 0;
+      sent_count[l] = 0;
+      taken_count[l] = 0;
+      answer_slot[l] = -1;
     end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -918,13 +1322,15 @@ module lns_slice_tb;
     $display("lns_slice_tb: test %s seed %0d clk_core %0.6f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": test_workload();
+      "burst": test_burst();
       "stalls": test_stalls();
       "registers": test_registers();
       "sequence": test_sequence();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("%s: %0d messages, %0d holds, %0d answers, %0d keeps, %0d no room, %0d cycles", test_name, messages,
-             holds_total, answers_total, keeps_total, no_room_total, cycle);
+    $display("%s: %0d messages, %0d holds, %0d answers, %0d keeps, %0d no room, %0d purges marking %0d slots, %0d cycles",
+             test_name, messages, holds_total, answers_total, keeps_total, no_room_total, purges_total, purged_slots_total,
+             cycle);
     if (errors > 0) begin
       $display("BENCH FAIL %s: %0d checks failed", test_name, errors);
       $error("%0d checks failed", errors);
