@@ -33,36 +33,18 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk_core]
 set reg_arrival [at_mean_arrival clk_reg]
 
-# The parser and the traffic manager balance their trees to 650 ps, so they
-# launch and capture later than our registers by 650 ps less our mean
-# arrival. That difference goes onto the input -max and off the output -min.
-# At the fast corner their insertion is taken as 410 ps, and before our tree
-# is built our mean is taken as 520 ps. A session with both corners uses the
-# slow difference, which is the larger.
-set neighbour_arrival 650
-if {[llength [get_libs -quiet *_FF_*]] > 0 && [llength [get_libs -quiet *_SS_*]] == 0} {
-  set neighbour_arrival 410
-}
-if {[catch {mean_clock_arrival clk_core} own_arrival]} {
-  set own_arrival [mean_clock_arrival clk_core slow]
-}
-if {$own_arrival == 0} {
-  set own_arrival 520
-}
-set neighbour_offset [expr {$neighbour_arrival - $own_arrival}]
-
 # ingress channels, from the parser at the west edge
 set ingress_inputs [get_ports {ing*_valid ing*_hdr* ing*_meta*}]
-set_input_delay {*}$core_arrival -max [expr {285 + $neighbour_offset}] $ingress_inputs
+set_input_delay {*}$core_arrival -max 285 $ingress_inputs
 set_input_delay {*}$core_arrival -min 0 $ingress_inputs
 set_output_delay {*}$core_arrival -max 285 [get_ports ing*_ready]
-set_output_delay {*}$core_arrival -min [expr {-$neighbour_offset}] [get_ports ing*_ready]
+set_output_delay {*}$core_arrival -min 0 [get_ports ing*_ready]
 
 # egress channels, to the traffic manager east of the engine
 set egress_outputs [get_ports {egr*_valid egr*_hdr* egr*_verdict*}]
 set_output_delay {*}$core_arrival -max 355 $egress_outputs
-set_output_delay {*}$core_arrival -min [expr {-$neighbour_offset}] $egress_outputs
-set_input_delay {*}$core_arrival -max [expr {355 + $neighbour_offset}] [get_ports egr*_ready]
+set_output_delay {*}$core_arrival -min 0 $egress_outputs
+set_input_delay {*}$core_arrival -max 355 [get_ports egr*_ready]
 set_input_delay {*}$core_arrival -min 0 [get_ports egr*_ready]
 
 # register port

@@ -562,24 +562,17 @@ balanced to the slices' pin arrival plus their tree delay, and the skew at
 every flop and macro of the engine must stay within 120 ps. The four slices are identical,
 so their trees match and the skew between slices comes from the trunk.
 
-The parser's and traffic manager's trees are balanced to 650 ps, while our
-own registers see the clock at a mean of about 525 ps at the slow corner.
-Their registers therefore launch and capture later than ours by 650 ps less
-our mean arrival, about 125 ps. The constraints count the port budgets from
-our mean arrival, add that difference to the input -max delays and take it
-off the output -min delays. Inputs lose it for setup, and outputs need it
-as extra hold time. At the fast corner we take the neighbours' insertion as
-410 ps, which is 650 ps scaled by the ratio of our own insertion between the
-corners (about 0.63). Before our tree is built, our mean is taken as 520 ps.
-Input -min delays stay at zero, the bound that the port budgets allow.
+The parser's and traffic manager's trees are balanced to the same 650 ps.
+A path from the parser is launched 20 ps later than our tree's 630 ps
+capture, and a path to the traffic manager is captured 20 ps later, so the
+input paths lose the margin and the output paths gain it.
 
 =======================  ============  =============================================
 Ports                    Budget        Left inside after the 21 ps uncertainty
                          outside
 =======================  ============  =============================================
-``ing*``                 285 ps        405 ps, less the tree difference on inputs
-``egr*``                 355 ps        335 ps, less the tree difference on
-                                       ``egr*_ready``
+``ing*``                 285 ps        405 ps, less 20 ps of tree difference on inputs
+``egr*``                 355 ps        335 ps, plus 20 ps on outputs
 ``reg_*``                1.8 ns        2.18 ns
 =======================  ============  =============================================
 
