@@ -4,8 +4,8 @@
 -- Every Ns is kept relative to the expected value E, which therefore always
 -- reads 0. Every rule compares Ns values only by difference, so this is
 -- exact and saves a factor of six. A generation is kept as a stale flag
--- against the installed context, which assumes that software never gives a
--- session a generation that a held packet still carries.
+-- against the installed context. An install either gives a new generation,
+-- which makes every held packet stale, or keeps the one in the context.
 
 const
   NS_RANGE : 6;
@@ -28,20 +28,23 @@ type
 
   reason_t : enum { NONE, NO_SESSION, SEQUENCE, NO_ROOM, STALE };
   desc_kind_t : enum { PACKET, REPLAY };
-  msg_kind_t : enum { RESULT, HOLD, ANSWER };
+  msg_kind_t : enum { RESULT, HOLD, ANSWER, PURGE };
   answer_t : enum { ANSWER_DELIVER, ANSWER_DROP, ANSWER_KEEP };
+  fence_t : enum { FENCE_DOWN, FENCE_UP, FENCE_WRITTEN };
 
-  -- lane queue entry
+  -- lane queue entry; old is a ghost field
   desc_t : record
     kind : desc_kind_t;
     packet : packet_t;
     ns : ns_t;
     slot : slot_t;
     stale : boolean;
+    purged : boolean;
     forced : boolean;
+    old : boolean;
   end;
 
-  -- slice result stream; counted is a ghost field
+  -- slice result stream; counted and old are ghost fields
   msg_t : record
     kind : msg_kind_t;
     packet : packet_t;
@@ -55,6 +58,7 @@ type
     counted : boolean;
     query : boolean;
     query_ns : ns_t;
+    old : boolean;
   end;
 
   tag_t : record
@@ -63,6 +67,8 @@ type
     forced : boolean;
     ns : ns_t;
     stale : boolean;
+    purged : boolean;
+    old : boolean;
     packet : packet_t;
   end;
 
@@ -74,7 +80,7 @@ var
   order_valid : boolean;
   order_last : ns_t;
 
-  -- ghost: a query was dropped at a full queue
+  -- ghost: a query was dropped at a full queue or by a fence
   lost_query : boolean;
 
   drain : boolean;
@@ -101,6 +107,7 @@ var
   replay_count : 0..REPLAY_DEPTH;
   forces : array [0..FORCE_DEPTH-1] of boolean;
   force_count : 0..FORCE_DEPTH;
+  fence : fence_t;
 
 -- serial order
 function ahead(a : ns_t; b : ns_t) : ns_t;
@@ -214,10 +221,10 @@ begin
 end;
 
 -- egress checks
-procedure egress(p : packet_t; ns : ns_t; deliver : boolean; stale : boolean);
+procedure egress(p : packet_t; ns : ns_t; deliver : boolean; old : boolean);
 begin
   assert live[p] "second result for one packet";
-  if deliver & !stale then
+  if deliver & !old then
     if order_valid then
       assert ahead(ns, order_last) >= 1 & ahead(ns, order_last) <= HALF "delivery out of Ns order";
     end;
@@ -236,7 +243,12 @@ end;
 
 function candidate(s : slot_t; stale : boolean) : boolean;
 begin
-  return pool[s].valid & !pool[s].in_flight & pool[s].stale = stale;
+  return pool[s].valid & !pool[s].in_flight & !pool[s].purged & pool[s].stale = stale;
+end;
+
+function quiet() : boolean;
+begin
+  return !exists s : slot_t do pool[s].valid & pool[s].in_flight end;
 end;
 
 function lowest(s : slot_t; stale : boolean) : boolean;
@@ -248,7 +260,7 @@ end;
 procedure send_replay(s : slot_t; forced : boolean);
 var d : desc_t;
 begin
-  if forced then
+  if forced & !pool[s].purged then
     assert lowest(s, pool[s].stale) "forced release passes a lower held packet";
   end;
   pool[s].in_flight := true;
@@ -259,7 +271,9 @@ begin
   d.ns := pool[s].ns;
   d.slot := s;
   d.stale := pool[s].stale;
+  d.purged := pool[s].purged;
   d.forced := forced;
+  d.old := pool[s].old;
   replay_push(d);
 end;
 
@@ -280,10 +294,10 @@ begin
   end;
   for i : 0..OUT_DEPTH-1 do
     if i < out_count then
-      if out[i].kind != ANSWER & !out[i].stale then
+      if (out[i].kind = RESULT & !out[i].old) | (out[i].kind = HOLD & !out[i].stale) then
         out[i].ns := ahead(out[i].ns, k);
       end;
-      if out[i].kind != HOLD then
+      if out[i].kind = RESULT | out[i].kind = ANSWER then
         if out[i].query then
           out[i].query_ns := ahead(out[i].query_ns, k);
         end;
@@ -316,9 +330,6 @@ end;
 -- packets to aging.
 procedure retire();
 begin
-  order_valid := false;
-  undefine order_last;
-  lost_query := false;
   for i : 0..LANE_DEPTH-1 do
     if i < lane_count & lane[i].kind = REPLAY then
       lane[i].stale := true;
@@ -327,11 +338,10 @@ begin
   end;
   for i : 0..OUT_DEPTH-1 do
     if i < out_count then
-      out[i].stale := true;
-      if out[i].kind != ANSWER then
+      if out[i].kind = HOLD then
+        out[i].stale := true;
         out[i].ns := 0;
-      end;
-      if out[i].kind != HOLD then
+      elsif out[i].kind != PURGE then
         out[i].query := false;
         undefine out[i].query_ns;
       end;
@@ -356,6 +366,39 @@ begin
   for i : 0..FORCE_DEPTH-1 do
     if i < force_count then
       forces[i] := true;
+    end;
+  end;
+end;
+
+-- Ghost bookkeeping of a key write. Everything held or decided until now
+-- is marked old, because it belongs to the install that ends, and its
+-- deliveries take no part in the order of the next.
+procedure end_install();
+begin
+  order_valid := false;
+  undefine order_last;
+  lost_query := false;
+  for i : 0..LANE_DEPTH-1 do
+    if i < lane_count & lane[i].kind = REPLAY then
+      lane[i].old := true;
+    end;
+  end;
+  for i : 0..OUT_DEPTH-1 do
+    if i < out_count then
+      out[i].old := true;
+      if out[i].kind = RESULT then
+        out[i].ns := 0;
+      end;
+    end;
+  end;
+  for s : slot_t do
+    if pool[s].valid then
+      pool[s].old := true;
+    end;
+  end;
+  for i : 0..REPLAY_DEPTH-1 do
+    if i < replay_count then
+      replays[i].old := true;
     end;
   end;
 end;
@@ -393,12 +436,13 @@ begin
   replay_count := 0;
   undefine forces;
   force_count := 0;
+  fence := FENCE_DOWN;
 end;
 
 -- ingress: any Ns, so loss, duplicates and any order
 ruleset p : packet_t; n : ns_t do
   rule "packet arrives"
-    !drain & !live[p] & lane_count < LANE_DEPTH & replay_count = 0
+    !drain & fence != FENCE_UP & !live[p] & lane_count < LANE_DEPTH & replay_count = 0
   ==>
   var d : desc_t;
   begin
@@ -407,6 +451,8 @@ ruleset p : packet_t; n : ns_t do
     d.kind := PACKET;
     d.packet := p;
     d.ns := n;
+    d.purged := false;
+    d.old := false;
     lane_push(d);
   end;
 end;
@@ -449,6 +495,7 @@ begin
   m.packet := lane[0].packet;
   m.ns := n;
   m.stale := false;
+  m.old := false;
   m.deliver := false;
   m.query := false;
   if !installed then
@@ -499,11 +546,13 @@ begin
   m.packet := lane[0].packet;
   m.slot := lane[0].slot;
   m.stale := false;
+  m.old := lane[0].old;
   m.query := false;
   m.counted := false;
-  if !installed | lane[0].stale then
+  if !installed | lane[0].stale | lane[0].purged then
     cover "stale after reinstall" installed;
     cover "stale after removal" !installed;
+    cover "purged replay dropped" lane[0].purged;
     m.answer := ANSWER_DROP;
     m.reason := STALE;
   elsif n >= HALF then
@@ -541,7 +590,7 @@ rule "pool passes result"
   out_count > 0 & out[0].kind = RESULT
 ==>
 begin
-  egress(out[0].packet, out[0].ns, out[0].deliver, out[0].stale);
+  egress(out[0].packet, out[0].ns, out[0].deliver, out[0].old);
   if out[0].query then
     query_push(out[0].query_ns);
   end;
@@ -558,6 +607,8 @@ ruleset s : slot_t do
     pool[s].forced := false;
     pool[s].ns := out[0].ns;
     pool[s].stale := out[0].stale;
+    pool[s].purged := false;
+    pool[s].old := out[0].old;
     pool[s].packet := out[0].packet;
     if out[0].force then
       force_push(out[0].stale);
@@ -585,7 +636,7 @@ begin
     pool[s].in_flight := false;
     pool[s].forced := false;
   else
-    egress(pool[s].packet, pool[s].ns, out[0].answer = ANSWER_DELIVER, out[0].stale);
+    egress(pool[s].packet, pool[s].ns, out[0].answer = ANSWER_DELIVER, out[0].old);
     free_slot(s);
     if out[0].query then
       query_push(out[0].query_ns);
@@ -594,10 +645,29 @@ begin
   out_pop();
 end;
 
+-- Holds of the next install come behind the purge, so every valid entry
+-- is one of the install that ended. Its generation no longer matters once
+-- it is purged, and the stale flag is cleared to save states.
+rule "pool takes purge"
+  out_count > 0 & out[0].kind = PURGE
+==>
+begin
+  for s : slot_t do
+    if pool[s].valid then
+      assert pool[s].old "purge marks an entry of the new install";
+      cover "purge marks a held entry" !pool[s].purged;
+      pool[s].purged := true;
+      pool[s].stale := false;
+    end;
+  end;
+  fence := FENCE_DOWN;
+  out_pop();
+end;
+
 -- pool: query search and chain
 ruleset s : slot_t do
   rule "query hits"
-    !search_active & query_count > 0 & replay_count < REPLAY_DEPTH
+    fence = FENCE_DOWN & !search_active & query_count > 0 & replay_count < REPLAY_DEPTH
     & candidate(s, false) & pool[s].ns = queries[0]
   ==>
   begin
@@ -608,7 +678,7 @@ ruleset s : slot_t do
   end;
 
   rule "chain hits"
-    search_active & replay_count < REPLAY_DEPTH
+    fence = FENCE_DOWN & search_active & replay_count < REPLAY_DEPTH
     & candidate(s, false) & pool[s].ns = search_ns
   ==>
   begin
@@ -634,10 +704,35 @@ begin
   undefine search_ns;
 end;
 
+-- A fence ends a hit without a launch. Up to the key write the query
+-- belongs to the installed session, so it counts as dropped.
+rule "fence stops a query"
+  fence != FENCE_DOWN & !search_active & query_count > 0
+  & exists s : slot_t do candidate(s, false) & pool[s].ns = queries[0] end
+==>
+begin
+  if fence = FENCE_UP then
+    lost_query := true;
+  end;
+  query_pop();
+end;
+
+rule "fence stops the chain"
+  fence != FENCE_DOWN & search_active
+  & exists s : slot_t do candidate(s, false) & pool[s].ns = search_ns end
+==>
+begin
+  if fence = FENCE_UP then
+    lost_query := true;
+  end;
+  search_active := false;
+  undefine search_ns;
+end;
+
 -- pool: scanner, a hold with force ahead of aging
 ruleset s : slot_t do
   rule "force request served"
-    force_count > 0 & lowest(s, forces[0]) & replay_count < REPLAY_DEPTH
+    fence = FENCE_DOWN & force_count > 0 & lowest(s, forces[0]) & replay_count < REPLAY_DEPTH
   ==>
   begin
     send_replay(s, true);
@@ -646,7 +741,7 @@ ruleset s : slot_t do
 end;
 
 rule "force request finds nothing"
-  force_count > 0 & !exists s : slot_t do candidate(s, forces[0]) end
+  force_count > 0 & (fence != FENCE_DOWN | !exists s : slot_t do candidate(s, forces[0]) end)
 ==>
 begin
   force_pop();
@@ -656,7 +751,7 @@ end;
 -- covers the low-slots trigger too.
 ruleset s : slot_t; t : slot_t do
   rule "slot ages out"
-    force_count = 0 & candidate(t, pool[t].stale) & lowest(s, pool[t].stale)
+    fence = FENCE_DOWN & force_count = 0 & candidate(t, pool[t].stale) & lowest(s, pool[t].stale)
     & replay_count < REPLAY_DEPTH
   ==>
   begin
@@ -664,24 +759,90 @@ ruleset s : slot_t; t : slot_t do
   end;
 end;
 
--- software: the held count is rewritten at install, so it is left
--- undefined while the key is zero
+-- a purged slot goes back on its own
+ruleset s : slot_t do
+  rule "purged slot sent back"
+    fence = FENCE_DOWN & pool[s].valid & !pool[s].in_flight & pool[s].purged
+    & replay_count < REPLAY_DEPTH
+  ==>
+  begin
+    send_replay(s, true);
+  end;
+end;
+
+-- software: every key write is fenced. A launch in the cycle that raises
+-- the fence is no different from one just before, so here the fence stops
+-- launches at once.
+--
+-- The fence stops only launches, so a packet that arrives or is held while
+-- the fence waits has the same effect as one just before the fence. To
+-- save states, the fence is raised only while a replay is in flight and
+-- the lane's queue is empty, and no packet arrives until the write. A write
+-- that finds the bank quiet follows its fence at once.
+rule "fence raised"
+  SESSION_CHANGES = 1 & !drain & fence = FENCE_DOWN & !quiet() & lane_count = 0
+==>
+begin
+  cover "fence waits on a replay" true;
+  fence := FENCE_UP;
+end;
+
+function write_ready() : boolean;
+begin
+  return quiet() & out_count < OUT_DEPTH
+    & (fence = FENCE_UP | (SESSION_CHANGES = 1 & !drain & fence = FENCE_DOWN));
+end;
+
+-- Key write in the lane, with the purge behind its earlier results.
+-- Nothing launches an entry of the ending install until the purge marks
+-- it, and it then leaves with reason stale, so its Ns is set to 0 here.
+procedure write_key();
+var m : msg_t;
+begin
+  end_install();
+  for s : slot_t do
+    if pool[s].valid then
+      pool[s].ns := 0;
+    end;
+  end;
+  undefine m;
+  m.kind := PURGE;
+  out_push(m);
+  fence := FENCE_WRITTEN;
+end;
+
+-- The held count is rewritten at install, so it is left undefined while
+-- the key is zero.
 rule "session removed"
-  SESSION_CHANGES = 1 & !drain & installed
+  write_ready() & installed
 ==>
 begin
   installed := false;
   undefine held;
-  lost_query := false;
+  write_key();
 end;
 
-rule "session installed"
-  SESSION_CHANGES = 1 & !drain
+rule "session installed with a new generation"
+  write_ready()
 ==>
 begin
   installed := true;
   held := 0;
   retire();
+  write_key();
+end;
+
+-- The install writes a new E, anywhere from the old one.
+ruleset n : ns_t do
+  rule "session installed with its generation"
+    write_ready()
+  ==>
+  begin
+    advance(n);
+    installed := true;
+    held := 0;
+    write_key();
+  end;
 end;
 
 -- liveness: from any state, stopping traffic must drain the pool
@@ -740,7 +901,7 @@ begin
     end;
   end;
   for i : 0..OUT_DEPTH-1 do
-    if i < out_count & out[i].kind != ANSWER then
+    if i < out_count & (out[i].kind = RESULT | out[i].kind = HOLD) then
       if out[i].packet = p then
         n := n + 1;
       end;
@@ -780,26 +941,25 @@ begin
   return n;
 end;
 
--- held count that the context should show
+-- held count that the context should show, from the packets held under
+-- the installed key
 function held_owed() : 0..OUT_DEPTH+SLOTS;
 var n : 0..OUT_DEPTH+SLOTS;
 begin
   n := 0;
   for i : 0..OUT_DEPTH-1 do
-    if i < out_count & out[i].kind = HOLD & !out[i].stale then
+    if i < out_count & out[i].kind = HOLD & !out[i].old then
       n := n + 1;
     end;
   end;
   for s : slot_t do
-    if pool[s].valid & !pool[s].stale then
+    if pool[s].valid & !pool[s].old then
       n := n + 1;
     end;
   end;
   for i : 0..OUT_DEPTH-1 do
-    if i < out_count & out[i].kind = ANSWER & out[i].counted then
-      if !pool[out[i].slot].stale then
-        n := n - 1;
-      end;
+    if i < out_count & out[i].kind = ANSWER & out[i].counted & !out[i].old then
+      n := n - 1;
     end;
   end;
   return n;
@@ -830,12 +990,25 @@ invariant "credits add up"
 invariant "held count matches pool"
   installed -> held = held_owed();
 
+-- A packet held before a key write must never count for the session
+-- installed after it, so its replay has to be dropped as stale.
+invariant "replay of an earlier install is stale"
+  (forall i : 0..LANE_DEPTH-1 do
+    (i < lane_count & lane[i].kind = REPLAY & lane[i].old)
+      -> (!installed | lane[i].stale | lane[i].purged)
+  end)
+  & (forall i : 0..REPLAY_DEPTH-1 do
+    (i < replay_count & replays[i].old) -> (!installed | replays[i].stale | replays[i].purged)
+  end);
+
 -- A due packet waits for aging only after a query was dropped.
 invariant "due packet has a query"
   !(installed & !lost_query
-    & (exists s : slot_t do candidate(s, false) & pool[s].ns = 0 end)
-    & !(exists s : slot_t do pool[s].valid & pool[s].in_flight & !pool[s].stale & pool[s].ns = 0 end)
-    & !(exists i : 0..OUT_DEPTH-1 do i < out_count & out[i].kind != HOLD & out[i].query & out[i].query_ns = 0 end)
+    & (exists s : slot_t do candidate(s, false) & !pool[s].old & pool[s].ns = 0 end)
+    & !(exists s : slot_t do pool[s].valid & pool[s].in_flight & !pool[s].old & pool[s].ns = 0 end)
+    & !(exists i : 0..OUT_DEPTH-1 do
+          i < out_count & (out[i].kind = RESULT | out[i].kind = ANSWER) & out[i].query & out[i].query_ns = 0
+        end)
     & !(exists i : 0..QUERY_DEPTH-1 do i < query_count & queries[i] = 0 end)
     & !(search_active & search_ns = 0));
 
