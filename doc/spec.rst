@@ -309,11 +309,11 @@ purge                     marks every valid entry of its lane, bucket and way pu
 Each slice has a query queue of four entries, which holds one query a
 session. A query whose session already waits in the queue replaces that
 entry's Ns, since E has moved past the older Ns. A query of another session
-that finds the queue full is dropped. The bank's chain compares the query
-at the head of the queue with all 64 tags in the cycle that it takes it,
-for a valid entry that is neither in flight nor purged with the query's
-lane, bucket, way, generation and Ns. A miss costs that one cycle, and the
-next query is taken in the following one. On a hit the chain sets the
+that finds the queue full is dropped. The bank's chain takes the query at
+the head of the queue, compares it with all 64 tags in the next cycle, for a
+valid entry that is neither in flight nor purged with the query's lane,
+bucket, way, generation and Ns, and picks the lowest matching slot in the
+cycle after, so a miss costs three cycles. On a hit the chain sets the
 in-flight bit, puts a replay into the bank's replay queue, and searches
 again for Ns + 1, one launch every two cycles, until the first miss. A
 replay queue holds four replays, and the crossbar sends them ahead of
@@ -386,11 +386,10 @@ necessary.
    therefore kept one a session: a delivery in a run of replays queries for
    the next Ns, which the chain has mostly launched already, and such a
    query only moves its session's waiting entry on. The queue fills only
-   when more than four sessions of one slice wait for the chain at once,
-   and the chain takes a query a cycle when it misses. With a queue that
-   took every query and a chain that took three cycles for each, sessions
-   that swapped neighbouring packets at the line rate overflowed the queue,
-   emptied the banks in this way and lost most of their packets.
+   when more than four sessions of one slice wait for the chain at once.
+   With a queue that took every query, sessions that swapped neighbouring
+   packets at the line rate overflowed it, emptied the banks in this way and
+   lost most of their packets.
 
 3. **Chained search.** A query that finds its Ns sets that slot in flight,
    queues a replay, and searches again for Ns + 1 until the first miss. The
@@ -995,7 +994,15 @@ pool bank of two slots, the query queue, the search chain, the replay queue
 and the scanner. Ns runs over six values and is kept relative to E, which
 is exact because every rule compares Ns only by difference. Three packets
 may be in flight, so loss, duplicates and any arrival order are all
-reached. Software may remove and reinstall the session once. Ages are left
+reached. Software may remove and reinstall the session once, with a new
+generation or with the one in the context. Every key write is fenced and
+sends a purge, and the model checks that a replay of a packet held before a
+key write is always dropped as stale, so that it never changes E or the held
+count of the session installed after it. To stay within five minutes the
+fence is raised only while a replay is in flight and the lane's queue is
+empty, and no packet arrives while it waits. That leaves out packets held
+under the fence, which act like packets held just before it, since the fence
+stops only launches. Ages are left
 free, so a slot may reach the hold limit at any time, which also covers the
 low-slots trigger. The model checks that every slot in flight is named by
 exactly one replay or answer, that a packet is in exactly one place and
@@ -1018,11 +1025,11 @@ stall with a result register loaded, and a packet right after a key write.
 ========================  ============================  ==========  =======
 Model                     States                        Time        Result
 ========================  ============================  ==========  =======
-lns_messages              4,443,940                     96 s        no error
-lns_pipeline              9,637,136                     71 s        no error
+lns_messages              4,979,542                     165 s       no error
+lns_pipeline              9,637,136                     89 s        no error
 ========================  ============================  ==========  =======
 
-The figures are from ``make model`` at commit 59f8faa, with four threads.
+The figures are from ``make model`` at commit 31ad8e0, with four threads.
 
 Writing the models settled these rules, which the RTL follows:
 

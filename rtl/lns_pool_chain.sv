@@ -1,11 +1,12 @@
 // Query chain of one pool bank. Queries wait in a short queue, one a
-// session, and are dropped only when it is full. The head query is compared
-// with all 64 tags in the cycle it is taken, and a miss takes the next query
-// in the following cycle. A hit launches its slot as a replay while Ns + 1 is
-// compared, so a run of held packets leaves one every two cycles until a
-// miss. A launch waits while the bank denies it, and a run whose way is
-// fenced for a key write ends at once. In the cycle after a purge the
-// comparators find the fenced way's entries for the bank instead.
+// session, and are dropped only when it is full. The chain takes the head
+// query, compares it with all 64 tags in the next cycle and picks the lowest
+// matching slot in the one after, so a miss costs three cycles. A hit
+// launches its slot as a replay while Ns + 1 is compared, so a run of held
+// packets leaves one every two cycles until a miss. A launch waits while the
+// bank denies it, and a run whose way is fenced for a key write ends at once.
+// In the cycle after a purge the comparators find the fenced way's entries
+// for the bank instead.
 module lns_pool_chain
   import lns_pkg::*;
 (
@@ -55,6 +56,7 @@ module lns_pool_chain
 
   typedef enum logic [1:0] {
     CHAIN_IDLE,
+    CHAIN_COMPARE,
     CHAIN_SELECT,
     CHAIN_LAUNCH
   } chain_state_t;
@@ -101,7 +103,7 @@ module lns_pool_chain
     .head_ns(head_ns)
   );
 
-  assign start = ((state == CHAIN_IDLE) | ((state == CHAIN_SELECT) & !hit)) & head_valid & !purging;
+  assign start = (state == CHAIN_IDLE) & head_valid & !purging;
 
   // state
   always_ff @(posedge clk) begin
@@ -110,14 +112,19 @@ module lns_pool_chain
     end else begin
       case (state)
         CHAIN_IDLE: begin
-          if (head_valid) begin
+          if (start) begin
+            state <= CHAIN_COMPARE;
+          end
+        end
+        CHAIN_COMPARE: begin
+          if (!purging) begin
             state <= CHAIN_SELECT;
           end
         end
         CHAIN_SELECT: begin
           if (hit) begin
             state <= CHAIN_LAUNCH;
-          end else if (!head_valid) begin
+          end else begin
             state <= CHAIN_IDLE;
           end
         end
@@ -160,15 +167,14 @@ module lns_pool_chain
     search_ns <= start ? head_ns : search_ns + NS_BITS'(1);
   end
 
-  // A taken query is compared straight from the queue head. The compare for
-  // Ns + 1 runs beside the launch of Ns, and again in every cycle that the
-  // launch waits. The slot being launched holds Ns, so it cannot match. A
-  // purge takes the way compare for one cycle, while the fence holds every
-  // launch, and the chain compares again in the next.
-  assign compare = start | ((state == CHAIN_LAUNCH) & !purging);
-  assign compare_key = (state == CHAIN_LAUNCH) ? key : head_key;
+  // The compare for Ns + 1 runs beside the launch of Ns, and again in every
+  // cycle that the launch waits. The slot being launched holds Ns, so it
+  // cannot match. A purge takes the way compare for one cycle, while the
+  // fence holds every launch, and the chain compares again in the next.
+  assign compare = ((state == CHAIN_COMPARE) | (state == CHAIN_LAUNCH)) & !purging;
+  assign compare_key = key;
   assign compare_way = purging ? fence_key : compare_key[KEY_WIDTH-1:GEN_BITS];
-  assign compare_ns = (state == CHAIN_LAUNCH) ? search_ns : head_ns;
+  assign compare_ns = search_ns;
 
   always_comb begin
     for (int i = 0; i < POOL_SLOTS; i++) begin
@@ -190,11 +196,10 @@ module lns_pool_chain
     end
   end
 
-  // The scanner launches nothing while the chain is busy, but it may launch
-  // in the cycle that an idle chain compares a query, and a purge may mark a
-  // slot at any time, so the pick masks both flags again.
+  // The scanner launches nothing while the chain is busy, so a registered
+  // match still holds unless a purge has marked its slot since.
   lns_pool_pick u_pick (
-    .request(match & ~in_flight & ~purged),
+    .request(match & ~purged),
     .grant(grant),
     .index(index),
     .found(hit)
