@@ -107,6 +107,9 @@ module lns_slice_tb;
   bit           burst_recording;
   int           burst_latency [$];
   longint       burst_sent [$];
+  bit           result_recording;
+  int           recorded_kind [LANES][$];
+  logic [63:0]  recorded_verdict [LANES][$];
   bit           swept;
   bit           cleared;
 
@@ -227,6 +230,10 @@ module lns_slice_tb;
     end
     d = decided[lane].pop_front();
     taken_count[lane]++;
+    if (result_recording && !d.replay) begin
+      recorded_kind[lane].push_back(int'(res_kind));
+      recorded_verdict[lane].push_back(res_verdict);
+    end
     // the output register presented the message at the edge before the one that takes it
     if (now - 1 - d.sent > latency_max && measuring) begin
       latency_max = int'(now - 1 - d.sent);
@@ -1025,6 +1032,8 @@ module lns_slice_tb;
     end
     wait_quiet(10000);
     drain_and_check("registers");
+    test_key_row();
+    test_fit_limit();
 
     // a second reset, with a table read sent during the sweep
     reset_slice(0);
@@ -1213,6 +1222,186 @@ module lns_slice_tb;
              outcome(errors_before));
   endtask
 
+  // A key write merges its word into the bucket's hash row and writes the
+  // whole row back, so it also rewrites the other three keys of the bucket.
+  // We check every bit of the row with all ones and then zero, then install
+  // four sessions, way 2 first with bit 5 of its key set.
+  task automatic test_key_row();
+    logic [31:0] row [4];
+    logic [15:0] subscriber [4];
+    logic [63:0] context_value;
+    int order [4];
+    int errors_before;
+    int bucket;
+    bit usable;
+    errors_before = errors;
+    order = '{2, 0, 1, 3};
+    result_recording = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      usable = 0;
+      while (!usable) begin
+        bucket = $urandom_range(255);
+        usable = 1;
+        foreach (keys[lane][i]) begin
+          usable = usable && key_bucket(keys[lane][i]) != bucket;
+        end
+      end
+
+      // ones, then zero
+      foreach (order[i]) begin
+        rbus_write_word(local_address(lane, TBL_KEY, bucket, order[i], 0), 32'hFFFF_FFFF);
+      end
+      for (int way = 0; way < 4; way++) begin
+        rbus_expect(local_address(lane, TBL_KEY, bucket, way, 0), 32'hFFFF_FFFF, "key row of ones");
+      end
+      foreach (order[i]) begin
+        rbus_write_word(local_address(lane, TBL_KEY, bucket, order[i], 0), 32'd0);
+      end
+      for (int way = 0; way < 4; way++) begin
+        rbus_expect(local_address(lane, TBL_KEY, bucket, way, 0), 32'd0, "key row of zeros");
+      end
+
+      // four sessions of the bucket
+      for (int way = 0; way < 4; way++) begin
+        usable = 0;
+        while (!usable) begin
+          row[way] = bucket_key(lane, bucket);
+          usable = way != 2 || row[way][5];
+          for (int other = 0; other < way; other++) begin
+            usable = usable && row[way] != row[other];
+          end
+        end
+      end
+      foreach (order[i]) begin
+        int way;
+        way = order[i];
+        generation_count++;
+        subscriber[way] = 16'($urandom);
+        context_value = make_context(16'd0, 0, 6'(generation_count), 0, subscriber[way], 16'($urandom));
+        for (int word = 0; word < 4; word++) begin
+          rbus_write_word(local_address(lane, TBL_COUNTER, bucket, way, word), 32'd0);
+        end
+        rbus_write_word(local_address(lane, TBL_CONTEXT, bucket, way, 0), context_value[31:0]);
+        rbus_write_word(local_address(lane, TBL_CONTEXT, bucket, way, 1), context_value[63:32]);
+        rbus_write_word(local_address(lane, TBL_KEY, bucket, way, 0), row[way]);
+        rbus_expect(local_address(lane, TBL_KEY, bucket, 2, 0), row[2],
+                    $sformatf("way 2 key after the key write to way %0d", way));
+      end
+      for (int way = 0; way < 4; way++) begin
+        rbus_expect(local_address(lane, TBL_KEY, bucket, way, 0), row[way], "key row of four sessions");
+      end
+
+      // one lookup in each way
+      recorded_kind[lane].delete();
+      recorded_verdict[lane].delete();
+      for (int way = 0; way < 4; way++) begin
+        send_packet(lane, row[way], traffic::data_fields(row[way], 16'($urandom), 0), 16'($urandom));
+      end
+      wait_quiet(2000);
+      for (int way = 0; way < 4; way++) begin
+        if (!recorded_as(lane, way, ACT_DELIVER, RSN_NONE) || recorded_verdict[lane][way][53:38] != subscriber[way]) begin
+          fail($sformatf("key row: lane %0d way %0d key %08h in bucket %0d gave %s, expected a delivery for subscriber %04h",
+                         lane, way, row[way], bucket, recorded_text(lane, way), subscriber[way]));
+        end
+      end
+
+      // removal of the other three
+      for (int i = 1; i < 4; i++) begin
+        rbus_write_word(local_address(lane, TBL_KEY, bucket, order[i], 0), 32'd0);
+      end
+      rbus_expect(local_address(lane, TBL_KEY, bucket, 2, 0), row[2], "way 2 key after the other three were removed");
+      recorded_kind[lane].delete();
+      recorded_verdict[lane].delete();
+      send_packet(lane, row[2], traffic::data_fields(row[2], 16'($urandom), 0), 16'($urandom));
+      send_packet(lane, row[0], traffic::data_fields(row[0], 16'($urandom), 0), 16'($urandom));
+      wait_quiet(2000);
+      if (!recorded_as(lane, 0, ACT_DELIVER, RSN_NONE)) begin
+        fail($sformatf("key row: lane %0d way 2 key %08h gave %s after the other three were removed, expected a delivery",
+                       lane, row[2], recorded_text(lane, 0)));
+      end
+      if (!recorded_as(lane, 1, ACT_DROP, RSN_NO_SESSION)) begin
+        fail($sformatf("key row: lane %0d removed key %08h gave %s, expected reason 1", lane, row[0], recorded_text(lane, 1)));
+      end
+      rbus_write_word(local_address(lane, TBL_KEY, bucket, 2, 0), 32'd0);
+    end
+    result_recording = 0;
+    $display("CASE key row %s: all ones and then zero in the four ways of a bucket of each lane, then four sessions installed way 2 first with bit 5 of its key set, the keys read back after each key write and each found by lookup, way 2 still found after the other three were removed",
+             outcome(errors_before));
+  endtask
+
+  // Inner offsets of 16 and 17 in each lane, with and without L and the
+  // address and control field, with a full and a compressed protocol. The
+  // packets carry no S bit, so every one gets a result.
+  task automatic test_fit_limit();
+    logic [15:0] protocols [3];
+    header_fields_t f;
+    decoded_t decoded;
+    int offsets [$];
+    int actions [$];
+    int reasons [$];
+    int errors_before;
+    errors_before = errors;
+    protocols = '{16'h0021, 16'h0057, 16'hC021};
+    result_recording = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      recorded_kind[lane].delete();
+      recorded_verdict[lane].delete();
+      offsets.delete();
+      actions.delete();
+      reasons.delete();
+      for (int form = 0; form < 8; form++) begin
+        foreach (protocols[p]) begin
+          for (int offset = 16; offset <= 17; offset++) begin
+            f = default_fields(keys[lane][0]);
+            f.l = form[0];
+            f.address_control = form[1];
+            f.protocol_compressed = form[2];
+            f.protocol = protocols[p];
+            f.o = 1;
+            f.offset_size = 16'd0;
+            decoded = decode(build_header(f));
+            f.offset_size = 16'(offset - decoded.inner_offset);
+            send_packet(lane, keys[lane][0], f, peers[lane][0]);
+            offsets.push_back(offset);
+            if (offset > 16) begin
+              actions.push_back(ACT_CONTROL);
+              reasons.push_back(RSN_NO_FIT);
+            end else if (protocols[p] == 16'hC021) begin
+              actions.push_back(ACT_CONTROL);
+              reasons.push_back(RSN_CONTROL_PROTOCOL);
+            end else begin
+              actions.push_back(ACT_DELIVER);
+              reasons.push_back(RSN_NONE);
+            end
+          end
+        end
+      end
+      wait_quiet(4000);
+      foreach (offsets[i]) begin
+        if (!recorded_as(lane, i, actions[i], reasons[i])) begin
+          fail($sformatf("fit limit: lane %0d packet %0d at inner offset %0d: %s, expected action %0d reason %0d", lane, i,
+                         offsets[i], recorded_text(lane, i), actions[i], reasons[i]));
+        end
+      end
+    end
+    result_recording = 0;
+    $display("CASE fit limit %s: inner offsets of 16 and 17 in each lane, with and without L and the address and control field, full and compressed protocols, IPv4, IPv6 and LCP, delivered or reason 8 at 16 and reason 9 at 17",
+             outcome(errors_before));
+  endtask
+
+  // a recorded message of a lane is a result with this action and reason
+  function automatic bit recorded_as(int lane, int index, int action, int reason);
+    return index < recorded_kind[lane].size() && recorded_kind[lane][index] == MSG_RESULT &&
+           int'(recorded_verdict[lane][index][1:0]) == action && int'(recorded_verdict[lane][index][5:2]) == reason;
+  endfunction
+
+  function automatic string recorded_text(int lane, int index);
+    if (index >= recorded_kind[lane].size()) begin
+      return "no message";
+    end
+    return $sformatf("kind %0d %s", recorded_kind[lane][index], verdict_text(recorded_verdict[lane][index]));
+  endfunction
+
   task automatic test_sequence();
     reset_slice(0);
     rbus_write_word(S_HOLD_WINDOW, 32'd6);
@@ -1272,6 +1461,7 @@ module lns_slice_tb;
     latency_max = 0;
     measuring = 0;
     burst_recording = 0;
+    result_recording = 0;
     purge_due = 0;
     purge_bounded = 0;
     key_write_busy = 0;
