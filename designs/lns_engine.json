@@ -75,7 +75,10 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_min",
-      "+test=reset_phase"
+      "+test=reset_phase",
+      "+test=reorder",
+      "+test=busy_bank",
+      "+test=reinstall"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,7 +38,8 @@
       "+test=workload",
       "+test=stalls +seed=3",
       "+test=registers",
-      "+test=sequence"
+      "+test=sequence",
+      "+test=burst"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3164,6 +3164,210 @@ module lns_engine_tb;
     settle_and_check("reset_phase");
   endtask
 
+  // Queries of four sessions of a slice wait together. In every slice, run
+  // holds E + 1 to E + 30 in lane 0 and three sessions of lane 1 hold E + 1
+  // each. The three deliveries of E follow the first replay of the run, so
+  // the query queue holds the run's own query and theirs while the chain is
+  // still launching the run, and each must then find its E + 1.
+  task automatic queued_behind_run();
+    session_c run [SLICES];
+    session_c queued [SLICES][3];
+    logic [15:0] first [SLICES];
+    int errors_before;
+    int waited;
+    int most;
+    bit seen;
+    errors_before = bench_errors + sb.errors;
+    check_pool_free("before the queued sessions");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      new_session(run[slice], 2 * slice, -1, $urandom_range(3), 1, 0, slice);
+      run[slice].tracing = 1;
+      first[slice] = run[slice].next_ns;
+      for (int n = 1; n <= 30; n++) begin
+        send_ns(run[slice], first[slice] + 16'(n));
+      end
+      for (int k = 0; k < 3; k++) begin
+        new_session(queued[slice][k], 2 * slice + 1, -1, $urandom_range(3), 1, 0, slice);
+        queued[slice][k].tracing = 1;
+        send_ns(queued[slice][k], queued[slice][k].next_ns + 16'd1);
+      end
+    end
+    wait_quiet(60);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      reg_expect(A_POOL_FREE + 24'(slice), 32'd31, $sformatf("33 held in bank %0d", slice));
+    end
+
+    // E of every run at once
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send_ns(run[slice], first[slice]);
+    end
+
+    // the run's query is queued with its first replay
+    waited = 0;
+    seen = 0;
+    while (!seen && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+      seen = 1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        seen = seen && run[slice].trace.size() >= 2;
+      end
+    end
+    if (!seen) begin
+      fail("setup: a run did not start");
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int k = 0; k < 3; k++) begin
+        send_ns(queued[slice][k], queued[slice][k].next_ns);
+      end
+    end
+
+    // The three deliveries must leave while the chain still launches the
+    // run. A replay reaches egress about 20 cycles after its launch, so the
+    // run must have at most 20 of its 31 results out.
+    waited = 0;
+    seen = 0;
+    while (!seen && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+      seen = 1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int k = 0; k < 3; k++) begin
+          seen = seen && queued[slice][k].trace.size() >= 1;
+        end
+      end
+    end
+    most = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (run[slice].trace.size() > most) begin
+        most = run[slice].trace.size();
+      end
+    end
+    $display("busy_bank: the three deliveries of E left with at most %0d of 31 run results out", most);
+    if (!seen || most > 20) begin
+      fail($sformatf("setup: the deliveries of E left with %0d of 31 run results out", most));
+    end
+
+    wait_quiet(100);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_trace(run[slice], {$sformatf("%0d", first[slice]), ns_list(int'(first[slice]) + 1, int'(first[slice]) + 30, "R")},
+                   $sformatf("run of bank %0d", slice));
+      for (int k = 0; k < 3; k++) begin
+        expect_trace(queued[slice][k], $sformatf("%0d %0dR", queued[slice][k].next_ns, queued[slice][k].next_ns + 16'd1),
+                     $sformatf("session %0d queued behind the run of bank %0d", k, slice));
+      end
+    end
+    check_pool_free("after the queued sessions");
+    $display("CASE Q %s: in every bank three sessions queued their queries behind a run of 30, each E + 1 left at once",
+             outcome(errors_before));
+  endtask
+
+  // A slot chosen by a force walk is freed and held again before the launch.
+  // In every slice, x has E lost and E + 1 to E + 30 held in slots 0 to 29,
+  // then E + 40 arrives beyond the window and forces. E follows at once, so
+  // the chain launches the run while the walk reads it, and 32 holds of y in
+  // the other lane take the slots as the run frees them. A walk that chose a
+  // slot of the run must end without a launch, and one that chose E + 40
+  // forces it. The delay before each round moves the slot where the walk
+  // begins.
+  task automatic refilled_walk();
+    session_c x [SLICES];
+    session_c y [SLICES];
+    logic [15:0] x_start [SLICES];
+    logic [15:0] y_start [SLICES];
+    int errors_before;
+    int without_launch [SLICES];
+    int errors_now;
+    int total;
+    errors_before = bench_errors + sb.errors;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      new_session(x[slice], 2 * slice, -1, $urandom_range(3), 1, 0, slice);
+      new_session(y[slice], 2 * slice + 1, -1, $urandom_range(3), 1, 0, slice);
+      x[slice].tracing = 1;
+      y[slice].tracing = 1;
+      without_launch[slice] = 0;
+    end
+    for (int round = 0; round < 8; round++) begin
+      check_pool_free($sformatf("before round %0d of the refilled walks", round));
+      for (int slice = 0; slice < SLICES; slice++) begin
+        x_start[slice] = x[slice].next_ns;
+        y_start[slice] = y[slice].next_ns;
+        x[slice].trace.delete();
+        y[slice].trace.delete();
+        for (int n = 1; n <= 30; n++) begin
+          send_ns(x[slice], x_start[slice] + 16'(n));
+        end
+      end
+      wait_quiet(60);
+      wait_cycles(round * 9);
+
+      // the force, then E at once
+      for (int slice = 0; slice < SLICES; slice++) begin
+        send_ns(x[slice], x_start[slice] + 16'd40);
+        send_ns(x[slice], x_start[slice]);
+      end
+      // The holds of y start as the run begins to free its slots. Sent
+      // earlier, most of them would take the free slots above 30 instead.
+      wait_cycles(30);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int n = 1; n <= 32; n++) begin
+          send_ns(y[slice], y_start[slice] + 16'(n));
+        end
+      end
+      wait_quiet(100);
+
+      // the gap of x and E of y
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int n = 31; n < 40; n++) begin
+          send_ns(x[slice], x_start[slice] + 16'(n));
+        end
+        send_ns(y[slice], y_start[slice]);
+      end
+      wait_quiet(100);
+
+      for (int slice = 0; slice < SLICES; slice++) begin
+        string run;
+        run = {$sformatf("%0d", x_start[slice]), ns_list(int'(x_start[slice]) + 1, int'(x_start[slice]) + 30, "R")};
+        if (x[slice].trace.size() > 31 && x[slice].trace[31] == $sformatf("%0dRF", x_start[slice] + 16'd40)) begin
+          expect_trace(x[slice], {run, $sformatf(" %0dRF", x_start[slice] + 16'd40),
+                                  ns_list(int'(x_start[slice]) + 31, int'(x_start[slice]) + 39, ":D2")},
+                       $sformatf("walk of bank %0d forced E + 40, round %0d", slice, round));
+        end else begin
+          errors_now = bench_errors;
+          expect_trace(x[slice], {run, ns_list(int'(x_start[slice]) + 31, int'(x_start[slice]) + 39, ""),
+                                  $sformatf(" %0dR", x_start[slice] + 16'd40)},
+                       $sformatf("walk of bank %0d ended without a launch, round %0d", slice, round));
+          if (bench_errors == errors_now) begin
+            without_launch[slice]++;
+          end
+        end
+        expect_trace(y[slice], {$sformatf("%0d", y_start[slice]), ns_list(int'(y_start[slice]) + 1, int'(y_start[slice]) + 32, "R")},
+                     $sformatf("y held into the slots of bank %0d, round %0d", slice, round));
+        x[slice].next_ns = x_start[slice] + 16'd41;
+        y[slice].next_ns = y_start[slice] + 16'd33;
+      end
+    end
+    $display("busy_bank: walks that ended without a launch, by bank: %0d %0d %0d %0d of 8",
+             without_launch[0], without_launch[1], without_launch[2], without_launch[3]);
+    total = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      total = total + without_launch[slice];
+      if (without_launch[slice] == 0) begin
+        fail($sformatf("setup: no walk of bank %0d ended without a launch after the run took its chosen slot", slice));
+      end
+    end
+    check_pool_free("after the refilled walks");
+    $display("CASE W %s: in every bank eight force walks beside a run whose freed slots another session held, %0d of 32 ended without a launch, none replayed that session's packets",
+             outcome(errors_before), total);
+  endtask
+
+  task automatic test_busy_bank();
+    start(4'd15, 7'd0, 16'hFFFF);
+    queued_behind_run();
+    refilled_walk();
+    settle_and_check("busy_bank");
+  endtask
+
   // main
   initial begin
     sb = new();
@@ -3216,6 +3420,7 @@ module lns_engine_tb;
       "sequence": test_sequence();
       "reorder": test_reorder();
       "pool": test_pool();
+      "busy_bank": test_busy_bank();
       "registers": test_registers();
       "reinstall": test_reinstall();
       "malformed": test_malformed();
