@@ -79,6 +79,8 @@ $(SLICE_BUILD)/groute.rpt: $(SLICE_BUILD)/place.odb
 # the database of the one before and saves its own.
 SLICE_STAGE_ENV = BLOCK_SETTINGS=$(FLOW_DIR)/lns_slice/settings.tcl
 
+$(SLICE_BUILD)/route.odb: SLICE_STAGE_ENV += PNR_SETTINGS="$(PNR_SETTINGS)"
+
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb
 	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/common/cts.tcl,cts,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),$(SLICE_STAGE_ENV) CTS_ARGS="$(PNR_CTS_ARGS_SLICE)")
 

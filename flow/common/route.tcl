@@ -37,21 +37,39 @@ report_worst_slack -min
 # repair on the global routes
 # Each setup pass is legalized and routed again before the next one reads
 # the slacks, as long as a pass gains.
+# A pass that loses ground to the router's new detours is taken back where
+# the tools' settings define repair_trial_begin and repair_trial_end, the
+# first pass too: one kept at the slice of 4a26bb3 took it from -271.9 ps to
+# -304.5 ps and the next to -481.5 ps. The settings also give setup repair
+# more room, as at the top.
 repair_design
-set worst -1e9
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}
+if {[info commands repair_trial_begin] eq ""} {
+  proc repair_trial_begin {} {}
+  proc repair_trial_end {keep} {}
+}
+estimate_parasitics -global_routing
+set worst [sta::worst_slack -max]
 for {set pass 1} {$pass <= 3} {incr pass} {
+  repair_trial_begin
   global_route -start_incremental -allow_congestion
   repair_timing -setup -setup_margin $setup_margin
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   set slack [sta::worst_slack -max]
-  puts [format "timing: global route, setup pass %d, worst slack %.1f ps" $pass $slack]
-  if {$slack >= 0 || $slack < $worst + 1.0} {
+  set gained [expr {$slack >= $worst + 1.0}]
+  repair_trial_end $gained
+  puts [format "timing: global route, setup pass %d, worst slack %.1f ps%s" $pass $slack \
+    [expr {$gained ? "" : ", taken back"}]]
+  if {!$gained || $slack >= 0} {
     break
   }
   set worst $slack
 }
+estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
