@@ -76,9 +76,7 @@
       "+test=reset_reg",
       "+test=reset_min",
       "+test=reset_phase",
-      "+test=reorder",
-      "+test=busy_bank",
-      "+test=reinstall"
+      "+test=pool_faults"
     ]
   },
   "spec": "doc/spec.rst",

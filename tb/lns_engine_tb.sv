@@ -776,6 +776,19 @@ module lns_engine_tb;
   endfunction
 
   // resets
+  // channel knobs and reset counts as a run starts, for runs that follow
+  // one another
+  task automatic channel_defaults();
+    core_edges = 0;
+    for (int c = 0; c < 4; c++) begin
+      gap_percent[c] = 0;
+      change_percent[c] = 0;
+      offer_rate[c] = 0;
+      ready_percent[c] = 100;
+      egress_stall[c] = 0;
+    end
+  endtask
+
   task automatic power_on();
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -3423,6 +3436,13 @@ module lns_engine_tb;
       "busy_bank": test_busy_bank();
       "registers": test_registers();
       "reinstall": test_reinstall();
+      "pool_faults": begin
+        test_reinstall();
+        channel_defaults();
+        test_busy_bank();
+        channel_defaults();
+        test_reorder();
+      end
       "malformed": test_malformed();
       "backpressure": test_backpressure();
       "reset_core": test_reset_core();
