@@ -4,7 +4,8 @@ LNS session engine: design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show. Findings R1 to R14 come from that
-review, and S1 to S5 from a second review of the plan. The specification
+review, and S1 to S5 from a second review of the plan. B1 to B5 were found
+in the built design by directed runs after its first sign-off. The specification
 and the interface specification hold the plan as fixed, and no requirement
 was eased.
 
@@ -234,3 +235,62 @@ tests.
        computed with the full 16-bit offset size.
      - ``lns_engine_tb`` malformed, ``lns_slice_tb`` workload
      - yes, passes (CASE 5 in malformed)
+   * - B1
+     - Sixteen sequenced sessions that swap neighbouring packets at the line
+       rate. Every delivery of a run of replays queried an Ns that the chain
+       had already launched, and each miss took the chain three cycles, so
+       the four-entry query queue overflowed. Dropped queries left due
+       packets to aging, the banks filled, and 4,403 of 6,000 and 7,502 of
+       8,800 packets left with reason 3.
+     - serious
+     - The query queue holds one query a session, a newer one replacing the
+       older's Ns, and the chain compares the head query in the cycle it
+       takes it, so a miss costs one cycle (specification, sequencing rule 2).
+     - ``lns_engine_tb`` reorder (in pool_faults)
+     - yes, passes (fails on the RTL of f4c36c1)
+   * - B2
+     - A packet of a removed session stays held while aging is stopped, and
+       64 installs in its way bring the generation round. The packet is then
+       forced and delivered under the last session, whose E moves on.
+     - serious
+     - Key writes are fenced. The bank launches no replay until the lane's
+       purge has come, the write goes once no replay is in flight, and the
+       purge marks the way's held entries, which leave with reason 6
+       (specification, sequencing rule 6).
+     - ``lns_engine_tb`` reinstall (in pool_faults), ``lns_slice_tb``
+       sequence, message model
+     - yes, passes (reinstall fails on the RTL of f4c36c1)
+   * - B3
+     - Port budgets counted from the engine's own mean clock arrival, about
+       126 ps before the neighbours' 650 ps trees. Inputs then had that much
+       less setup room than timed, and outputs needed that much more hold.
+     - moderate
+     - Open. With the difference on the input -max and output -min delays
+       the routed top read -398.2 ps from ``egr*_ready`` and hold -176.7 ps
+       at the egress outputs, because the input -min delay stays at zero.
+       The egress port registers need their clock moved later, so the
+       constraints still count from the engine's own mean.
+     - sign-off ``slack`` and the CI gate at the top
+     - no, listed in signoff/pending (runs/pool_fence.rst)
+   * - B4
+     - The four-state run was not part of ``make signoff`` and began its
+       checks 300 cycles after the resets, after the sweep.
+     - moderate
+     - ``make signoff`` runs it, and it checks ``ing*_ready``,
+       ``egr*_valid`` and ``reg_ack`` from the fifth clock edge after each
+       reset through the reset and the sweep.
+     - ``lns_xcheck_tb``
+     - yes, passes (fails at edge 5 on a copy with ``ing0_ready`` left out
+       of the reset)
+   * - B5
+     - Two to four descriptors to an idle lane in consecutive cycles wait in
+       the lane's queue, and the third and fourth answer 11 and 12 cycles
+       after the slice's port took them, against 10.
+     - moderate
+     - None in the design. The top's four credits a lane cover the credit's
+       round trip, and fewer would leave the lane waiting between
+       descriptors (by reasoning, not measured). The figure is listed as a
+       miss.
+     - ``lns_slice_tb`` burst
+     - measured, 12 cycles (a listed miss)
+

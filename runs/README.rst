@@ -440,3 +440,57 @@ one whose RTL and scripts the run used.
      - 0
      - 26,287 um2 of cells
      - ``top_closure.rst``
+   * - pool RTL, top synthesis on the way to the size limit
+     - lns_engine
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 121,302 to 103,662 cells (limit 105,000)
+     - ``pool_fence.rst``
+
+   * - top with the neighbours' port budgets (c1c0987, slice of 4a26bb3)
+     - lns_engine
+     - route, extracted (stopped before the eco stage)
+     - -398.2 (egr3_ready)
+     - -1,891,609
+     - -176.7 fast (egress outputs)
+     - -
+     - -
+     - 188,075 cells, 76.98% utilization
+     - ``pool_fence.rst``
+
+   * - slice of the pool RTL (4a26bb3)
+     - lns_slice
+     - GDS, sign-off FAIL (slack, electrical)
+     - -70.4 routed, -66.0 sign-off
+     - -3,162 routed
+     - +7.9 fast
+     - 6,206 before repair
+     - 0
+     - 64.0% routed
+     - ``pool_fence.rst``
+
+   * - slice route, losing repair passes taken back (4dbdec5)
+     - lns_slice
+     - GDS, sign-off FAIL (slack, electrical, record; 26 pass)
+     - -37.1 gate, -40.8 sign-off
+     - -665 sign-off
+     - +8.0 fast
+     - -
+     - 0
+     - 62.07% placed, 64.47% routed
+     - ``pool_fence.rst``
+
+   * - top of the pool RTL (8b75a32, slice of 4dbdec5)
+     - lns_engine
+     - eco stage, GDS; no sign-off run
+     - -23.6 eco and gate
+     - -799
+     - +6.6 fast
+     - -
+     - 0
+     - 172,224 cells, 76.69% utilization
+     - ``pool_fence.rst``
