@@ -897,9 +897,9 @@ module lns_slice_tb;
       end
     end
     for (int k = 0; k < 4; k++) begin
-      $display("FIGURE burst latency position %0d: %0d cycles", k + 1, worst[k]);
+      $display("FIGURE burst_latency_position_%0d_cycles %0d", k + 1, worst[k]);
     end
-    $display("FIGURE burst latency worst: %0d cycles", overall);
+    $display("FIGURE burst_latency_worst_cycles %0d", overall);
     if (overall > 10) begin
       $display("LIMIT lane latency 10 cycles: worst %0d cycles, MISS", overall);
     end else begin
