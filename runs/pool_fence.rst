@@ -2,8 +2,8 @@ Pool queries, key-write fences and port budgets
 ===============================================
 
 This round changed the reorder pool after the signed-off build of f4c36c1:
-queries are kept one a session and a miss costs the chain one cycle, and
-every key write is fenced and purges its way's held entries. It also tried
+queries are kept one a session, and every key write is fenced and purges
+its way's held entries. It also tried
 the port budgets against the neighbours' 650 ps trees, made the four-state
 run a part of ``make signoff``, and measured the lane latency of short
 bursts. Both levels were laid out again from the new RTL.
@@ -198,6 +198,18 @@ The slice's bench run ``burst`` sends one to four descriptors in
 consecutive cycles to an idle lane: 9, 10, 11 and 12 cycles from the
 slice's port to the result. The fourth waits three slots in the lane's
 queue. The figure stands as a miss.
+
+Bench
+-----
+
+The sign-off command takes at most 12 bench runs a level, so the engine's
+runs ``reinstall``, ``busy_bank`` and ``reorder`` go to it as one run,
+``pool_faults``, which does them one after another (23 s). Its figures in
+the sign-off command's sources run of 693d915: bench 16 of 16, lines
+99.02% and branches 98.55% at the top, mutants 29 of 30 and 15 of 20. The
+slice's burst figures are written as ``burst_latency_position_1_cycles``
+to ``_4_cycles`` and ``burst_latency_worst_cycles``, since the command
+reads a figure only as a name and a number.
 
 Mutants
 -------
