@@ -1,5 +1,5 @@
 # Settings of the place-and-route tool that only it knows, sourced by the
-# top's stages. Repair may spend this much area per unit of period, and
+# top's stages and the slice's route stage. Repair may spend this much area per unit of period, and
 # closes every end within reach once the worst stays missed. Buffers of every
 # size serve the long nets.
 set_opt_config -area_per_period 40 -close_reachable 1 -disable_buffer_pruning 1
