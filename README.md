@@ -9,50 +9,49 @@ and four placed copies of the hardened partition `lns_slice` (two lanes each,
 nine SRAMs a lane), with 8 pool SRAMs at the top. The design is described in
 doc/spec.rst and its ports and registers in doc/interface.rst.
 
-![Routed lns_engine after its ECO, at commit f4c36c1 (make pictures-route): four slices around the spine, the pool in its east half, the ends beyond 60 um from the spine closed](doc/images/lns_engine_eco.png)
+![Routed lns_engine after its eco stage, the build of 8b75a32 with the slice of 4dbdec5 (make pictures-route): four slices around the spine, the pool in its east half, the ends beyond 60 um from the spine closed](doc/images/lns_engine_eco.png)
 
-Both levels pass the sign-off command (SIGNOFF PASS). `lns_slice` passes
-on its new floorplan, which gives the gaps under its context macros
-4.32 um, so that its trial global route no longer overflows in the way
-channels; its record is at commit d87e11a. `lns_engine`, placed and routed
-again around the new slice, passes on its build of commit f4c36c1 (setup
-+1.9 ps, hold +9.4 ps); its whole run's figures are in runs/signoff.csv.
-The design is not signed off as a whole yet: the project's own flat timing
-still misses on the egress port paths, and `make signoff` has not run as
-one target (Open, below).
+The reorder pool changed after both levels were signed off. It now keeps
+one query a session, and every key write is fenced so that the packets
+held for a removed session leave with reason 6 and never join a later
+session of its way (doc/spec.rst, sequencing rules 2 and 6). Both levels
+were laid out again from that RTL (commit 8b75a32, the slice's route stage
+of 4dbdec5) and are not signed off. The slice's whole sign-off run fails
+on setup (-40.8 ps), on slew at 12 pins and on its record of figures, and
+passes every other check. The top's routed database reads -23.6 ps on the
+flow's extraction, and the top has had no sign-off run on this build. The last signed-off builds, on
+the RTL before these changes, are those of d87e11a (slice) and f4c36c1
+(top), whose figures stay in runs/signoff.csv. The open items are listed
+below and in signoff/pending.
 
 ## Targets and measured results
 
+Measured figures are from the builds of the current RTL unless the row
+names the signed-off builds of f4c36c1 and 7903af9 (RTL before the pool
+changes). SRAM paths rest on typical-only views and are estimates.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS on its new floorplan (4.32 um gaps), 28 checks, recorded at d87e11a; at 45505b3 on the old floorplan | runs/slice_gaps.rst (7903af9) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS on the build of f4c36c1 around the new slice, 29 checks, 5 h 10 min alone | runs/top_closure.rst (f4c36c1, sixth round) |
-| Core clock, slice | 711.111 ps | +2.7 ps at sign-off, every corner and mode (rst_n); CI gate +2.5 ps with propagated clocks | runs/slice_gaps.rst (7903af9) |
-| Core clock, top | 711.111 ps | +1.9 ps in the whole sign-off of f4c36c1, every mode and corner (egr2_ready); -3.1 ps in the ECO and the CI gate on the flow's extraction (bank 2's SRAM into its near skid buffer, listed in signoff/pending); flat -16.3 ps (TNS -988 ps); +5.7 ps in the whole sign-off of 5e585fb | runs/top_closure.rst (f4c36c1) |
-| Hold | met at the fast corner | slice +4.7 ps at sign-off (gate +6.6 ps); top +9.4 ps in sign-off at f4c36c1, +8.4 ps in the ECO and the gate, flat -4.3 ps (TNS -9.5 ps) | runs/slice_gaps.rst, runs/top_closure.rst (f4c36c1) |
-| Router violations | none | 0 at both levels | runs/slice_gaps.rst, runs/top_closure.rst (f4c36c1) |
-| Global-route overflow | none in macro channels | slice at the trial route: 0 tracks in the way channels, 2 in the gaps under the context macros, 1 over a macro's corner (907 in all, 904 in the band), against capacity less the 25% held back; top at its trial route: 216 tracks, none at the pin edges (214 beside the pool macros, 2 over macros) | runs/slice_gaps.rst (7903af9), runs/top_closure.rst (82a2261) |
-| Placed timing | within 5% of the period | slice +29.1 ps on estimates, -81.5 ps on the trial global route before repair (routed +2.5 ps); top -22.1 ps on global routes (TNS -66 ps) | runs/slice_gaps.rst, runs/top_closure.rst (82a2261) |
-| Cells | about 295,000 instances as placed | 43,772 per slice and 102,904 at the top at synthesis (277,992 in all); 57,025 per slice and 170,538 at the top routed, buffers and tree included (398,638) | runs/first_signoff.rst, runs/top_closure.rst (f4c36c1) |
-| Slice utilization | 62% at first placement | 62.08% (64.18% routed) | runs/slice_gaps.rst (7903af9) |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, slack, electrical and record fail (listed); SIGNOFF PASS at d87e11a on the RTL before | runs/pool_fence.rst (4dbdec5) |
+| Sign-off, top | SIGNOFF PASS | not run on this build; SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/top_closure.rst (f4c36c1) |
+| Core clock, slice | 711.111 ps | -40.8 ps at sign-off, 113 endpoints (lane 0's context SRAM into its sequence distance); gate -37.1 ps | runs/pool_fence.rst (4dbdec5) |
+| Core clock, top | 711.111 ps | -23.6 ps (TNS -0.8 ns) after the eco stage and in the gate; flat -37.1 ps from the slices' own paths; +1.9 ps in the whole sign-off of f4c36c1 | runs/pool_fence.rst (8b75a32) |
+| Hold | met at the fast corner | slice +8.0 ps at sign-off and in the gate; top +6.6 ps in the gate; flat +2.7 ps | runs/pool_fence.rst |
+| Router violations | none | 0 at both levels | runs/pool_fence.rst |
+| Global-route overflow | none in macro channels | trial routes of the floorplans, unchanged: slice 0 tracks in the way channels (907 in all, 904 in the band), top 216, none at the pin edges | runs/slice_gaps.rst (7903af9), runs/top_closure.rst (82a2261) |
+| Placed timing | within 5% of the period | slice +40.1 ps on estimates, -271.9 ps on global routes before repair; top -51.1 ps on global routes (TNS -3.2 ns) | runs/pool_fence.rst |
+| Cells | about 295,000 instances as placed | 43,646 per slice and 103,662 at the top at synthesis (278,246 in all; the top's limit is 105,000); 58,690 per slice and 172,224 at the top routed (406,984) | runs/pool_fence.rst |
+| Slice utilization | 62% at first placement | 62.07% (64.47% routed) | runs/pool_fence.rst (4dbdec5) |
 | Channel between slices | at most 12 um | 11.664 um | runs/trial_placement.rst |
-| Clock insertion | at most 650 ps, skew 120 ps | 603.8 ps, skew 65.8 ps (slow corner, flat, every flop and SRAM); 384.7 ps and 70.6 ps fast | runs/top_closure.rst (f4c36c1, make clock-insertion) |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.71% (VDD) and 0.50% (VSS) on its new floorplan; top 0.98% and 0.94% in the whole sign-off of f4c36c1; both levels add to 1.69% and 1.44% | runs/slice_gaps.rst, runs/top_closure.rst (f4c36c1, make ir-sum on both whole runs) |
-| SLVT share | at most 25% | 18.15% of the routed instances (72,363 of 398,638) | runs/top_closure.rst (f4c36c1, make slvt-share-final) |
-| Scan | every chain shifts | 20 chains pass in the routed netlists | runs/top_closure.rst (f4c36c1, make scan-shift) |
-| Lane rate | 0.5 packets a cycle | 0.500 | bench at 35d5fd4 |
-| Engine rate | 2.38 G packets/s | 5.625 (sustained), 3.327 (random sessions) | bench at 35d5fd4 |
-| Lane latency | at most 10 cycles | 10 | bench at 35d5fd4 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.64% and 99.40% | runs/first_signoff.rst |
-| Mutants | 26 of 30 and 14 of 20 | slice 29 and 20, top 30 and 17 | runs/bench_and_mutants.rst |
-
-The slice's figures come from its signed-off build of commit 7903af9
-(recorded at d87e11a). The top's figures come from its build of commit
-f4c36c1: the floorplan of 82a2261 and the ECO changes of 34dde5b and
-f4c36c1, signed off in a whole run. Commit e5a614a changes the CI gate and the pending list, not
-the layout. A clean checkout of e5a614a rebuilds both levels' routed DEFs
-equal to these builds to the byte. SRAM paths rest on typical-only views
-and are estimates.
+| Clock insertion | at most 650 ps, skew 120 ps | 601.9 ps, skew 78.4 ps (slow corner, flat, every flop and SRAM); 389.9 ps and 75.5 ps fast | runs/pool_fence.rst (make clock-insertion) |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.80% (VDD) and 0.61% (VSS); top not run on this build (0.98% and 0.94% at f4c36c1) | runs/pool_fence.rst |
+| SLVT share | at most 25% | 20.35% of the routed instances (82,801 of 406,984) | runs/pool_fence.rst (make slvt-share-final) |
+| Scan | every chain shifts | 20 chains pass in the routed netlists (11,776 shift cycles) | runs/pool_fence.rst (make scan-shift) |
+| Lane rate | 0.5 packets a cycle | 0.500 | bench, 1278170 |
+| Engine rate | 2.38 G packets/s | 5.625 (sustained), 3.152 (random sessions; the sign-off command's own bench build reads 3.214); 16 sequenced sessions with one packet in ten swapped: 1.31 descriptors a cycle taken of 1.69 offered (1.84 G/s), none lost | bench, 1278170 |
+| Lane latency | at most 10 cycles | 12 for the fourth of four descriptors sent to an idle lane in consecutive cycles (9, 10, 11, 12), a listed miss; 9 in the sustained workload | bench run burst, 1278170 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.02% and 98.55% | sign-off command's sources run, 693d915 (top) and 98d861c (slice, CI replica) |
+| Mutants | 26 of 30 and 14 of 20 | slice 29 and 20 (2 set aside by the command), top 29 and 15; survivors in runs/pool_fence.rst | same runs |
 
 ## Test command
 
@@ -74,9 +73,12 @@ both placed DEFs, the SLVT share, and the sign-off command `signoff` (a
 needed tool) with `--only lock,design,bench,mutants,coverage` at both
 levels.
 `.ci/run` installs what it uses and calls it. On a clean checkout of
-commit e5a614a it took 19 minutes, and every part passed. Its gate read
-setup +2.5 ps and hold +6.6 ps at the slice, and at the top setup -3.1 ps
-(listed in signoff/pending as lns_engine-flow-setup) and hold +8.4 ps.
+commit 98d861c it took 48 minutes, beside other runs on the machine, and
+every part passed. Its gate read setup -37.1 ps (listed in signoff/pending
+as lns_slice-flow-setup) and hold +8.0 ps at the slice, and at the top setup
+-23.6 ps (listed as lns_engine-flow-setup) and hold +6.6 ps, equal to the
+builds named above. The sign-off command's bench at the top, 12 runs, takes
+most of it.
 
 `make signoff` runs the whole sign-off at both levels from the routed GDS,
 then the project's own checks: flat timing of both levels' netlists with
@@ -84,8 +86,10 @@ their parasitics (`make flat-timing`), flat clock insertion and skew
 (`make clock-insertion`), the sum of both levels' static drops
 (`make ir-sum`), a shift through every scan chain of the routed netlists
 (`make scan-shift`), the SLVT share of the routed netlists
-(`make slvt-share-final`) and the floorplan check. It fails at the end if
-any part failed. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF
+(`make slvt-share-final`), the floorplan check and the four-state run
+(`make xcheck`), which checks `ing*_ready`, `egr*_valid` and `reg_ack` from
+the fifth clock edge after each reset through the reset and the memory
+sweep. It fails at the end if any part failed. `make handoff` collects GDS, LEF, Liberty, netlist, SPEF
 and SDC of both levels in build/handoff/.
 
 The tools and which one runs each step are in tools/README.rst. The
@@ -93,60 +97,68 @@ project's own checks are in checks/, with their bad inputs in tests/cases/.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8e3ff60 (egress skid buffer by the bank). A later change needs a reason from a
-report, a review or a failing test, recorded in runs/ or
-doc/design_review.rst.
+The RTL was frozen at commit 8e3ff60 (egress skid buffer by the bank). A
+later change needs a reason from a report, a review or a failing test,
+recorded in runs/ or doc/design_review.rst. The pool changes of 4a26bb3 and
+8b75a32 have theirs in doc/design_review.rst (B1 and B2) and
+runs/pool_fence.rst.
 
 ## Closed
 
-- `lns_slice` passes every check of the sign-off command on its new
-  floorplan (SIGNOFF PASS, 28 checks), with its figures recorded in
-  runs/signoff.csv.
-- The slice's trial global route leaves no overflow in its way channels.
-  It leaves 2 tracks in the gaps under its context macros and 1 over a
-  macro's corner, against capacity less the 25% that routing holds back.
-  The top's trial route leaves none at its pin edges.
+- Sequenced sessions that swap neighbouring packets lose none to a full
+  pool: 6,000 of 6,000 delivered in pairs at 0.95 descriptors a cycle and
+  8,800 of 8,800 at the line rate with one packet in ten swapped (bench run
+  pool_faults; 4,403 and 7,502 left with reason 3 on the RTL of f4c36c1).
+- A packet held for a removed session leaves with reason 6 and never joins
+  a later session of its way, whatever generation that session has (bench
+  run pool_faults, message model).
+- `make signoff` runs the four-state check, which covers the resets and the
+  sweep.
 - Both testbenches pass every run, with a directed case for each finding of
   the design review (doc/design_review.rst), and the four-state run passes.
-  Coverage is 100% of lines and branches at the slice and 99.6% and 99.4%
-  at the top. The mutant bars are met at both levels.
-- The Murphi models pass (`make model`); their scope and the rules they
-  settled are in the specification, section "Models".
-- Both levels route with no router violation, and the GDS of both is built
-  (the top's at f4c36c1).
-- `lns_engine` passes every check of the sign-off command on its build of
-  f4c36c1 (SIGNOFF PASS, 29 checks): setup +1.9 ps, hold +9.4 ps, IR drop
-  0.98% (VDD) and 0.94% (VSS), which add with the slice's to 1.69% and
-  1.44%, within 3% per rail.
-- The handoff views of both levels (`make handoff`) were written for the
-  signed-off builds.
-- Clock insertion (603.8 ps) and skew (65.8 ps) are within their limits,
-  flat over both levels (f4c36c1).
-- The placed top reads -22.1 ps on global routes, within the 5% that the
-  trial floorplan asked for.
+- The Murphi models pass (`make model`, at 31ad8e0); their scope and the
+  rules they settled are in the specification, section "Models".
+- Both levels route with no router violation, and the GDS of both is built.
+- Clock insertion (601.9 ps) and skew (78.4 ps) are within their limits,
+  flat over both levels; the SLVT share is 20.35%; every scan chain
+  shifts.
+- The slice's static drop is 0.80% (VDD) and 0.61% (VSS), within its 1%.
+- The trial floorplans' global routes, the slice's utilization and the
+  channel between slices meet their targets (unchanged by this RTL).
 
 ## Open
 
-- The top's setup margin at sign-off is thin: `egr2_ready` and
-  `egr3_ready` at +1.9 and +2.0 ps, and bank 2's SRAM into its near skid
-  buffer at +2.5 ps. That buffer sits beside the egress skid buffer, 300 um
-  from its SRAMs. The flow reads -3.1 ps there on its own extraction, listed
-  in signoff/pending. A whole run of the top takes about five hours alone
-  (runs/top_closure.rst).
-- Flat timing of both levels misses on the egress port paths: setup
-  -16.3 ps from `egr*_ready` and hold -4.3 ps into the egress outputs
-  (f4c36c1). The flat run counts port budgets from the mean clock arrival
-  over all registers. That mean lies after the one over the top's own
-  registers.
-- The clock trunk reaches the slices' pins at 248.2 to 257.7 ps on the
-  routed top of 82a2261. That is over its 250 ps budget in the specification
-  at three of the four slices. Insertion is 603.8 ps against 650 ps.
-- The slice's setup margin at sign-off is +2.7 ps (rst_n into lane 1's
-  lookup), where the old floorplan had +9.3 ps.
-- The slice's trial global route reads -81.5 ps before repair (the old
-  floorplan read -26.1 ps), outside the 5% that the trial floorplan asked
-  for; its route stage repairs it to +2.5 ps on the extraction.
-- Survivors of the mutant draw that no test can catch are explained in the
-  bench record: slice 22, top 92, 99 and 109 change no output.
+- Neither level is signed off on the current RTL. The slice misses setup
+  by 40.8 ps at sign-off (113 endpoints, lane 0's context SRAM into its
+  sequence distance register) and slew at 12 pins (358.6 ps against
+  320 ps). Its layout came out differently from the signed-off one for a
+  netlist changed only by the purge message and the purged replay; the
+  route stage now keeps only repair passes that gain (-70.4 ps before,
+  -37.1 ps in the gate now).
+- The top reads -23.6 ps after its eco stage (crossbar outputs into slices
+  1 and 3, the near egress buffers of banks 0 and 2, and the fence key from
+  the register master into bank 0's purge marks, -15.9 ps). Its whole
+  sign-off run, about five hours alone, has not been run on this build, so
+  its IR drop, DRC, LVS and electrical checks are not known for it.
+- The port budgets do not yet count the neighbours' 650 ps trees. With the
+  difference in the constraints the routed top read -398.2 ps from
+  `egr*_ready` and hold -176.7 ps at the egress outputs (c1c0987), so the
+  constraints went back to the engine's own mean (ee16208). The egress port
+  registers need their clock moved later, which the flow cannot do yet
+  (runs/pool_fence.rst).
+- Lane latency: the third and fourth of four descriptors sent in
+  consecutive cycles to an idle lane answer 11 and 12 cycles after the
+  slice's port took them, against 10 (bench run burst).
+- In the line-rate case with swaps the engine takes 1.31 descriptors a
+  cycle of the 1.69 offered, because about half the packets pass through
+  the pool after a swap; none is lost.
+- Flat timing misses by the slices' own -37.1 ps at the slow corner; its
+  hold passes (+2.7 ps).
+- The clock trunk reaches the slices' pins at 265.0 to 275.7 ps on the
+  routed top (the flow's own extraction), over its 250 ps budget in the
+  specification; insertion is 601.9 ps against 650 ps.
+- Mutant survivors that no test catches are explained in
+  runs/pool_fence.rst and runs/bench_and_mutants.rst, by reasoning and
+  port logs, not by a finished proof.
 - `make signoff` from a clean checkout has not been run as one target; its
   parts were run one by one on the builds named above.
