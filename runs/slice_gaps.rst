@@ -1,8 +1,8 @@
 The gaps under the slice's context macros
 =========================================
 
-Issue: the trial global route of the slice should show no overflow in its
-macro channels. Each column hangs a context macro 0.96 um (20 M4 tracks)
+The trial global route of the slice should show no overflow in its macro
+channels. Each column hangs a context macro 0.96 um (20 M4 tracks)
 above its counter macro, a gap kept so that the router can leave the
 counter's top pins on M4 (``port_band.rst``). The gap runs across the
 whole column, two macros wide.
@@ -105,7 +105,7 @@ None of these was adopted in this round: the slice's pins move with the
 floorplan (a diff of the two LEFs runs to 4,884 lines, most of them pin
 places), so the top must be placed and routed again around the new slice and
 both levels signed off again, which does not fit beside the top's whole run
-of 5e585fb. The floorplan of the 4.32 um gap is the lead for the next round,
+of 5e585fb. The floorplan of the 4.32 um gap is the starting point of the next round,
 with the pins held where the top expects them.
 
 The same floorplan was then built with every signal pin held at its place
