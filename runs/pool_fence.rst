@@ -180,7 +180,18 @@ The fence key runs from the register master at the north edge to each
 bank's comparators in the cycle after a purge. It is stable from before the
 fence is raised, so a copy of it in each bank would take this path off;
 that is left for the next layout. The top's whole sign-off was not run on
-this build. The own checks on both builds: clock insertion 601.9 ps and skew
+this build; its slack and electrical checks, run on their own (66 minutes):
+
+::
+
+    FAIL  electrical   12 of 13 items passed, 3974 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[3], scan_out[7]
+    FAIL  slack        34 of 36 items passed, 3979 s
+            fail setup/func/SS: -0.026689 ns (at least 0), u_crossbar.gen_output[1].hdr[83]$_DFF_P_/QN to u_slice1/dsc_hdr[83]; 86 of 75482 endpoints miss, by 0.552 ns in all
+            fail min_period/func/SS: -0.037336 ns (at least 0), u_slice0/clk_core; 4 of 4 endpoints miss, by 0.1493 ns in all
+
+The minimum period at the slices' clock pins is the slice's own -37.1 ps
+in its timing view. The own checks on both builds: clock insertion 601.9 ps and skew
 78.4 ps (slow), 389.9 ps and 75.5 ps (fast); SLVT 20.35% of 406,984 routed
 instances; every scan chain shifts; flat timing -37.1 ps at the slow
 corner from the slices' own paths, hold +2.7 ps.

@@ -19,7 +19,10 @@ were laid out again from that RTL (commit 8b75a32, the slice's route stage
 of 4dbdec5) and are not signed off. The slice's whole sign-off run fails
 on setup (-40.8 ps), on slew at 12 pins and on its record of figures, and
 passes every other check. The top's routed database reads -23.6 ps on the
-flow's extraction, and the top has had no sign-off run on this build. The last signed-off builds, on
+flow's extraction. Its sign-off slack and electrical checks, run on their
+own, fail on setup (-26.7 ps, and the slices' own -37.3 ps as a minimum
+period at their clock pins) and on two scan outputs without a port buffer;
+its whole sign-off run has not been made on this build. The last signed-off builds, on
 the RTL before these changes, are those of d87e11a (slice) and f4c36c1
 (top), whose figures stay in runs/signoff.csv. The open items are listed
 below and in signoff/pending.
@@ -33,9 +36,9 @@ changes). SRAM paths rest on typical-only views and are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, slack, electrical and record fail (listed); SIGNOFF PASS at d87e11a on the RTL before | runs/pool_fence.rst (4dbdec5) |
-| Sign-off, top | SIGNOFF PASS | not run on this build; SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/top_closure.rst (f4c36c1) |
+| Sign-off, top | SIGNOFF PASS | only slack and electrical run on this build, both fail (listed); SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/pool_fence.rst, runs/top_closure.rst (f4c36c1) |
 | Core clock, slice | 711.111 ps | -40.8 ps at sign-off, 113 endpoints (lane 0's context SRAM into its sequence distance); gate -37.1 ps | runs/pool_fence.rst (4dbdec5) |
-| Core clock, top | 711.111 ps | -23.6 ps (TNS -0.8 ns) after the eco stage and in the gate; flat -37.1 ps from the slices' own paths; +1.9 ps in the whole sign-off of f4c36c1 | runs/pool_fence.rst (8b75a32) |
+| Core clock, top | 711.111 ps | -26.7 ps at sign-off (86 endpoints, crossbar into slice 1), min period -37.3 ps at the slices' clock pins from the slice's own paths; -23.6 ps after the eco stage and in the gate; flat -37.1 ps; +1.9 ps in the whole sign-off of f4c36c1 | runs/pool_fence.rst (8b75a32) |
 | Hold | met at the fast corner | slice +8.0 ps at sign-off and in the gate; top +6.6 ps in the gate; flat +2.7 ps | runs/pool_fence.rst |
 | Router violations | none | 0 at both levels | runs/pool_fence.rst |
 | Global-route overflow | none in macro channels | trial routes of the floorplans, unchanged: slice 0 tracks in the way channels (907 in all, 904 in the band), top 216, none at the pin edges | runs/slice_gaps.rst (7903af9), runs/top_closure.rst (82a2261) |
@@ -137,9 +140,11 @@ runs/pool_fence.rst.
   -37.1 ps in the gate now).
 - The top reads -23.6 ps after its eco stage (crossbar outputs into slices
   1 and 3, the near egress buffers of banks 0 and 2, and the fence key from
-  the register master into bank 0's purge marks, -15.9 ps). Its whole
-  sign-off run, about five hours alone, has not been run on this build, so
-  its IR drop, DRC, LVS and electrical checks are not known for it.
+  the register master into bank 0's purge marks, -15.9 ps), and -26.7 ps in
+  the sign-off's slack check run on its own. The sign-off's electrical
+  check finds `scan_out[3]` and `scan_out[7]` without a port buffer. Its
+  whole sign-off run, about five hours alone, has not been made on this
+  build, so its IR drop, DRC and LVS are not known for it.
 - The port budgets do not yet count the neighbours' 650 ps trees. With the
   difference in the constraints the routed top read -398.2 ps from
   `egr*_ready` and hold -176.7 ps at the egress outputs (c1c0987), so the
