@@ -251,6 +251,11 @@ The lane's output queue holds four messages. The lane advances a slot only
 while that queue has room, and the slice merges its lanes' queues onto
 ``res_*`` in turn. The header decode and the byte shifter run beside L0 to
 L2 in the slice's port band, and a delay line brings the inner header to L3.
+The PPP header's first four bytes are picked from the vector once for both
+lanes, behind the slice's port register and ahead of the lane queues, and
+travel with the descriptor. Picked from the queue's head, they missed the
+clock by about 19 ps, because the head multiplexer of the whole vector came
+first.
 
 A register access enters L0 in place of a descriptor, with priority over the
 queue head but never in two slots in a row. It passes the same stages, so it

@@ -1,9 +1,10 @@
 // PPP decode of one header vector beside L0 and L1. It holds the L2TP fields
-// found at the port, takes the four bytes at the start of the PPP header from
-// the whole vector in the next cycle together with the four offsets the inner
-// header can have, and picks one of them by the address and control field and
-// the protocol in the cycle after. Control messages and malformed packets take
-// an inner offset of zero.
+// found at the port, takes the four bytes at the start of the PPP header,
+// which the port band picks from the vector before the lane queue, in the
+// next cycle together with the four offsets the inner header can have, and
+// picks one of them by the address and control field and the protocol in the
+// cycle after. Control messages and malformed packets take an inner offset of
+// zero.
 module lns_decode (
   input  logic         clk,
   input  logic         load_fields,
@@ -17,7 +18,7 @@ module lns_decode (
   output logic         sequence_present,
   output logic [15:0]  ns,
   input  logic         load_window,
-  input  logic [511:0] header,
+  input  logic [31:0]  window_in,
   input  logic         load_inner,
   output logic [5:0]   inner_offset,
   output logic         offset_beyond,
@@ -28,9 +29,6 @@ module lns_decode (
 
   logic         plain;
   logic [16:0]  ppp_start;
-
-  logic [7:0]   padded [67];
-  logic [31:0]  window_next;
   logic [31:0]  window;
   logic         address_control;
   logic [7:0]   protocol_first;
@@ -58,24 +56,6 @@ module lns_decode (
     end
   end
 
-  // first bytes of the PPP header, bytes past the vector read zero
-  for (genvar index = 0; index < 67; index++) begin : g_padded
-    if (index < 64) begin : g_vector
-      assign padded[index] = header[511-8*index -: 8];
-    end else begin : g_zero
-      assign padded[index] = 8'd0;
-    end
-  end
-
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      window_next[31-8*index -: 8] = padded[7'(ppp_start[5:0]) + 7'(index)];
-    end
-    if (ppp_start[16:6] != '0) begin
-      window_next = '0;
-    end
-  end
-
   // inner offset for 1 to 4 bytes of address, control and protocol
   for (genvar index = 0; index < 4; index++) begin : g_choice
     assign start_plus[index] = ppp_start + 17'(index + 1);
@@ -91,7 +71,7 @@ module lns_decode (
 
   always_ff @(posedge clk) begin
     if (load_window) begin
-      window <= window_next;
+      window <= window_in;
     end
   end
 

@@ -369,7 +369,7 @@ module lns_lane (
     .sequence_present(decode_sequence),
     .ns(decode_ns),
     .load_window(advance_b & l0_entry),
-    .header(queue_head.header),
+    .window_in(queue_head.ppp_window),
     .load_inner(advance_a & l1_valid & l1_packet),
     .inner_offset(decode_offset),
     .offset_beyond(decode_beyond),

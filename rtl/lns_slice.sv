@@ -73,6 +73,7 @@ module lns_slice #(
   logic                     field_sequence_present;
   logic [15:0]              field_ns;
   logic [16:0]              field_ppp_start;
+  logic [31:0]              field_ppp_window;
   descriptor_t              descriptor;
   logic                     pool_credit_q;
   logic                     rbus_valid_q;
@@ -158,12 +159,13 @@ module lns_slice #(
 
   // L2TP fields, found once for both lanes
   lns_slice_fields u_fields (
-    .first_bytes(dsc_hdr_q[511 -: 128]),
+    .header(dsc_hdr_q),
     .version_ok(field_version_ok),
     .control_message(field_control_message),
     .sequence_present(field_sequence_present),
     .ns(field_ns),
-    .ppp_start(field_ppp_start)
+    .ppp_start(field_ppp_start),
+    .ppp_window(field_ppp_window)
   );
 
   always_comb begin
@@ -176,6 +178,7 @@ module lns_slice #(
     descriptor.sequence_present = field_sequence_present;
     descriptor.ns = field_ns;
     descriptor.ppp_start = field_ppp_start;
+    descriptor.ppp_window = field_ppp_window;
     descriptor.header = dsc_hdr_q;
   end
 

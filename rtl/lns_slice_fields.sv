@@ -1,12 +1,14 @@
-// L2TP fixed fields of a header vector: flags, Ns and where the PPP header
-// starts, counting the full 16-bit offset size
+// L2TP fixed fields of a header vector: flags, Ns, where the PPP header
+// starts, counting the full 16-bit offset size, and the PPP header's first
+// four bytes
 module lns_slice_fields (
-  input  logic [127:0] first_bytes,
+  input  logic [511:0] header,
   output logic         version_ok,
   output logic         control_message,
   output logic         sequence_present,
   output logic [15:0]  ns,
-  output logic [16:0]  ppp_start
+  output logic [16:0]  ppp_start,
+  output logic [31:0]  ppp_window
 );
 
   logic [7:0]  first [16];
@@ -14,9 +16,10 @@ module lns_slice_fields (
   logic        offset_present;
   logic [15:0] offset_size;
   logic [4:0]  fixed_length;
+  logic [7:0]  padded [67];
 
   for (genvar index = 0; index < 16; index++) begin : g_first
-    assign first[index] = first_bytes[127-8*index -: 8];
+    assign first[index] = header[511-8*index -: 8];
   end
 
   assign control_message = first[0][7];
@@ -47,6 +50,24 @@ module lns_slice_fields (
     ppp_start = {12'd0, fixed_length};
     if (offset_present) begin
       ppp_start = {12'd0, fixed_length} + {1'b0, offset_size};
+    end
+  end
+
+  // first bytes of the PPP header, bytes past the vector read zero
+  for (genvar index = 0; index < 67; index++) begin : g_padded
+    if (index < 64) begin : g_vector
+      assign padded[index] = header[511-8*index -: 8];
+    end else begin : g_zero
+      assign padded[index] = 8'd0;
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      ppp_window[31-8*index -: 8] = padded[7'(ppp_start[5:0]) + 7'(index)];
+    end
+    if (ppp_start[16:6] != '0) begin
+      ppp_window = '0;
     end
   end
 

@@ -21,6 +21,7 @@ package lns_slice_pkg;
     logic         sequence_present;
     logic [15:0]  ns;
     logic [16:0]  ppp_start;
+    logic [31:0]  ppp_window;
     logic [511:0] header;
   } descriptor_t;
 
