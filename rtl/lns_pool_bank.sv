@@ -126,6 +126,7 @@ module lns_pool_bank
   // launches
   logic                       tick;
   logic                       chain_fenced;
+  logic [LANE_BITS+BUCKET_BITS+WAY_BITS-1:0] fence_key;
   logic                       purging;
   logic [POOL_SLOTS-1:0]      chain_way_match;
   logic                       chain_busy;
@@ -340,7 +341,7 @@ module lns_pool_bank
     .ns(tag_ns),
     .generation(tag_generation),
     .purging(purging),
-    .fence_key({fence_lane, fence_bucket, fence_way}),
+    .fence_key(fence_key),
     .way_match(chain_way_match),
     .allow(room & !fence & !reread),
     .fenced(chain_fenced),
@@ -389,6 +390,13 @@ module lns_pool_bank
     .launch_generation(scan_generation),
     .launch_ns(scan_ns)
   );
+
+  // The fenced way's key comes from the register master across the spine, so
+  // the chain's comparators take it from a copy here. The key is set with the
+  // fence, and the purge comes many cycles later.
+  always_ff @(posedge clk) begin
+    fence_key <= {fence_lane, fence_bucket, fence_way};
+  end
 
   // Fence. No replay starts while it is up, and a launch decided before it
   // shows in the in-flight flags when it is seen, so the bank is quiet once
