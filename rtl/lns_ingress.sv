@@ -67,9 +67,13 @@ module lns_ingress
   assign port_rst_n = rst_n & enable;
   assign port_load = in_valid & in_ready;
 
+  // The register loads in every cycle that ready is high, a transfer or not,
+  // because the entry it holds then always moves on in that cycle. The gate's
+  // enable is then a flop, and the parser's valid, which arrives late, reaches
+  // only port_valid.
   lns_clock_gate u_port_gate (
     .clk(clk_core),
-    .enable(port_load),
+    .enable(in_ready),
     .test_mode(test_mode),
     .gated_clk(port_clk)
   );
