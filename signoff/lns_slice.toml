@@ -23,10 +23,20 @@ name = "fakeram_256x128"
 name = "fakeram_256x64"
 
 # Both sides of every slice port are registered. The top gets 400 ps of each
-# cycle for its flop and the wire along the spine, and the slice the rest. The
-# same budgets stand in shift, where they are easily met.
+# cycle for its flop and the wire along the spine, and the slice the rest, but
+# for the reset (350 ps) and for the result port's ready and the pool credit
+# (300 ps), which reach the slice pins with time to spare. The top delivers
+# every input but the scan chains at least 50 ps after the slice's mean clock
+# arrival, which it checks through the slice's views. The same budgets stand
+# in shift, where they are easily met.
 [[timing.port]]
-name = ["rst_n", "dsc_*", "res_*", "pool_credit", "rbus_*", "scan_in*", "scan_out*"]
+name = ["rst_n", "dsc_*", "res_*", "pool_credit", "rbus_*"]
+modes = ["func", "shift"]
+input_ns = [0.05, 0.3]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
 modes = ["func", "shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
