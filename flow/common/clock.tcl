@@ -259,3 +259,103 @@ proc report_macro_clock_latency {} {
     }
   }
 }
+
+# Useful skew for a group of registers, after the tree. Each leaf buffer that
+# clocks registers of the group gets a twin beside it, the group's registers
+# move to the twins, and every twin gains a delay stage ahead of it until the
+# group's mean latency lags the mean of all registers by the offset. Only
+# registers on a buffer leaf take part; those behind a clock gate follow
+# their gate. Returns the number of stages.
+proc delay_register_clocks {label pattern offset stage_master stage_limit} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    # The database escapes the brackets of bus indices.
+    if {![regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set leaf [[$iterm getNet] getName]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    dict lappend leaves $leaf $iterm
+  }
+  if {![dict size $leaves]} {
+    error "clock: $label: no register on a buffer leaf matches $pattern"
+  }
+
+  set group {}
+  set inputs {}
+  set count 0
+  dict for {leaf iterms} $leaves {
+    set driver [[lindex $iterms 0] getNet]
+    foreach other [$driver getITerms] {
+      if {[$other isOutputSignal]} {
+        set leaf_buffer [$other getInst]
+      }
+    }
+    set twin [odb::dbInst_create $block [$leaf_buffer getMaster] "${label}_twin_[incr count]"]
+    set twin_net [odb::dbNet_create $block "${label}_twin_${count}_net"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    lassign [$leaf_buffer getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $twin_net
+      lappend group [get_pins [[$iterm getInst] getName]/CLK]
+    }
+    lappend inputs [$twin findITerm A]
+  }
+
+  set master [[ord::get_db] findMaster $stage_master]
+  set stages 0
+  estimate_parasitics -placement
+  set lag [expr {[group_mean_latency $group] - [register_mean_latency]}]
+  while {$lag < $offset && $stages < $stage_limit} {
+    incr stages
+    set index 0
+    foreach input $inputs {
+      set stage [odb::dbInst_create $block $master "${label}_stage_[incr index]_$stages"]
+      set stage_net [odb::dbNet_create $block "${label}_stage_${index}_${stages}_net"]
+      $stage_net setSigType CLOCK
+      [$stage findITerm A] connect [$input getNet]
+      [$stage findITerm Y] connect $stage_net
+      lassign [[$input getInst] getLocation] x y
+      $stage setLocation $x $y
+      $stage setPlacementStatus PLACED
+      $input disconnect
+      $input connect $stage_net
+    }
+    estimate_parasitics -placement
+    set lag [expr {[group_mean_latency $group] - [register_mean_latency]}]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ${label}_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts [format "clock: %s: %d registers on %d twin leaves, %d delay stages, %.1f ps after the registers' mean" \
+    $label [llength $group] $count $stages $lag]
+  return $stages
+}
+
+proc group_mean_latency {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}

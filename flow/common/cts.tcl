@@ -35,6 +35,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_macro_clock_latency
+foreach {label pattern offset} $late_registers {
+  delay_register_clocks $label $pattern $offset $clock_delay_buffer $clock_chain_limit
+}
 detailed_placement
 
 # timing after the tree

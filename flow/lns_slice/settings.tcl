@@ -80,6 +80,17 @@ set cts_floor_buffer BUFx12f_ASAP7_75t_L
 set cts_gate_master ICGx4_ASAP7_75t_L
 set cts_gate_sinks 24
 set hold_margin 8
+# Registers clocked later than the registers' mean, by ps. The context
+# macros' read data comes down the channel from the top of its column, and
+# the sequence distance computed from it has room in the next cycle. The
+# result register takes the lanes' merge and res_ready late in the cycle and
+# drives only the port.
+set late_registers {
+  distance_clock {\.l2_distance\[} 35
+  result_clock {^u_result\.(out_data|out_valid|spare_valid|in_ready)} 25
+}
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_chain_limit 8
 
 # In the layout steps the scan enable is left free, so that hold repair also
 # sees the shift paths from QN to SI.
