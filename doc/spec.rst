@@ -585,7 +585,14 @@ at the spine, so OCV acts on most of each insertion delay. At 5% of roughly
 500 ps on each side this costs about 50 ps, and with the 120 ps skew and the
 uncertainty about 520 ps is left for clock to output, the wire and setup.
 Both sides of every slice port are registered for this reason, so that only
-wire lies between the two flops.
+wire lies between the two flops. Of each cycle the top takes 400 ps for its
+flop and the wire, except for the synchronized reset (350 ps) and the
+result port's ready and pool credit (300 ps), whose paths at the top have
+room while inside the slice they fan out widely. The top also delivers every
+slice input but the scan chains at least 50 ps after the slice's mean
+arrival and checks this through the slice's timing views. Without that
+share the slice needed hold buffers on its descriptor inputs for the two
+slices beside the crossbar, which cost setup on all four.
 
 Crossing
 ~~~~~~~~

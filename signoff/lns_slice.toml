@@ -41,6 +41,13 @@ modes = ["func", "shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# The result register, which drives res_* and takes res_ready, is clocked a
+# delay stage or two after the registers' mean, for the lanes' merge and
+# res_ready that reach it late in the cycle.
+[[timing.offset]]
+name = ["u_result.*"]
+reason = "the result port's register is clocked later, by delay stages ahead of its clock leaves, because the lanes' merge and res_ready reach it late in the cycle while its outputs to the port have room"
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"

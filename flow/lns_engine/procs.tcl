@@ -87,17 +87,24 @@ proc report_clock_sinks {label slice_tree} {
   }
 }
 
-# Clock tree delay inside the slice, from its timing view at a corner
+# Clock tree delay inside the slice, from its timing view at a corner: the
+# middle of its shortest and longest path. The longest alone leads to the
+# registers that the slice clocks later on purpose, and balancing the top to
+# them took its latest flops past the insertion limit.
 proc slice_tree_path {corner} {
   set view_file [lindex $::env(BLOCK_LIBS_[string toupper $corner]) 0]
   set channel [open $view_file]
   set text [read $channel]
   close $channel
-  # the first entry of the table, at the smallest clock slew
-  if {![regexp {pin\("clk_core"\).*?max_clock_tree_path.*?values\("([0-9.]+)[,"]} $text -> path]} {
-    error "the slice view $view_file gives no clock tree path of clk_core"
+  # the first entry of each table, at the smallest clock slew
+  set paths {}
+  foreach kind {min max} {
+    if {![regexp "pin\\(\"clk_core\"\\).*?${kind}_clock_tree_path.*?values\\(\"(\[0-9.\]+)\[,\"\]" $text -> path]} {
+      error "the slice view $view_file gives no $kind clock tree path of clk_core"
+    }
+    lappend paths $path
   }
-  return $path
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 }
 
 # One line of figures for the run table: slack at each corner, cells and
@@ -232,6 +239,8 @@ proc repair_on_global_routes {stage passes args} {
 
 # Input ports that drive logic get a buffer again. Setup repair can take a
 # port's buffer out, and the logic behind a port is to see one known driver.
+# An output that a slice pin drives straight, as a chain's scan output can be,
+# gets a buffer too, so that each port has a cell of its own beside it.
 proc restore_port_buffers {buffer_cell} {
   set block [ord::get_db_block]
   set clock_ports {}
@@ -257,7 +266,18 @@ proc restore_port_buffers {buffer_cell} {
       lappend restored [$bterm getName]
     }
   }
-  puts "ports: [llength $restored] input ports given a buffer again: $restored"
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if {$driver ne "" && [[[$driver getInst] getMaster] isBlock]} {
+      insert_buffer -net [$net getName] -buffer_cell $buffer_cell
+      lappend restored [$bterm getName]
+    }
+  }
+  puts "ports: [llength $restored] ports given a buffer again: $restored"
 }
 
 # Hold buffers that stand in front of a late data pin and that hold no longer
