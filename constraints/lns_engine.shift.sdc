@@ -33,46 +33,18 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk_core]
 set reg_arrival [at_mean_arrival clk_reg]
 
-# The parser's and the traffic manager's trees are balanced to 650 ps at the
-# slow corner, so they launch and capture later than our registers by 650 ps
-# less our mean arrival. That difference goes onto the input -max delays and
-# off the output -min delays. At the other corners their trees are taken to
-# scale as ours does. A session with both corners, as in the layout steps,
-# gives the inputs the slow corner's difference and the outputs the fast
-# one's. Before our tree is built, our mean is taken from the last layout.
-array set neighbour_arrival {slow 650 typical 488 fast 400}
-array set arrival_before_tree {slow 515 typical 387 fast 317}
-if {[info exists ::env(SIGNOFF_ROLE)]} {
-  set session_corners [list $::env(SIGNOFF_ROLE)]
-} elseif {[info exists ::corner_names]} {
-  set session_corners $::corner_names
-} else {
-  set session_corners slow
-}
-foreach {side corner} [list input [lindex $session_corners 0] output [lindex $session_corners end]] {
-  if {[llength $session_corners] > 1} {
-    set own_arrival [mean_clock_arrival clk_core $corner]
-  } else {
-    set own_arrival [mean_clock_arrival clk_core]
-  }
-  if {$own_arrival == 0} {
-    set own_arrival $arrival_before_tree($corner)
-  }
-  set neighbour_offset($side) [expr {$neighbour_arrival($corner) - $own_arrival}]
-}
-
 # ingress channels, from the parser at the west edge
 set ingress_inputs [get_ports {ing*_valid ing*_hdr* ing*_meta*}]
-set_input_delay {*}$core_arrival -max [expr {285 + $neighbour_offset(input)}] $ingress_inputs
+set_input_delay {*}$core_arrival -max 285 $ingress_inputs
 set_input_delay {*}$core_arrival -min 0 $ingress_inputs
 set_output_delay {*}$core_arrival -max 285 [get_ports ing*_ready]
-set_output_delay {*}$core_arrival -min [expr {-$neighbour_offset(output)}] [get_ports ing*_ready]
+set_output_delay {*}$core_arrival -min 0 [get_ports ing*_ready]
 
 # egress channels, to the traffic manager east of the engine
 set egress_outputs [get_ports {egr*_valid egr*_hdr* egr*_verdict*}]
 set_output_delay {*}$core_arrival -max 355 $egress_outputs
-set_output_delay {*}$core_arrival -min [expr {-$neighbour_offset(output)}] $egress_outputs
-set_input_delay {*}$core_arrival -max [expr {355 + $neighbour_offset(input)}] [get_ports egr*_ready]
+set_output_delay {*}$core_arrival -min 0 $egress_outputs
+set_input_delay {*}$core_arrival -max 355 [get_ports egr*_ready]
 set_input_delay {*}$core_arrival -min 0 [get_ports egr*_ready]
 
 # register port

@@ -566,39 +566,19 @@ balanced to the slices' pin arrival plus their tree delay, and the skew at
 every flop and macro of the engine must stay within 120 ps. The four slices are identical,
 so their trees match and the skew between slices comes from the trunk.
 
-The parser's and the traffic manager's trees are balanced to 650 ps, while
-our registers see the clock at a mean of 515 ps at the slow corner (top of
-8b75a32 with the slice of 4dbdec5, sign-off extraction). A path from the
-parser is therefore launched about 135 ps after our mean, and a path to the
-traffic manager is captured that much later. The constraints add 650 ps less
-our mean arrival to the input -max delays and take it off the output -min
-delays, measured again on every layout. At the typical and fast corners the
-neighbours' trees are taken to scale as ours does, to 488 ps and 400 ps
-against our means of 387 ps and 317 ps, which gives 101 ps and 83 ps. The
-input -min delays stay at zero, so the neighbours' later launch earns no
-hold credit, and their earlier capture at the fast corner is not counted on
-the outputs' setup.
+The parser's and traffic manager's trees are balanced to the same 650 ps.
+A path from the parser is launched 20 ps later than our tree's 630 ps
+capture, and a path to the traffic manager is captured 20 ps later, so the
+input paths lose the margin and the output paths gain it.
 
-=====================  ============  ==========  ===========================================
-Ports                  Budget        Tree        Left inside after the 21 ps uncertainty
-                       outside       difference
-=====================  ============  ==========  ===========================================
-``ing*`` inputs        285 ps        135 ps      270 ps from the pin to the port register
-``egr*_ready``         355 ps        135 ps      200 ps, and 75 ps more at the port skid
-                                                 buffer, which is clocked that much later
-``egr*`` outputs       355 ps        135 ps      335 ps less the port skid buffer's 75 ps,
-                                                 and the output may change no earlier than
-                                                 135 ps (83 ps fast) after our mean
-``reg_*``              1.8 ns        none        2.18 ns
-=====================  ============  ==========  ===========================================
-
-The ingress port registers take the parser's valid only in their valid
-flag, and their clock gate opens whenever ready is high, because a gate's
-enable is checked against the gate's earlier clock. The egress port skid
-buffers are clocked 75 ps after the mean, by delay stages ahead of their
-clock leaves, so that egr*_ready meets both its setup and its hold against
-the zero -min delay, and the outputs change late enough for the traffic
-manager's hold. A larger offset would take the tree's skew past 120 ps.
+=======================  ============  =============================================
+Ports                    Budget        Left inside after the 21 ps uncertainty
+                         outside
+=======================  ============  =============================================
+``ing*``                 285 ps        405 ps, less 20 ps of tree difference on inputs
+``egr*``                 355 ps        335 ps, plus 20 ps on outputs
+``reg_*``                1.8 ns        2.18 ns
+=======================  ============  =============================================
 
 Paths across the slice boundary are launched and captured by trees that part
 at the spine, so OCV acts on most of each insertion delay. At 5% of roughly

@@ -105,11 +105,3 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func", "shift"]
 input_ns = [0.0, 0.285]
 output_ns = [0.0, 0.285]
-
-# The traffic manager's tree is balanced to 650 ps, about 135 ps after our
-# mean arrival at the slow corner, so the egress port skid buffers, which
-# drive egr* and take egr*_ready, are clocked about 75 ps after the registers'
-# mean to meet it.
-[[timing.offset]]
-name = ["u_pool.g_bank???.u_egress.u_skid.*"]
-reason = "the egress port registers are clocked later to match the traffic manager's 650 ps tree, whose difference the egress port budgets carry"

@@ -3,7 +3,6 @@
 set block_dir [file dirname [file normalize [info script]]]
 source $block_dir/../common/setup.tcl
 source $block_dir/../common/procs.tcl
-source $block_dir/../common/clock.tcl
 source $block_dir/settings.tcl
 source $block_dir/procs.tcl
 
@@ -227,7 +226,7 @@ estimate_parasitics -placement
 # The top's registers are balanced to the slices' registers, which lie the
 # slice's own tree path behind their clock pins. Stages go in between the
 # port and the root of the register tree until the top's registers, but for
-# a few stragglers, reach the slices' registers less a margin, which the
+# a few stragglers, reach the latest slice register less a margin, which the
 # SRAMs, a little behind the registers, take up. Neither the insertion nor the
 # skew limit is then spent on the top's side alone.
 proc arrival_percentile {pins share} {
@@ -300,17 +299,6 @@ foreach pin [get_pins -hierarchical */clk] {
   puts [format "cts: %s at %.1f ps with its twin above the leaf, %.1f ps as placed, registers' median %.1f ps" \
     [get_full_name $pin] $upper $lower $register_median]
 }
-# egress port registers
-# The traffic manager's tree is balanced to 650 ps, later than ours, so it
-# captures egr* and launches egr*_ready later than our mean arrival. The
-# registers of each egress port's skid buffer, which drive those outputs and
-# take the ready, are clocked later to match. The spare entries follow
-# through their clock gate.
-set_propagated_clock [all_clocks]
-delay_register_clocks egress_clock $egress_register_pattern $egress_clock_offset $clock_delay_buffer $clock_chain_limit
-detailed_placement
-estimate_parasitics -placement
-
 report_clock_sinks "cts: tree" $slice_tree
 
 # scan chains by clock leaf

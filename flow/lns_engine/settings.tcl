@@ -67,12 +67,6 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_estimate_layer M5
 set sram_twin_tolerance 15
-# The egress port registers are clocked this much after the registers'
-# mean. The traffic manager's 650 ps lie about 135 ps after our mean at the
-# slow corner, and the clock to output and the port buffer cover the rest of
-# the output hold. More would take the tree's skew past its 120 ps limit.
-set egress_register_pattern {^u_pool\.g_bank\[\d\]\.u_egress\.u_skid\.}
-set egress_clock_offset 75
 set hold_margin 5
 
 # The platform gives M8 and M9 no resistance, which stops power analysis, so
