@@ -15,17 +15,22 @@ lns_engine,setup_slack_ns,0.001874
 lns_engine,synth_cells,102892
 lns_engine,timed_endpoints,153186
 lns_engine,wire_length_um,2.87584e+06
-lns_slice,bench_lane_latency_cycles,10
+lns_slice,bench_burst_latency_position_1_cycles,9
+lns_slice,bench_burst_latency_position_2_cycles,10
+lns_slice,bench_burst_latency_position_3_cycles,11
+lns_slice,bench_burst_latency_position_4_cycles,12
+lns_slice,bench_burst_latency_worst_cycles,12
+lns_slice,bench_lane_latency_cycles,9
 lns_slice,bench_lane_packets_per_cycle,0.5
-lns_slice,cell_area_um2,10344.9
-lns_slice,core_area_um2,47036.2
-lns_slice,die_area_um2,47476.2
+lns_slice,cell_area_um2,10220.7
+lns_slice,core_area_um2,46882.3
+lns_slice,die_area_um2,47321.3
 lns_slice,excepted_endpoints,0
 lns_slice,exceptions,4
-lns_slice,hold_slack_ns,0.004653
+lns_slice,hold_slack_ns,0.005775
 lns_slice,period_ns,0.711111
-lns_slice,power_mw,176.487
-lns_slice,setup_slack_ns,0.002748
-lns_slice,synth_cells,43772
-lns_slice,timed_endpoints,70232
-lns_slice,wire_length_um,735532
+lns_slice,power_mw,177.169
+lns_slice,setup_slack_ns,0.010001
+lns_slice,synth_cells,42488
+lns_slice,timed_endpoints,71264
+lns_slice,wire_length_um,707452
