@@ -90,6 +90,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   drop_spare_hold_buffers $spare_hold_setup_target $hold_margin
   restore_port_buffers $port_buffer
   strengthen_port_buffers $port_buffer_strong
+  # The buffers of this round, port buffers included, can leave long wires
+  # behind them: the scan outputs' new buffers beside the slice pins drove
+  # the wire to the north edge at up to 596 ps of slew, over the 320 ps limit.
+  repair_design
   detailed_placement
 
   set rerouted 0
