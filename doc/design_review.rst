@@ -268,10 +268,14 @@ tests.
      - Open. With the difference on the input -max and output -min delays
        the routed top read -398.2 ps from ``egr*_ready`` and hold -176.7 ps
        at the egress outputs, because the input -min delay stays at zero.
-       The egress port registers need their clock moved later, so the
-       constraints still count from the engine's own mean.
+       Clocking the egress port registers 75 ps later was tried next. The
+       layout steps before extraction time the tree on global-route
+       parasitics, on which those registers read early, and repair put up
+       to 14 hold buffers on each output. The constraints still count from
+       the engine's own mean.
      - sign-off ``slack`` and the CI gate at the top
-     - no, listed in signoff/pending (runs/pool_fence.rst)
+     - no, listed in signoff/pending (runs/pool_fence.rst,
+       runs/port_budgets.rst)
    * - B4
      - The four-state run was not part of ``make signoff`` and began its
        checks 300 cycles after the resets, after the sweep.

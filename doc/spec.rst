@@ -566,17 +566,30 @@ balanced to the slices' pin arrival plus their tree delay, and the skew at
 every flop and macro of the engine must stay within 120 ps. The four slices are identical,
 so their trees match and the skew between slices comes from the trunk.
 
-The parser's and traffic manager's trees are balanced to the same 650 ps.
-A path from the parser is launched 20 ps later than our tree's 630 ps
-capture, and a path to the traffic manager is captured 20 ps later, so the
-input paths lose the margin and the output paths gain it.
+Two register groups of the slice are clocked later on purpose, by delay
+stages ahead of twins of their leaf buffers. Each lane's sequence distance
+register takes the context read, which comes down the channel from the top
+of its column, and is clocked 35 ps after the slice's mean. The result
+register takes the lanes' merge and ``res_ready`` and is clocked 25 ps
+after it. Both have room on their outputs. The top balances its registers
+to the middle of the slice view's shortest and longest tree path, because
+the longest now ends at these registers.
+
+The parser's and traffic manager's trees are balanced to 650 ps. Our
+registers see the clock at a mean of about 526 ps at the slow corner
+(flow extraction of the top of 8d61b21), so a path from the parser is
+launched about 125 ps later than the port budgets count, and a path to the
+traffic manager is captured that much later. The constraints still count
+the budgets from our own mean arrival, so the inputs have about 125 ps less
+setup room than timed and the outputs need that much more hold at the
+neighbour. Counting the difference is an open item (README).
 
 =======================  ============  =============================================
 Ports                    Budget        Left inside after the 21 ps uncertainty
                          outside
 =======================  ============  =============================================
-``ing*``                 285 ps        405 ps, less 20 ps of tree difference on inputs
-``egr*``                 355 ps        335 ps, plus 20 ps on outputs
+``ing*``                 285 ps        405 ps
+``egr*``                 355 ps        335 ps
 ``reg_*``                1.8 ns        2.18 ns
 =======================  ============  =============================================
 

@@ -494,3 +494,47 @@ one whose RTL and scripts the run used.
      - 0
      - 172,224 cells, 76.69% utilization
      - ``pool_fence.rst``
+
+   * - slice with the top's hold share alone (RTL of 1da7312)
+     - lns_slice
+     - GDS, gate only
+     - -46.0 gate
+     - -
+     - +6.3 fast
+     - -
+     - 0
+     - 61.23% at the floorplan
+     - ``port_budgets.rst``
+
+   * - slice with budgets and later distance and result registers (83feea6)
+     - lns_slice
+     - GDS, SIGNOFF PASS (28 checks)
+     - +3.4 gate, +10.0 sign-off
+     - 0
+     - +5.8 fast
+     - -
+     - 0
+     - 64.13% routed
+     - ``port_budgets.rst``
+
+   * - top with the neighbours' budgets and later egress registers (e8cb949)
+     - lns_engine
+     - global route (stopped)
+     - -418.3 (egress outputs after hold buffers)
+     - -
+     - -36.4 fast at the tree stage
+     - -
+     - -
+     - -
+     - ``port_budgets.rst``
+
+   * - top of this round (8d61b21, slice of 83feea6)
+     - lns_engine
+     - eco stage, GDS; sign-off slack, electrical and clocks alone
+     - -27.1 eco and gate
+     - -123
+     - +5.5 fast
+     - -
+     - 0
+     - 180,636 cells, 76.76% utilization
+     - ``port_budgets.rst``

@@ -9,52 +9,52 @@ and four placed copies of the hardened partition `lns_slice` (two lanes each,
 nine SRAMs a lane), with 8 pool SRAMs at the top. The design is described in
 doc/spec.rst and its ports and registers in doc/interface.rst.
 
-![Routed lns_engine after its eco stage, the build of 8b75a32 with the slice of 4dbdec5 (make pictures-route): four slices around the spine, the pool in its east half, the ends beyond 60 um from the spine closed](doc/images/lns_engine_eco.png)
+![Routed lns_engine after its eco stage, the build of 8d61b21 with the slice of 83feea6 (make pictures-route): four slices around the spine, the pool in its east half, the ends beyond 60 um from the spine closed](doc/images/lns_engine_eco.png)
 
 The reorder pool changed after both levels were signed off. It now keeps
 one query a session, and every key write is fenced so that the packets
 held for a removed session leave with reason 6 and never join a later
-session of its way (doc/spec.rst, sequencing rules 2 and 6). Both levels
-were laid out again from that RTL (commit 8b75a32, the slice's route stage
-of 4dbdec5) and are not signed off. The slice's whole sign-off run fails
-on setup (-40.8 ps), on slew at 12 pins and on its record of figures, and
-passes every other check. The top's routed database reads -23.6 ps on the
-flow's extraction. Its sign-off slack and electrical checks, run on their
-own, fail on setup (-26.7 ps, and the slices' own -37.3 ps as a minimum
-period at their clock pins) and on two scan outputs without a port buffer;
-its whole sign-off run has not been made on this build. The last signed-off builds, on
-the RTL before these changes, are those of d87e11a (slice) and f4c36c1
-(top), whose figures stay in runs/signoff.csv. The open items are listed
-below and in signoff/pending.
+session of its way (doc/spec.rst, sequencing rules 2 and 6). The slice,
+laid out again from that RTL at 83feea6, is signed off: its whole sign-off
+run gives SIGNOFF PASS (setup +10.0 ps, hold +5.8 ps). The top, laid out
+at d8cae13 around that slice with its eco stage run again at 8d61b21, is
+not signed off. Its routed database reads
+-27.1 ps on the flow's extraction, in bank 2's egress buffer by the bank,
+and its whole sign-off run, about five hours alone, has not been made on
+this build. The port budgets do not yet count the neighbours' 650 ps
+trees, after a second attempt (runs/port_budgets.rst). The last signed-off
+top is the build of f4c36c1, on the RTL before the pool changes. The open
+items are listed below and in signoff/pending.
 
 ## Targets and measured results
 
-Measured figures are from the builds of the current RTL unless the row
-names the signed-off builds of f4c36c1 and 7903af9 (RTL before the pool
-changes). SRAM paths rest on typical-only views and are estimates.
+Measured figures are from the builds of the current RTL: the slice laid out
+at 83feea6 and the top at 8d61b21, unless a row names another run. SRAM
+paths rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, slack, electrical and record fail (listed); SIGNOFF PASS at d87e11a on the RTL before | runs/pool_fence.rst (4dbdec5) |
-| Sign-off, top | SIGNOFF PASS | only slack and electrical run on this build, both fail (listed); SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/pool_fence.rst, runs/top_closure.rst (f4c36c1) |
-| Core clock, slice | 711.111 ps | -40.8 ps at sign-off, 113 endpoints (lane 0's context SRAM into its sequence distance); gate -37.1 ps | runs/pool_fence.rst (4dbdec5) |
-| Core clock, top | 711.111 ps | -26.7 ps at sign-off (86 endpoints, crossbar into slice 1), min period -37.3 ps at the slices' clock pins from the slice's own paths; -23.6 ps after the eco stage and in the gate; flat -37.1 ps; +1.9 ps in the whole sign-off of f4c36c1 | runs/pool_fence.rst (8b75a32) |
-| Hold | met at the fast corner | slice +8.0 ps at sign-off and in the gate; top +6.6 ps in the gate; flat +2.7 ps | runs/pool_fence.rst |
-| Router violations | none | 0 at both levels | runs/pool_fence.rst |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/port_budgets.rst (83feea6, configuration of dea99d3) |
+| Sign-off, top | SIGNOFF PASS | not signed off; the sign-off's slack, electrical and clocks checks, run alone on this build, fail on setup and on slew at one pin (both listed), and the clocks check had not ended when this was written; SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/port_budgets.rst; runs/top_closure.rst (f4c36c1) |
+| Core clock, slice | 711.111 ps | +10.0 ps at sign-off; +3.4 ps in the gate | runs/port_budgets.rst |
+| Core clock, top | 711.111 ps | -27.0 ps at sign-off (8 of 75,659 endpoints, TNS -82 ps), and the slices' minimum period passes; -27.1 ps after the eco stage and in the gate (TNS -123 ps, bank 2's SRAM and spare flag into its near egress buffer); flat -27.1 ps | runs/port_budgets.rst (8d61b21) |
+| Port budgets | 285 ps ingress and 355 ps egress outside, against neighbours balanced to 650 ps | counted from the engine's own mean arrival (525.9 ps on the flow's extraction), not from the neighbours' trees; a listed miss | runs/port_budgets.rst |
+| Hold | met at the fast corner | slice +5.8 ps at sign-off; top +5.5 ps in the gate; flat +3.7 ps | runs/port_budgets.rst |
+| Router violations | none | 0 at both levels | runs/port_budgets.rst |
 | Global-route overflow | none in macro channels | trial routes of the floorplans, unchanged: slice 0 tracks in the way channels (907 in all, 904 in the band), top 216, none at the pin edges | runs/slice_gaps.rst (7903af9), runs/top_closure.rst (82a2261) |
-| Placed timing | within 5% of the period | slice +40.1 ps on estimates, -271.9 ps on global routes before repair; top -51.1 ps on global routes (TNS -3.2 ns) | runs/pool_fence.rst |
-| Cells | about 295,000 instances as placed | 43,646 per slice and 103,662 at the top at synthesis (278,246 in all; the top's limit is 105,000); 58,690 per slice and 172,224 at the top routed (406,984) | runs/pool_fence.rst |
-| Slice utilization | 62% at first placement | 62.07% (64.47% routed) | runs/pool_fence.rst (4dbdec5) |
+| Placed timing | within 5% of the period | top -67.8 ps on global routes after placement repair | runs/port_budgets.rst |
+| Cells | about 295,000 instances as placed | 42,488 per slice and 103,667 at the top at synthesis (273,619 in all; the top's limit is 105,000); 55,823 per slice and 180,636 at the top routed (403,928) | runs/port_budgets.rst |
+| Slice utilization | 62% at first placement | 61.22% at the floorplan, 64.13% routed | runs/port_budgets.rst |
 | Channel between slices | at most 12 um | 11.664 um | runs/trial_placement.rst |
-| Clock insertion | at most 650 ps, skew 120 ps | 601.9 ps, skew 78.4 ps (slow corner, flat, every flop and SRAM); 389.9 ps and 75.5 ps fast | runs/pool_fence.rst (make clock-insertion) |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.80% (VDD) and 0.61% (VSS); top not run on this build (0.98% and 0.94% at f4c36c1) | runs/pool_fence.rst |
-| SLVT share | at most 25% | 20.35% of the routed instances (82,801 of 406,984) | runs/pool_fence.rst (make slvt-share-final) |
-| Scan | every chain shifts | 20 chains pass in the routed netlists (11,776 shift cycles) | runs/pool_fence.rst (make scan-shift) |
-| Lane rate | 0.5 packets a cycle | 0.500 | bench, 1278170 |
-| Engine rate | 2.38 G packets/s | 5.625 (sustained), 3.152 (random sessions; the sign-off command's own bench build reads 3.214); 16 sequenced sessions with one packet in ten swapped: 1.31 descriptors a cycle taken of 1.69 offered (1.84 G/s), none lost | bench, 1278170 |
-| Lane latency | at most 10 cycles | 12 for the fourth of four descriptors sent to an idle lane in consecutive cycles (9, 10, 11, 12), a listed miss; 9 in the sustained workload | bench run burst, 1278170 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.02% and 98.55% | sign-off command's sources run, 693d915 (top) and 98d861c (slice, CI replica) |
-| Mutants | 26 of 30 and 14 of 20 | slice 29 and 20 (2 set aside by the command), top 29 and 15; survivors in runs/pool_fence.rst | same runs |
+| Clock insertion | at most 650 ps, skew 120 ps | 604.0 ps, skew 96.4 ps (slow corner, flat, every flop and SRAM); 383.2 ps and 78.0 ps fast | runs/port_budgets.rst (make clock-insertion) |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.82% (VSS) and 0.64% (VDD); top not run on this build (0.98% and 0.94% at f4c36c1), so the sum of both levels is not checked | runs/port_budgets.rst |
+| SLVT share | at most 25% | 18.83% of the routed instances (76,057 of 403,928) | runs/port_budgets.rst (make slvt-share-final) |
+| Scan | every chain shifts | 20 chains pass in the routed netlists (11,791 shift cycles) | runs/port_budgets.rst (make scan-shift) |
+| Lane rate | 0.5 packets a cycle | 0.500 | bench, 7edaaa1 |
+| Engine rate | 2.38 G packets/s | 5.625 (sustained), 3.152 (random sessions; the sign-off command's own bench build reads 3.214); 16 sequenced sessions with one packet in ten swapped: 8,800 packets offered at 1.69 a cycle leave in 6,874 cycles (1.28 a cycle, 1.80 G/s), none lost | bench, 7edaaa1 |
+| Lane latency | at most 10 cycles | 12 for the fourth of four descriptors sent to an idle lane in consecutive cycles (9, 10, 11, 12), a listed miss; 9 in the sustained workload | bench run burst, 7edaaa1; slice sign-off of 83feea6 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.02% and 98.55% | slice sign-off of 83feea6; the sign-off command's sources run at the top, RTL of 7edaaa1 |
+| Mutants | 26 of 30 and 14 of 20 | slice 29 and 20, top 29 and 15; survivors in runs/pool_fence.rst | same runs |
 
 ## Test command
 
@@ -76,12 +76,11 @@ both placed DEFs, the SLVT share, and the sign-off command `signoff` (a
 needed tool) with `--only lock,design,bench,mutants,coverage` at both
 levels.
 `.ci/run` installs what it uses and calls it. On a clean checkout of
-commit 98d861c it took 48 minutes, beside other runs on the machine, and
-every part passed. Its gate read setup -37.1 ps (listed in signoff/pending
-as lns_slice-flow-setup) and hold +8.0 ps at the slice, and at the top setup
--23.6 ps (listed as lns_engine-flow-setup) and hold +6.6 ps, equal to the
-builds named above. The sign-off command's bench at the top, 12 runs, takes
-most of it.
+commit 8d61b21 it took 46 minutes, beside other runs on the machine, and
+every part passed. Its gate read setup +3.4 ps and hold +5.5 ps at the
+slice, and at the top setup -27.1 ps (listed in signoff/pending as
+lns_engine-flow-setup) and hold +5.5 ps, equal to the builds named above.
+The sign-off command's bench at the top, 12 runs, takes most of it.
 
 `make signoff` runs the whole sign-off at both levels from the routed GDS,
 then the project's own checks: flat timing of both levels' netlists with
@@ -104,7 +103,8 @@ The RTL was frozen at commit 8e3ff60 (egress skid buffer by the bank). A
 later change needs a reason from a report, a review or a failing test,
 recorded in runs/ or doc/design_review.rst. The pool changes of 4a26bb3 and
 8b75a32 have theirs in doc/design_review.rst (B1 and B2) and
-runs/pool_fence.rst.
+runs/pool_fence.rst. The timing changes of 1da7312, 7b1ae82 and 7edaaa1
+have theirs in runs/port_budgets.rst.
 
 ## Closed
 
@@ -115,6 +115,8 @@ runs/pool_fence.rst.
 - A packet held for a removed session leaves with reason 6 and never joins
   a later session of its way, whatever generation that session has (bench
   run pool_faults, message model).
+- The slice is signed off on the current RTL (SIGNOFF PASS, setup +10.0 ps,
+  hold +5.8 ps, IR drop 0.82% against its 1%).
 - `make signoff` runs the four-state check, which covers the resets and the
   sweep.
 - Both testbenches pass every run, with a directed case for each finding of
@@ -122,46 +124,43 @@ runs/pool_fence.rst.
 - The Murphi models pass (`make model`, at 31ad8e0); their scope and the
   rules they settled are in the specification, section "Models".
 - Both levels route with no router violation, and the GDS of both is built.
-- Clock insertion (601.9 ps) and skew (78.4 ps) are within their limits,
-  flat over both levels; the SLVT share is 20.35%; every scan chain
+- Clock insertion (604.0 ps) and skew (96.4 ps) are within their limits,
+  flat over both levels; the SLVT share is 18.83%; every scan chain
   shifts.
-- The slice's static drop is 0.80% (VDD) and 0.61% (VSS), within its 1%.
 - The trial floorplans' global routes, the slice's utilization and the
   channel between slices meet their targets (unchanged by this RTL).
 
 ## Open
 
-- Neither level is signed off on the current RTL. The slice misses setup
-  by 40.8 ps at sign-off (113 endpoints, lane 0's context SRAM into its
-  sequence distance register) and slew at 12 pins (358.6 ps against
-  320 ps). Its layout came out differently from the signed-off one for a
-  netlist changed only by the purge message and the purged replay; the
-  route stage now keeps only repair passes that gain (-70.4 ps before,
-  -37.1 ps in the gate now).
-- The top reads -23.6 ps after its eco stage (crossbar outputs into slices
-  1 and 3, the near egress buffers of banks 0 and 2, and the fence key from
-  the register master into bank 0's purge marks, -15.9 ps), and -26.7 ps in
-  the sign-off's slack check run on its own. The sign-off's electrical
-  check finds `scan_out[3]` and `scan_out[7]` without a port buffer. Its
-  whole sign-off run, about five hours alone, has not been made on this
-  build, so its IR drop, DRC and LVS are not known for it.
+- The top is not signed off on the current RTL. It reads -27.1 ps after
+  its eco stage (TNS -123 ps), in bank 2's egress buffer by the bank: the
+  SRAM's read data and the buffer's spare flag, which selects every bit of
+  its output register. The sign-off's slack check, run with its electrical
+  and clocks checks alone, reads -27.0 ps (8 of 75,659 endpoints), and the
+  electrical check finds one pin over the slew limit, 363 ps against 320 ps
+  at the slow corner, where `scan_in[0]` drives a setup repair buffer over
+  a long wire. Its whole sign-off run, about five
+  hours alone, has not been made on this build, so its DRC, LVS and power
+  are not known for it.
 - The port budgets do not yet count the neighbours' 650 ps trees. With the
-  difference in the constraints the routed top read -398.2 ps from
-  `egr*_ready` and hold -176.7 ps at the egress outputs (c1c0987), so the
-  constraints went back to the engine's own mean (ee16208). The egress port
-  registers need their clock moved later, which the flow cannot do yet
-  (runs/pool_fence.rst).
+  difference on the input -max and output -min delays, the first attempt
+  (c1c0987) read -398.2 ps from `egr*_ready` and hold -176.7 ps at the
+  egress outputs. The second (e8cb949) also clocked the egress port
+  registers 75 ps later, but the steps before extraction time the tree on
+  global-route parasitics, on which those registers read early, and repair
+  put up to 14 hold buffers on each output (-418 ps on global routes). Both
+  went back (runs/port_budgets.rst).
 - Lane latency: the third and fourth of four descriptors sent in
   consecutive cycles to an idle lane answer 11 and 12 cycles after the
   slice's port took them, against 10 (bench run burst).
-- In the line-rate case with swaps the engine takes 1.31 descriptors a
+- In the line-rate case with swaps the engine takes 1.28 descriptors a
   cycle of the 1.69 offered, because about half the packets pass through
   the pool after a swap; none is lost.
-- Flat timing misses by the slices' own -37.1 ps at the slow corner; its
-  hold passes (+2.7 ps).
-- The clock trunk reaches the slices' pins at 265.0 to 275.7 ps on the
+- Flat timing misses by the top's own -27.1 ps at the slow corner; its
+  hold passes (+3.7 ps).
+- The clock trunk reaches the slices' pins at 258.5 to 272.6 ps on the
   routed top (the flow's own extraction), over its 250 ps budget in the
-  specification; insertion is 601.9 ps against 650 ps.
+  specification; insertion is 604.0 ps against 650 ps.
 - Mutant survivors that no test catches are explained in
   runs/pool_fence.rst and runs/bench_and_mutants.rst, by reasoning and
   port logs, not by a finished proof.
