@@ -116,6 +116,9 @@ module lns_engine_tb;
   packet_c case_packets [$];
   logic [15:0] case_first [$];
   int      case_sent [$];
+  int      case_results;
+  int      case_no_room;
+  int      case_forced;
 
   // reset tracking
   bit      core_reset_on;
@@ -1426,8 +1429,12 @@ module lns_engine_tb;
     int forced;
     int out_of_order;
     int shown;
+    bit sent [logic [47:0]];
     foreach (list[i]) begin
       list[i].egress_order.delete();
+    end
+    foreach (case_packets[i]) begin
+      sent[{case_packets[i].dec.key, case_packets[i].dec.ns}] = 1;
     end
     first_no_room_at = -1;
     watch_start = cycle;
@@ -1473,7 +1480,7 @@ module lns_engine_tb;
       end
     end
 
-    // each session's deliveries in Ns order, none missing
+    // each session's deliveries in Ns order, every Ns sent and none twice
     out_of_order = 0;
     shown = 0;
     foreach (list[i]) begin
@@ -1482,7 +1489,7 @@ module lns_engine_tb;
       backwards = 0;
       complete = list[i].egress_order.size() == case_sent[i];
       foreach (list[i].egress_order[k]) begin
-        if (list[i].egress_order[k] != case_first[i] + 16'(k)) begin
+        if (!sent.exists({list[i].key, list[i].egress_order[k]})) begin
           complete = 0;
         end
         if (k > 0 && !serial_before(list[i].egress_order[k - 1], list[i].egress_order[k])) begin
@@ -1509,6 +1516,9 @@ module lns_engine_tb;
     $display("FIGURE reorder_%s_no_room_drops %0d", name, no_room);
     $display("FIGURE reorder_%s_other_drops %0d", name, other);
     $display("FIGURE reorder_%s_cycles %0d", name, cycles);
+    case_results = case_packets.size() - missing;
+    case_no_room = no_room;
+    case_forced = forced;
     if (delivered != case_packets.size()) begin
       fail($sformatf("reorder %s: %0d of %0d packets delivered, %0d dropped with reason 3, %0d other results, %0d without a result",
                      name, delivered, case_packets.size(), no_room, other, missing));
@@ -1581,6 +1591,179 @@ module lns_engine_tb;
     settle_and_check("reorder");
     $display("CASE reorder line rate %s: 16 sequenced sessions, 8,800 packets at 1.69 descriptors a cycle, one in ten swapped with its successor",
              outcome(errors_before));
+  endtask
+
+  // Sequenced sessions, session k in lane k mod 8 and fed from channel
+  // k mod 4, so all sessions of a lane come from one channel and each
+  // channel feeds two lanes in different slices.
+  task automatic load_sessions(output session_c list [$], input int count);
+    session_c s;
+    case_first.delete();
+    case_sent.delete();
+    case_packets.delete();
+    for (int k = 0; k < count; k++) begin
+      new_session(s, k % GLOBAL_LANES, -1, $urandom_range(3), 1, 0, k % 4);
+      list.push_back(s);
+      case_first.push_back(s.next_ns);
+      case_sent.push_back(0);
+    end
+  endtask
+
+  function automatic string case_counts();
+    return $sformatf("%0d results, %0d dropped with reason 3, %0d forced", case_results, case_no_room, case_forced);
+  endfunction
+
+  // Four sessions in every lane at the line rate, every register at its
+  // reset value. A session sends its Ns in groups of four with one of the
+  // two pairs swapped, and the second packet of a pair goes out at the
+  // session's next turn on its channel.
+  task automatic load_swapped_pairs(input string name, input int case_seed);
+    session_c list [$];
+    logic [15:0] stream [4 * GLOBAL_LANES][$];
+    int mine [$];
+    int errors_before;
+    channel_defaults();
+    start_at_reset();
+    void'($urandom(case_seed));
+    errors_before = bench_errors + sb.errors;
+    load_sessions(list, 4 * GLOBAL_LANES);
+
+    // 2,000 packets a channel
+    for (int c = 0; c < 4; c++) begin
+      channel_sessions(list, c, mine);
+      for (int left = 2000; left > 0; left--) begin
+        int open [$];
+        int i;
+        int swapped;
+        foreach (mine[k]) begin
+          if (case_sent[mine[k]] % 2 == 1) begin
+            open.push_back(mine[k]);
+          end
+        end
+        // once every packet left on the channel is owed to a half-sent pair, only those go
+        if (open.size() == left) begin
+          i = open[$urandom_range(open.size() - 1)];
+        end else begin
+          i = mine[$urandom_range(mine.size() - 1)];
+        end
+        if (stream[i].size() == 0) begin
+          swapped = $urandom_range(1);
+          for (int n = 0; n < 4; n++) begin
+            stream[i].push_back(list[i].next_ns + 16'(n / 2 == swapped ? n ^ 1 : n));
+          end
+          list[i].next_ns = list[i].next_ns + 16'd4;
+        end
+        case_send(list, i, stream[i].pop_front());
+      end
+    end
+
+    reorder_run($sformatf("load_%s", name.tolower()), list, 4225);
+    settle_and_check($sformatf("pool_load %s", name));
+    $display("CASE pool_load %s %s: seed %0d, registers at reset, 32 sequenced sessions, 8,000 packets at 1.69 descriptors a cycle, half of each session's pairs sent E + 1 first; %s",
+             name, outcome(errors_before), case_seed, case_counts());
+  endtask
+
+  // Eight sessions in every lane at 1.77 descriptors a cycle, one packet in
+  // five sent on its channel directly ahead of its predecessor. Beside the
+  // traffic, software removes and reinstalls an unsequenced session in a
+  // spare way of each lane in turn, and the fence of each of those key
+  // writes holds back its bank's replays.
+  task automatic load_key_writes(input int per_channel);
+    session_c list [$];
+    session_c spare [GLOBAL_LANES];
+    logic [15:0] stream [8 * GLOBAL_LANES][$];
+    int mine [$];
+    int writes;
+    int errors_before;
+    channel_defaults();
+    start_at_reset();
+    errors_before = bench_errors + sb.errors;
+    load_sessions(list, 8 * GLOBAL_LANES);
+    for (int g = 0; g < GLOBAL_LANES; g++) begin
+      new_session(spare[g], g, -1, $urandom_range(3), 0, 0, 0);
+    end
+
+    // groups of five Ns, one pair swapped
+    for (int c = 0; c < 4; c++) begin
+      int count;
+      channel_sessions(list, c, mine);
+      count = 0;
+      while (count < per_channel) begin
+        int i;
+        int swapped;
+        logic [15:0] ns;
+        i = mine[$urandom_range(mine.size() - 1)];
+        if (stream[i].size() == 0) begin
+          swapped = $urandom_range(3);
+          for (int n = 0; n < 5; n++) begin
+            stream[i].push_back(list[i].next_ns + 16'(n == swapped ? n + 1 : (n == swapped + 1 ? n - 1 : n)));
+          end
+          list[i].next_ns = list[i].next_ns + 16'd5;
+        end
+        ns = stream[i].pop_front();
+        case_send(list, i, ns);
+        count++;
+        if (stream[i].size() > 0 && stream[i][0] == ns - 16'd1) begin
+          case_send(list, i, stream[i].pop_front());
+          count++;
+        end
+      end
+    end
+
+    // traffic and key writes together
+    writes = 0;
+    fork
+      reorder_run("load_key_writes", list, 4425);
+      while (txq[0].size() + txq[1].size() + txq[2].size() + txq[3].size() > 0 || writes % 2 == 1) begin
+        session_c s;
+        wait_cycles(60 + $urandom_range(15));
+        s = spare[(writes / 2) % GLOBAL_LANES];
+        sb.set_installed(s, writes % 2);
+        reg_wr(key_address(s), writes % 2 == 1 ? s.key : 32'd0);
+        sb.commit(s);
+        writes++;
+      end
+    join
+    $display("FIGURE pool_load_key_writes %0d", writes);
+    if (writes < 40) begin
+      fail($sformatf("pool_load B: only %0d key writes beside the traffic", writes));
+    end
+    settle_and_check("pool_load B");
+    $display("CASE pool_load B %s: 64 sequenced sessions, %0d packets at 1.77 descriptors a cycle, one in five sent directly ahead of its predecessor, %0d key writes to spare ways beside them; %s",
+             outcome(errors_before), case_packets.size(), writes, case_counts());
+  endtask
+
+  // One session sends E to E + 599 on channel 0 with E + 100 lost, on
+  // average one packet every spacing cycles. Every other packet must be
+  // delivered in Ns order, and E + 101 can only leave forced.
+  task automatic load_lost_packet(input int spacing);
+    session_c list [$];
+    logic [15:0] first;
+    int errors_before;
+    errors_before = bench_errors + sb.errors;
+    load_sessions(list, 1);
+    first = list[0].next_ns;
+    for (int n = 0; n < 600; n++) begin
+      if (n != 100) begin
+        case_send(list, 0, first + 16'(n));
+      end
+    end
+    list[0].next_ns = first + 16'd600;
+    reorder_run($sformatf("load_lost_%0d", spacing), list, 10000 / spacing);
+    settle_and_check($sformatf("pool_load C, one packet every %0d cycles", spacing));
+    $display("CASE pool_load C%0d %s: one session, 599 of 600 packets on channel 0 with E + 100 lost, on average one packet every %0d cycles; %s",
+             spacing, outcome(errors_before), spacing, case_counts());
+  endtask
+
+  task automatic test_pool_load();
+    load_swapped_pairs("A1", seed);
+    load_swapped_pairs("A2", seed + 1);
+    load_key_writes(3750);
+    channel_defaults();
+    start_at_reset();
+    load_lost_packet(2);
+    load_lost_packet(4);
+    load_lost_packet(8);
   endtask
 
   // Runs of held packets in every bank, session kept on lane 0 of each slice
@@ -3443,6 +3626,7 @@ module lns_engine_tb;
         channel_defaults();
         test_reorder();
       end
+      "pool_load": test_pool_load();
       "malformed": test_malformed();
       "backpressure": test_backpressure();
       "reset_core": test_reset_core();
