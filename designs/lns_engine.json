@@ -20,7 +20,6 @@
     "rtl/lns_pool_sram.sv",
     "rtl/lns_pool_tags.sv",
     "rtl/lns_pool_queue.sv",
-    "rtl/lns_pool_query_queue.sv",
     "rtl/lns_pool_pick.sv",
     "rtl/lns_pool_scan.sv",
     "rtl/lns_pool_chain.sv",

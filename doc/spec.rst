@@ -294,34 +294,35 @@ stream, one a cycle, so the banks never conflict. A slot stores the inner
 header (511:128), the verdict (127:64) and the packet length (15:0). For the
 scanner it also stores the Ns (31:16) and the session key, that is lane,
 bucket, way and generation (48:32). Its tag is kept in flops: valid, in
-flight, purged, lane, bucket, way, Ns, generation and a four-bit age.
+flight, purged, forced, lane, bucket, way, Ns and a four-bit age.
 
 ========================  ===============================================================
 Message from the slice    Pool action
 ========================  ===============================================================
-result                    passes to egress; a query goes to the slice's query queue
+result                    passes to egress; a query marks its entry due
 hold                      writes a free slot, sets its tag; with force, the session's
                           lowest held entry is forced
 answer deliver            reads the slot and sends its result to egress in the answer's
                           place with replayed (and forced) set, frees the slot and
-                          returns a pool credit; a query goes to the query queue
+                          returns a pool credit; a query marks its entry due
 answer drop               as deliver, with action drop and the answer's reason
 answer keep               clears the slot's in-flight bit; nothing goes to egress
 purge                     marks every valid entry of its lane, bucket and way purged;
                           nothing goes to egress
 ========================  ===============================================================
 
-Each slice has a query queue of four entries, which holds one query a
-session. A query whose session already waits in the queue replaces that
-entry's Ns, since E has moved past the older Ns. A query of another session
-that finds the queue full is dropped. The bank's chain takes the query at
-the head of the queue, compares it with all 64 tags in the next cycle, for a
-valid entry that is neither in flight nor purged with the query's lane,
-bucket, way, generation and Ns, and picks the lowest matching slot in the
-cycle after, so a miss costs three cycles. On a hit the chain sets the
-in-flight bit, puts a replay into the bank's replay queue, and searches
-again for Ns + 1, one launch every two cycles, until the first miss. A
-replay queue holds four replays, and the crossbar sends them ahead of
+The bank compares every query with all 64 tags in the cycle that it
+arrives, for a valid entry that is neither in flight nor purged with the
+query's lane, bucket, way and Ns, and marks that entry due. The
+stream's queries and purges have the comparators first, the chain next and
+the scanner's probes last, so a query never waits. The chain launches the
+lowest due slot, takes the session and Ns from the slot's word that the
+launch reads, and compares Ns + 1 with all tags two cycles later. From then
+on it compares the next Ns beside each launch and launches the lowest
+matching slot in the cycle after, one launch every two cycles, until the
+first miss. A forced launch of the scanner starts such a run as well. A
+launch waits while the replay queue is full or a fence is up. A replay
+queue holds four replays, and the crossbar sends them ahead of
 packets when the lane has a credit.
 
 A slot in flight matches no search, does not age and is never forced. An
@@ -333,12 +334,17 @@ no walk of the scanner counts it.
 A scanner per bank looks at the flags of one slot a cycle. It picks a
 trigger: a slot whose age has reached ``POOL_HOLD_LIMIT``, or, while the
 bank's free slots are below ``POOL_LOW_SLOTS``, the first valid slot that is
-not in flight. A hold with force is a trigger too, and takes precedence. The
-scanner then walks over all 64 slots once to find the trigger session's
-entry with the lowest Ns in serial order, where a is lower than b when
-(b - a) mod 2^16 is below 2^15, and sends it as a forced replay. A purged
-slot is a trigger of its own, and the pass reads that slot alone and sends
-it.
+not in flight. A hold with force is a trigger too, and takes precedence. Its
+message carries the packet's distance d from E in the slot field, or zero
+when d is 64 or more. The scanner then probes E + 1, E + 2 and on up to the
+packet's own Ns through the chain's comparators, one value in each cycle
+that they are free, and forces the first idle entry that it finds. When
+every probe misses, those entries are already in flight, and the force ends.
+A force without a distance and every other trigger walk over all 64 slots
+once to find the trigger session's entry with the lowest Ns in serial order,
+where a is lower than b when (b - a) mod 2^16 is below 2^15, and send it as a
+forced replay. A purged slot is a trigger of its own, and the pass reads
+that slot alone and sends it.
 
 The walk reads every valid slot that is not in flight from the bank's
 memory and compares the key and Ns stored in its word. It reads only in a
@@ -379,28 +385,23 @@ necessary.
 
 2. **Queries.** Every delivery that leaves the session's held count above
    zero, forced deliveries included, carries a query for the new E
-   (``res_query`` with ``res_ns``). The query waits in its slice's query
-   queue and is dropped only when that queue is full. Nothing in the pool can
-   stall a slice's result stream. A stall there would back up into the lanes,
-   which would then take no replays, and the pool would wait on itself.
+   (``res_query`` with ``res_ns``). The bank compares it with every tag in
+   the cycle that it arrives and marks the entry that it names due, and the
+   mark stays until that entry is launched. A query is therefore never
+   dropped or held up, however many sessions of a slice wait for the chain
+   and while a fence stops every launch. Nothing in the pool can stall a
+   slice's result stream. A stall there would back up into the lanes, which
+   would then take no replays, and the pool would wait on itself.
 
-   A dropped query is not free. Its due packet waits for aging, and the
-   session holds its later packets meanwhile, up to the window. If a bank's
-   slots run out first, every packet that must wait is dropped with reason
-   3, and a packet beyond the window loses its force with it. Queries are
-   therefore kept one a session: a delivery in a run of replays queries for
-   the next Ns, which the chain has mostly launched already, and such a
-   query only moves its session's waiting entry on. The queue fills only
-   when more than four sessions of one slice wait for the chain at once.
-   With a queue that took every query, sessions that swapped neighbouring
-   packets at the line rate overflowed it, emptied the banks in this way and
-   lost most of their packets.
+   A lost query would not be free. Its due packet would wait for aging, and
+   the session would hold its later packets meanwhile, up to the window. A
+   few such sessions fill a bank, and from then on every packet that must
+   wait is dropped with reason 3, each drop a new gap in its session.
 
-3. **Chained search.** A query that finds its Ns sets that slot in flight,
-   queues a replay, and searches again for Ns + 1 until the first miss. The
-   bank compares one Ns with all 64 tags in a cycle and launches the lowest
-   matching slot in the next, and a launch waits while the replay queue is
-   full. Held packets of a run therefore go back to the lane one after
+3. **Chained search.** The chain launches a due slot, queues its replay,
+   and searches again for Ns + 1 until the first miss. The bank compares
+   one Ns with all 64 tags in a cycle and launches the lowest matching slot
+   in the next, and a launch waits while the replay queue is full. Held packets of a run therefore go back to the lane one after
    another. One replay per round trip through the lane (about 14 to 16
    cycles) would drain a session only at about 100 M packets/s, and a
    sequenced session at the full lane rate would never catch up after a
@@ -423,12 +424,13 @@ necessary.
    the in-flight bit, and the slot waits for a later query or for aging.
 
 6. **Removal.** Each held entry carries the session's generation from the
-   context, and a query matches only entries of its own generation. The lane
+   context in its word, and every replay takes it to the lane. The lane
    drops a replay with reason 6 when its generation differs from the
    context's, its key is no longer installed, or it is purged. A generation
    alone cannot keep a removed session's packets apart, because software may
    give a later session of the way the same one, and a packet may stay held
-   for as long as aging is stopped.
+   for as long as aging is stopped. The bank's searches therefore compare
+   the way and Ns alone, and the purge below keeps the sessions apart.
 
    Every key write (an install or a removal) is therefore fenced. The
    register master raises the fence of the slice's bank with the written
@@ -459,16 +461,21 @@ necessary.
    was read. Forcing the oldest could deliver a later Ns first, move E past
    the entries still held, and have each of them dropped as behind when it
    came out. The lane delivers a forced packet that is not behind E and skips
-   the gap, and the query it carries drains the run that follows.
+   the gap, and the chain drains the run that follows, one launch every two
+   cycles from the forced launch on.
 
    A packet beyond the window whose session has packets held is held too,
    with force, and the session's lowest entry is forced at once. Delivering
    such a packet directly, as for a session with nothing held, would move E
    past every held packet and have them all dropped with reason 2. Held
-   instead, it leaves in turn after the packets ahead of it. The scanner
-   keeps one such force pending. A second that finds one pending is dropped,
-   and its session forces again with its next packet beyond the window, or by
-   age.
+   instead, it leaves in turn after the packets ahead of it. The force names
+   the packet's distance from E, and the scanner probes upward from E + 1,
+   so the lowest entry that is not behind E leaves within a few cycles. A
+   session at the lane rate brings a packet every two cycles, all beyond the
+   window until that entry is delivered, and a walk of 64 cycles and more
+   would let them fill the bank. The scanner keeps one such force pending. A
+   second that finds one pending is dropped, and its session forces again
+   with its next packet beyond the window, or by age.
 
 8. **Reset.** A core reset discards every descriptor, result and held packet
    without producing a result, empties the pool and restores the credits, and
@@ -663,7 +670,7 @@ Reset alone    What happens
 rst_core_n     Every valid bit of the core is cleared. Descriptors in the
                ingress channels, crossbar, lane queues and pipelines,
                results in the output queues, egress stages and skid
-               buffers, the replay and query queues and every pool tag are
+               buffers, the replay queues and every pool tag and due mark are
                discarded. The top's lane credits return to four, the
                slices' free-slot counts to 64, and the register master
                forgets an access in progress, with acknowledge and busy

@@ -115,7 +115,6 @@ package lns_pkg;
   localparam int LENGTH_BITS = 16;
   localparam int REASON_BITS = 4;
   localparam int POOL_QUEUE_DEPTH = 4;
-  localparam int QUERY_QUEUE_DEPTH = 4;
 
   // slot word fields
   localparam int W_LENGTH = 0;

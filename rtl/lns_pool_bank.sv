@@ -94,7 +94,6 @@ module lns_pool_bank
   logic [POOL_SLOTS-1:0][BUCKET_BITS-1:0] tag_bucket;
   logic [POOL_SLOTS-1:0][WAY_BITS-1:0]    tag_way;
   logic [POOL_SLOTS-1:0][NS_BITS-1:0]     tag_ns;
-  logic [POOL_SLOTS-1:0][GEN_BITS-1:0]    tag_generation;
 
   // stream decode
   logic                       accept;
@@ -128,7 +127,7 @@ module lns_pool_bank
   logic                       chain_fenced;
   logic [LANE_BITS+BUCKET_BITS+WAY_BITS-1:0] fence_key;
   logic                       purging;
-  logic [POOL_SLOTS-1:0]      chain_way_match;
+  logic [POOL_SLOTS-1:0]      purge_match;
   logic                       chain_busy;
   logic                       chain_launching;
   logic                       chain_launch;
@@ -136,8 +135,11 @@ module lns_pool_bank
   logic [LANE_BITS-1:0]       chain_lane;
   logic [BUCKET_BITS-1:0]     chain_bucket;
   logic [WAY_BITS-1:0]        chain_way;
-  logic [GEN_BITS-1:0]        chain_generation;
-  logic [NS_BITS-1:0]         chain_ns;
+  logic                       probe;
+  logic [NS_BITS-1:0]         probe_ns;
+  logic                       probe_taken;
+  logic                       probe_hit;
+  logic [SLOT_BITS-1:0]       probe_slot;
   logic                       scan_launch;
   logic                       scan_purged;
   logic [SLOT_BITS-1:0]       scan_slot;
@@ -300,12 +302,11 @@ module lns_pool_bank
     .hold_bucket(message_bucket),
     .hold_way(message_way),
     .hold_ns(message_ns),
-    .hold_generation(message_generation),
     .release_slot(release_slot),
     .keep_slot(keep_slot),
     .answer_slot(message_slot),
     .purge(purging),
-    .purge_match(chain_way_match),
+    .purge_match(purge_match),
     .launch(launch),
     .launch_forced(!chain_launch),
     .tick(tick),
@@ -317,8 +318,7 @@ module lns_pool_bank
     .lane(tag_lane),
     .bucket(tag_bucket),
     .way(tag_way),
-    .ns(tag_ns),
-    .generation(tag_generation)
+    .ns(tag_ns)
   );
 
   // query chain
@@ -326,12 +326,21 @@ module lns_pool_bank
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .query(accept & message_query & !is_hold),
+    .query(accept & message_query & (is_result | is_answer)),
     .query_lane(message_lane),
     .query_bucket(message_bucket),
     .query_way(message_way),
-    .query_generation(message_generation),
     .query_ns(message_ns),
+    .purge(purge),
+    .fence_key(fence_key),
+    .purging(purging),
+    .purge_match(purge_match),
+    .probe(probe),
+    .probe_key({scan_lane, scan_bucket, scan_way}),
+    .probe_ns(probe_ns),
+    .probe_taken(probe_taken),
+    .probe_hit(probe_hit),
+    .probe_slot(probe_slot),
     .valid(tag_valid),
     .in_flight(tag_in_flight),
     .purged(tag_purged),
@@ -339,10 +348,11 @@ module lns_pool_bank
     .bucket(tag_bucket),
     .way(tag_way),
     .ns(tag_ns),
-    .generation(tag_generation),
-    .purging(purging),
-    .fence_key(fence_key),
-    .way_match(chain_way_match),
+    .launched(launch),
+    .follow(scan_launch & !scan_purged),
+    .read_key(read_data[W_KEY + GEN_BITS +: KEY_WIDTH - GEN_BITS]),
+    .read_ns(read_data[W_NS +: NS_BITS]),
+    .fence(fence),
     .allow(room & !fence & !reread),
     .fenced(chain_fenced),
     .busy(chain_busy),
@@ -351,9 +361,7 @@ module lns_pool_bank
     .launch_slot(chain_slot),
     .launch_lane(chain_lane),
     .launch_bucket(chain_bucket),
-    .launch_way(chain_way),
-    .launch_generation(chain_generation),
-    .launch_ns(chain_ns)
+    .launch_way(chain_way)
   );
 
   // force scanner, whose launch waits while the chain runs
@@ -366,6 +374,8 @@ module lns_pool_bank
     .force_bucket(message_bucket),
     .force_way(message_way),
     .force_generation(message_generation),
+    .force_ns(message_ns),
+    .force_distance(message_slot),
     .hold_limit(hold_limit),
     .low(low),
     .valid(tag_valid),
@@ -379,6 +389,11 @@ module lns_pool_bank
     .read_slot(scan_read_slot),
     .read_key(read_data[W_KEY +: KEY_WIDTH]),
     .read_ns(read_data[W_NS +: NS_BITS]),
+    .probe(probe),
+    .probe_ns(probe_ns),
+    .probe_taken(probe_taken),
+    .probe_hit(probe_hit),
+    .probe_slot(probe_slot),
     .allow(room & !fence & !reread & !chain_busy),
     .pushing(scan_pushing),
     .launch(scan_launch),
@@ -407,12 +422,10 @@ module lns_pool_bank
     if (!rst_n) begin
       fence_quiet <= 1'b0;
       chain_fenced <= 1'b0;
-      purging <= 1'b0;
       purge_seen <= 1'b0;
     end else begin
       fence_quiet <= fence & (tag_in_flight == '0);
       chain_fenced <= fence & ({chain_lane, chain_bucket, chain_way} == {fence_lane, fence_bucket, fence_way});
-      purging <= purge;
       purge_seen <= purge;
     end
   end
@@ -429,9 +442,10 @@ module lns_pool_bank
   assign room = !occupancy[POOL_QUEUE_DEPTH-1] & !(occupancy[POOL_QUEUE_DEPTH-2] & push);
   assign claim = (chain_launching | (scan_pushing & !chain_busy)) & room & !fence;
 
-  // Launch fields wait a cycle for the length from the macro. They are taken
-  // from the launching unit's own registers, which hold them through that
-  // cycle, because two launches are always at least two cycles apart.
+  // Launch fields wait a cycle for the length from the macro. The chain's
+  // come from the slot's word with it, the scanner's from its own registers,
+  // which hold them through that cycle. Two launches are always at least two
+  // cycles apart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push <= 1'b0;
@@ -444,7 +458,9 @@ module lns_pool_bank
 
   always_comb begin
     if (push_chain) begin
-      launch_data = {chain_lane, chain_bucket, chain_slot, chain_ns, chain_generation, 1'b0, 1'b0, chain_way};
+      launch_data = {read_data[W_KEY + GEN_BITS + WAY_BITS +: LANE_BITS + BUCKET_BITS], chain_slot,
+                     read_data[W_NS +: NS_BITS], read_data[W_KEY +: GEN_BITS], 1'b0, 1'b0,
+                     read_data[W_KEY + GEN_BITS +: WAY_BITS]};
     end else begin
       launch_data = {scan_lane, scan_bucket, scan_slot, scan_ns, scan_generation, 1'b1, scan_purged, scan_way};
     end

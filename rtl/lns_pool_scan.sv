@@ -1,11 +1,14 @@
 // Force scanner of one pool bank. It looks at one slot's flags a cycle for a
 // trigger: a pending force from a hold, a slot at the hold limit, or any idle
-// slot while free slots are low. It then walks the 64 slots once, reading
-// each idle one from the bank's memory in a cycle that the stream leaves the
-// port free, and keeps the trigger session's entry with the lowest Ns in
-// serial order. That slot is launched as a forced replay if it is still idle
-// and has not been held again since it was read. A slot purged by the removal
-// of its session is launched on its own, marked purged, and no walk counts it.
+// slot while free slots are low. A force that comes with its distance from E
+// probes E + 1, E + 2 and on up to the forcing packet's own Ns through the
+// chain's comparators and takes the first hit. Other triggers make the
+// scanner walk the 64 slots once, reading each idle one from the bank's
+// memory in a cycle that the stream leaves the port free, and keep the
+// trigger session's entry with the lowest Ns in serial order. The chosen slot
+// is launched as a forced replay if it is still idle and has not been held
+// again since it was chosen. A slot purged by the removal of its session is
+// launched on its own, marked purged, and no walk counts it.
 module lns_pool_scan
   import lns_pkg::*;
 (
@@ -19,6 +22,8 @@ module lns_pool_scan
   input  logic [BUCKET_BITS-1:0]              force_bucket,
   input  logic [WAY_BITS-1:0]                 force_way,
   input  logic [GEN_BITS-1:0]                 force_generation,
+  input  logic [NS_BITS-1:0]                  force_ns,
+  input  logic [SLOT_BITS-1:0]                force_distance,
 
   // thresholds
   input  logic [AGE_BITS-1:0]                 hold_limit,
@@ -41,6 +46,13 @@ module lns_pool_scan
   input  logic [LANE_BITS+BUCKET_BITS+WAY_BITS+GEN_BITS-1:0] read_key,
   input  logic [NS_BITS-1:0]                  read_ns,
 
+  // probes through the chain's comparators
+  output logic                                probe,
+  output logic [NS_BITS-1:0]                  probe_ns,
+  input  logic                                probe_taken,
+  input  logic                                probe_hit,
+  input  logic [SLOT_BITS-1:0]                probe_slot,
+
   // replay launch
   input  logic                                allow,
   output logic                                pushing,
@@ -61,7 +73,9 @@ module lns_pool_scan
     SCAN_READ,
     SCAN_CHECK,
     SCAN_LOAD,
-    SCAN_PUSH
+    SCAN_PUSH,
+    SCAN_PROBE,
+    SCAN_MATCH
   } scan_state_t;
 
   scan_state_t           state;
@@ -76,6 +90,12 @@ module lns_pool_scan
 
   logic                  pending;
   logic [KEY_WIDTH-1:0]  pending_key;
+  logic [NS_BITS-1:0]    pending_start;
+  logic [SLOT_BITS-1:0]  pending_steps;
+  logic [SLOT_BITS-1:0]  probe_steps;
+  logic                  probing;
+  logic                  probe_miss;
+  logic                  probe_last;
   logic [KEY_WIDTH-1:0]  key;
   logic                  keyed;
   logic                  force_pass;
@@ -130,14 +150,35 @@ module lns_pool_scan
     .gated_clk(pending_clk)
   );
 
+  // A force whose packet lies d < 64 beyond E probes the d values from E + 1
+  // up to the packet itself. A distance of zero means that E was too far
+  // behind to send, and such a force walks.
   always_ff @(posedge pending_clk) begin
     pending_key <= {force_lane, force_bucket, force_way, force_generation};
+    pending_start <= force_ns - NS_BITS'(force_distance) + NS_BITS'(1);
+    pending_steps <= force_distance;
   end
 
   // triggers, a pending force first
   assign walking = (state == SCAN_READ) | (state == SCAN_CHECK);
   assign take_pending = pending & ((state == SCAN_SEARCH) | (walking & !force_pass));
   assign trigger = slot_idle & ((slot_age >= hold_limit) | low);
+  assign probing = pending_steps != '0;
+
+  // probes, one value a cycle that the comparators are free
+  assign probe = (state == SCAN_PROBE);
+  assign probe_miss = (state == SCAN_MATCH) & !probe_hit;
+  assign probe_last = probe_steps == SLOT_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (take_pending) begin
+      probe_ns <= pending_start;
+      probe_steps <= pending_steps;
+    end else if (probe_miss) begin
+      probe_ns <= probe_ns + NS_BITS'(1);
+      probe_steps <= probe_steps - SLOT_BITS'(1);
+    end
+  end
 
   // The walk reads an idle slot when the port is free and checks the word a
   // cycle later. A slot that is not idle is stepped over without a read,
@@ -184,13 +225,15 @@ module lns_pool_scan
     end else begin
       case (state)
         SCAN_SEARCH: begin
-          if (take_pending | trigger | slot_doomed) begin
+          if (take_pending & probing) begin
+            state <= SCAN_PROBE;
+          end else if (take_pending | trigger | slot_doomed) begin
             state <= SCAN_READ;
           end
         end
         SCAN_READ: begin
           if (take_pending) begin
-            state <= SCAN_READ;
+            state <= probing ? SCAN_PROBE : SCAN_READ;
           end else if (!slot_ready & !keyed) begin
             state <= SCAN_SEARCH;
           end else if (skip & last) begin
@@ -201,7 +244,7 @@ module lns_pool_scan
         end
         SCAN_CHECK: begin
           if (take_pending) begin
-            state <= SCAN_READ;
+            state <= probing ? SCAN_PROBE : SCAN_READ;
           end else if (last | purge_pass) begin
             state <= SCAN_LOAD;
           end else begin
@@ -218,6 +261,22 @@ module lns_pool_scan
         SCAN_PUSH: begin
           if (launch | !still_ready) begin
             state <= SCAN_SEARCH;
+          end
+        end
+        SCAN_PROBE: begin
+          if (probe_taken) begin
+            state <= SCAN_MATCH;
+          end
+        end
+        // When every probe misses, the forcing packet and all below it
+        // are in flight or gone, and the session drains without a force.
+        SCAN_MATCH: begin
+          if (probe_hit) begin
+            state <= SCAN_LOAD;
+          end else if (probe_last) begin
+            state <= SCAN_SEARCH;
+          end else begin
+            state <= SCAN_PROBE;
           end
         end
         default: begin
@@ -252,14 +311,14 @@ module lns_pool_scan
   end
 
   always_ff @(posedge clk) begin
-    if (take_pending | (state == SCAN_SEARCH)) begin
+    if (take_pending | (state == SCAN_SEARCH) | probe_miss) begin
       count <= '0;
       best_valid <= 1'b0;
     end else begin
       if (step) begin
         count <= count + SLOT_BITS'(1);
       end
-      if (better) begin
+      if (better | probe_hit) begin
         best_valid <= 1'b1;
       end
     end
@@ -269,13 +328,16 @@ module lns_pool_scan
     if (better) begin
       best_slot <= pointer;
       best_ns <= read_ns;
+    end else if (probe_hit) begin
+      best_slot <= probe_slot;
+      best_ns <= probe_ns;
     end
   end
 
   // A chosen slot can only be refilled after a replay and an answer freed
   // it, and its word then belongs to another packet.
   always_ff @(posedge clk) begin
-    if (better) begin
+    if (better | probe_hit) begin
       stale <= 1'b0;
     end else if (fill & (fill_slot == best_slot)) begin
       stale <= 1'b1;

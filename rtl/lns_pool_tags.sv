@@ -16,7 +16,6 @@ module lns_pool_tags
   input  logic [BUCKET_BITS-1:0]                 hold_bucket,
   input  logic [WAY_BITS-1:0]                    hold_way,
   input  logic [NS_BITS-1:0]                     hold_ns,
-  input  logic [GEN_BITS-1:0]                    hold_generation,
 
   // answers
   input  logic                                   release_slot,
@@ -42,8 +41,7 @@ module lns_pool_tags
   output logic [POOL_SLOTS-1:0][LANE_BITS-1:0]   lane,
   output logic [POOL_SLOTS-1:0][BUCKET_BITS-1:0] bucket,
   output logic [POOL_SLOTS-1:0][WAY_BITS-1:0]    way,
-  output logic [POOL_SLOTS-1:0][NS_BITS-1:0]     ns,
-  output logic [POOL_SLOTS-1:0][GEN_BITS-1:0]    generation
+  output logic [POOL_SLOTS-1:0][NS_BITS-1:0]     ns
 );
 
   logic [POOL_SLOTS-1:0] fill;
@@ -67,7 +65,6 @@ module lns_pool_tags
     logic [BUCKET_BITS-1:0] slot_bucket;
     logic [WAY_BITS-1:0]    slot_way;
     logic [NS_BITS-1:0]     slot_ns;
-    logic [GEN_BITS-1:0]    slot_generation;
 
     // flags
     always_ff @(posedge clk) begin
@@ -130,14 +127,12 @@ module lns_pool_tags
       slot_bucket <= hold_bucket;
       slot_way <= hold_way;
       slot_ns <= hold_ns;
-      slot_generation <= hold_generation;
     end
 
     assign lane[i] = slot_lane;
     assign bucket[i] = slot_bucket;
     assign way[i] = slot_way;
     assign ns[i] = slot_ns;
-    assign generation[i] = slot_generation;
   end
 
   // a hold always finds its slot free, and a replay its slot idle

@@ -2117,7 +2117,7 @@ module lns_engine_tb;
     end
 
     // The other order: 26 beyond the window forces 21, then 20 is delivered
-    // with a query for 21. The delay sweeps 20 across the force's walk and
+    // with a query for 21. The delay sweeps 20 across the force's probes and
     // launch, and each round starts where the last left E.
     crossed = 0;
     new_session(x, 2, -1, 3, 1, 0, 1);
@@ -2126,7 +2126,7 @@ module lns_engine_tb;
     y.tracing = 1;
     install_expected(x, 16'd0);
     install_expected(y, 16'd0);
-    for (int delay = 50; delay <= 110; delay = delay + 5) begin
+    for (int delay = 0; delay <= 110; delay = delay + 2) begin
       logic [15:0] x_start;
       logic [15:0] y_start;
       x_start = x.next_ns;
@@ -2176,7 +2176,7 @@ module lns_engine_tb;
     remove(y);
     flush_pool("forced replay racing a query");
     check_pool_free("forced replay racing a query");
-    $display("CASE R1 checked: %0d of 4 forces found 21 in flight after a query, %0d of 13 queries found E + 1 in flight after a force, one result each and every slot back",
+    $display("CASE R1 checked: %0d of 4 forces found 21 in flight after a query, %0d of 56 queries found E + 1 in flight after a force, one result each and every slot back",
              raced, crossed);
     if (crossed == 0) begin
       fail("forced replay racing a query: no query found the forced replay in flight");
