@@ -382,6 +382,8 @@ module lns_pool_bank
     .in_flight(tag_in_flight),
     .purged(tag_purged),
     .age(tag_age),
+    .purging(purging),
+    .fence_key(fence_key),
     .fill(hold),
     .fill_slot(free_slot),
     .port_free(port_free),

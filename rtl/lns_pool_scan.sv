@@ -35,6 +35,10 @@ module lns_pool_scan
   input  logic [POOL_SLOTS-1:0]               purged,
   input  logic [POOL_SLOTS-1:0][AGE_BITS-1:0] age,
 
+  // purge of a fenced way
+  input  logic                                purging,
+  input  logic [LANE_BITS+BUCKET_BITS+WAY_BITS-1:0] fence_key,
+
   // holds, which may refill the chosen slot
   input  logic                                fill,
   input  logic [SLOT_BITS-1:0]                fill_slot,
@@ -107,6 +111,8 @@ module lns_pool_scan
 
   logic                  accept_force;
   logic                  take_pending;
+  logic                  forget;
+  logic                  abandon;
   logic                  trigger;
   logic                  walking;
   logic                  skip;
@@ -133,12 +139,19 @@ module lns_pool_scan
   // age.
   assign accept_force = force_request & (!pending | take_pending);
 
+  // A purge ends a waiting force and a pass of its way. Probes and walks
+  // match by way, and after the purge they would find the next session's
+  // entries and force one of them past a lower one.
+  assign forget = purging & (pending_key[KEY_WIDTH-1:GEN_BITS] == fence_key);
+  assign abandon = purging & keyed & (key[KEY_WIDTH-1:GEN_BITS] == fence_key) & !take_pending
+                   & ((state == SCAN_PROBE) | (state == SCAN_MATCH) | (state == SCAN_READ) | (state == SCAN_CHECK));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
     end else if (accept_force) begin
       pending <= 1'b1;
-    end else if (take_pending) begin
+    end else if (take_pending | forget) begin
       pending <= 1'b0;
     end
   end
@@ -161,7 +174,7 @@ module lns_pool_scan
 
   // triggers, a pending force first
   assign walking = (state == SCAN_READ) | (state == SCAN_CHECK);
-  assign take_pending = pending & ((state == SCAN_SEARCH) | (walking & !force_pass));
+  assign take_pending = pending & !forget & ((state == SCAN_SEARCH) | (walking & !force_pass));
   assign trigger = slot_idle & ((slot_age >= hold_limit) | low);
   assign probing = pending_steps != '0;
 
@@ -221,6 +234,8 @@ module lns_pool_scan
   // state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      state <= SCAN_SEARCH;
+    end else if (abandon) begin
       state <= SCAN_SEARCH;
     end else begin
       case (state)
