@@ -69,8 +69,8 @@ early-engine: place-engine
 BLOCK_VIEWS_lns_engine = BLOCK_LEFS=$(SLICE_DIR)/lns_slice.lef \
   BLOCK_LIBS_SLOW=$(SLICE_DIR)/lns_slice_slow.lib BLOCK_LIBS_FAST=$(SLICE_DIR)/lns_slice_fast.lib
 
-gate-slice: route-slice $(SLICE_DIR)/final.spef
-	$(call flow_gate,lns_slice,$(SLICE_DIR)/route.odb,constraints/lns_slice.func.sdc,constraints/lns_slice.shift.sdc,1,1,$(SLICE_DIR)/reports/route_drc.rpt,$(SLICE_DIR)/final_slow.spef,$(SLICE_DIR)/final_fast.spef)
+gate-slice: eco-slice $(SLICE_DIR)/final.spef
+	$(call flow_gate,lns_slice,$(SLICE_DIR)/eco.odb,constraints/lns_slice.func.sdc,constraints/lns_slice.shift.sdc,1,1,$(SLICE_DIR)/reports/eco_drc.rpt,$(SLICE_DIR)/final_slow.spef,$(SLICE_DIR)/final_fast.spef)
 
 gate-engine: eco-engine
 	$(call flow_gate,lns_engine,$(ENGINE_DIR)/eco.odb,constraints/lns_engine.func.sdc,constraints/lns_engine.shift.sdc,1,1,$(ENGINE_DIR)/reports/eco_drc.rpt,$(ENGINE_DIR)/final_slow.spef,$(ENGINE_DIR)/final_fast.spef)

@@ -45,7 +45,7 @@ ENGINE_VIEW_ENV = BLOCK_LEFS=$(SLICE_BUILD)/lns_slice.lef \
   BLOCK_LIBS_SLOW=$(SLICE_BUILD)/lns_slice_slow.lib BLOCK_LIBS_FAST=$(SLICE_BUILD)/lns_slice_fast.lib \
   PNR_SETTINGS="$(PNR_SETTINGS)" CTS_ARGS="$(PNR_CTS_ARGS_ENGINE)"
 
-.PHONY: floorplan-slice place-slice groute-slice cts-slice route-slice gds-slice views-slice
+.PHONY: floorplan-slice place-slice groute-slice cts-slice route-slice eco-slice gds-slice views-slice
 .PHONY: floorplan-engine place-engine groute-engine cts-engine route-engine eco-engine gds-engine pictures check-floorplan
 
 floorplan-slice: $(SLICE_BUILD)/floorplan.odb
@@ -53,6 +53,7 @@ place-slice: $(SLICE_BUILD)/place.odb
 groute-slice: $(SLICE_BUILD)/groute.rpt
 cts-slice: $(SLICE_BUILD)/cts.odb
 route-slice: $(SLICE_BUILD)/route.odb
+eco-slice: $(SLICE_BUILD)/eco.odb
 gds-slice: $(SLICE_FINAL) $(SLICE_BUILD)/final.gds
 views-slice: $(SLICE_VIEWS)
 floorplan-engine: $(ENGINE_BUILD)/floorplan.odb
@@ -79,7 +80,7 @@ $(SLICE_BUILD)/groute.rpt: $(SLICE_BUILD)/place.odb
 # the database of the one before and saves its own.
 SLICE_STAGE_ENV = BLOCK_SETTINGS=$(FLOW_DIR)/lns_slice/settings.tcl
 
-$(SLICE_BUILD)/route.odb: SLICE_STAGE_ENV += PNR_SETTINGS="$(PNR_SETTINGS)"
+$(SLICE_BUILD)/route.odb $(SLICE_BUILD)/eco.odb: SLICE_STAGE_ENV += PNR_SETTINGS="$(PNR_SETTINGS)"
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb
 	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/common/cts.tcl,cts,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),$(SLICE_STAGE_ENV) CTS_ARGS="$(PNR_CTS_ARGS_SLICE)")
@@ -87,8 +88,12 @@ $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb
 	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/common/route.tcl,route,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),$(SLICE_STAGE_ENV))
 
-$(SLICE_FINAL) &: $(SLICE_BUILD)/route.odb
-	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/common/final.tcl,final,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),$(SLICE_STAGE_ENV))
+# timing repair on the routed slice, from its extraction
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb
+	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/lns_slice/eco.tcl,eco,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),$(SLICE_STAGE_ENV))
+
+$(SLICE_FINAL) &: $(SLICE_BUILD)/eco.odb
+	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/common/final.tcl,final,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),$(SLICE_STAGE_ENV) STAGE=eco)
 
 # The GDS takes the cells' own layouts. The SRAMs have none in the kit, so
 # they stay empty cells. The top merges the slice under its own name.
@@ -107,12 +112,12 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def $(FLOW_DIR)/common/def2gds.py
 # from the routed slice and its extraction. VIEW_STAGE=cts takes the slice
 # with its clock tree and parasitics estimated from placement, for a top
 # that starts before the slice is routed.
-VIEW_STAGE ?= route
-VIEW_SPEF = $(if $(filter route,$(VIEW_STAGE)),SPEF=$(SLICE_BUILD)/final.spef)
+VIEW_STAGE ?= eco
+VIEW_SPEF = $(if $(filter eco,$(VIEW_STAGE)),SPEF=$(SLICE_BUILD)/final.spef)
 $(SLICE_BUILD)/lns_slice.lef: $(SLICE_BUILD)/$(VIEW_STAGE).odb
 	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/common/abstract.tcl,abstract,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),$(SLICE_STAGE_ENV) VIEW=lef STAGE=$(VIEW_STAGE) CORNERS=slow)
 
-$(SLICE_BUILD)/lns_slice_%.lib: $(SLICE_BUILD)/$(VIEW_STAGE).odb $(if $(filter route,$(VIEW_STAGE)),$(SLICE_BUILD)/final.spef)
+$(SLICE_BUILD)/lns_slice_%.lib: $(SLICE_BUILD)/$(VIEW_STAGE).odb $(if $(filter eco,$(VIEW_STAGE)),$(SLICE_BUILD)/final.spef)
 	$(call run_layout,$(SLICE_BUILD),$(FLOW_DIR)/common/abstract.tcl,abstract_$*,$(SLICE_BUILD)/synth.v,$(SLICE_SDC),$(SLICE_STAGE_ENV) VIEW=lib STAGE=$(VIEW_STAGE) CORNERS=$* $(VIEW_SPEF))
 
 $(ENGINE_BUILD)/floorplan.odb: $(ENGINE_BUILD)/synth.v $(ENGINE_SDC) $(SLICE_VIEWS) $(ENGINE_SCRIPTS)
@@ -202,9 +207,9 @@ handoff: $(SLICE_FINAL) $(SLICE_BUILD)/final.gds $(SLICE_VIEWS) $(ENGINE_BUILD)/
 
 # pictures of the routed levels, for the README
 .PHONY: pictures-route
-pictures-route: $(SLICE_BUILD)/route.odb $(ENGINE_BUILD)/eco.odb
+pictures-route: $(SLICE_BUILD)/eco.odb $(ENGINE_BUILD)/eco.odb
 	@mkdir -p $(IMAGE_DIR)
-	env QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(IMAGE_DIR) LEVEL=lns_slice BUILD_DIR=$(SLICE_BUILD) STAGE=route \
+	env QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(IMAGE_DIR) LEVEL=lns_slice BUILD_DIR=$(SLICE_BUILD) STAGE=eco \
 	  $(OPENROAD) -exit -no_init -threads 4 $(FLOW_DIR)/common/pictures.tcl > $(SLICE_BUILD)/logs/pictures_route.log 2>&1
 	env QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(IMAGE_DIR) LEVEL=lns_engine BUILD_DIR=$(ENGINE_BUILD) STAGE=eco \
 	  BLOCK_LEFS=$(SLICE_BUILD)/lns_slice.lef \

@@ -6,7 +6,7 @@ source $flow_dir/common/procs.tcl
 source $::env(BLOCK_SETTINGS)
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/route.odb
+read_db $build_dir/$::env(STAGE).odb
 source $platform_dir/setRC.tcl
 
 # The database and DEF are written before extraction, which drops the

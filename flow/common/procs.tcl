@@ -251,3 +251,52 @@ proc split_supply_pins {source target length overlap} {
   close $out
   puts "abstract: supply pins written as $pieces pieces"
 }
+
+# net connections, to find the nets that a repair touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc signal_nets {block} {
+  return [lsearch -all -inline -not -exact [lmap net [$block getNets] {
+    expr {[$net getSigType] in {POWER GROUND} ? "" : $net}
+  }] ""]
+}
+
+# Nets named in a router violation report lose their wires and are routed
+# again, from new global routes. Where the pool SRAMs' pins stand 0.09 um
+# apart, the router can leave shorts between read-data nets that further
+# passes over the same wires do not clear.
+proc reroute_violating_nets {report} {
+  set block [ord::get_db_block]
+  set names {}
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      lappend names $name
+    }
+    close $channel
+  }
+  set names [lsort -unique $names]
+  global_route -start_incremental
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  global_route -end_incremental
+  return $count
+}

@@ -35,24 +35,6 @@ set_wire_rc -clock -layer $clock_estimate_layer
 set block [ord::get_db_block]
 set report_dir [file normalize $::env(BUILD_DIR)/reports]
 
-# net connections, to find the nets that a repair touches
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc signal_nets {block} {
-  return [lsearch -all -inline -not -exact [lmap net [$block getNets] {
-    expr {[$net getSigType] in {POWER GROUND} ? "" : $net}
-  }] ""]
-}
-
 # repair rounds
 # Each round times the routed top on its extraction, repairs setup, then
 # hold, then setup again where hold buffers cost it, and routes the nets whose

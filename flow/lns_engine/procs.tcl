@@ -177,37 +177,6 @@ proc boundary_flops {iterm} {
   return $flops
 }
 
-# Nets named in a router violation report lose their wires and are routed
-# again, from new global routes. Where the pool SRAMs' pins stand 0.09 um
-# apart, the router can leave shorts between read-data nets that further
-# passes over the same wires do not clear.
-proc reroute_violating_nets {report} {
-  set block [ord::get_db_block]
-  set names {}
-  if {[file exists $report]} {
-    set channel [open $report]
-    foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-      lappend names $name
-    }
-    close $channel
-  }
-  set names [lsort -unique $names]
-  global_route -start_incremental
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr count
-  }
-  global_route -end_incremental
-  return $count
-}
-
 # Setup repair on global routes, in passes while each gains. A pass can lose
 # ground to the router's new detours, and a kept loss once cost the placed top
 # 20 ps, so such a pass ends the repair and is taken back where the tools'

@@ -99,6 +99,8 @@ set flow_free_ports {scan_en}
 # routing
 set global_route_adjustment 0.25
 set route_passes 4
+# repair rounds on the routed slice's extraction
+set eco_rounds 4
 # Each threshold flavour needs fillers of its own implant.
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 

@@ -149,6 +149,20 @@ proc stitch_scan_chains {clock_port chains first_index order_file} {
     lappend order {*}[scan_serpentine $run $row_pitch]
     set start $end
 
+    # The chain ends at whichever of its ends lies nearer its scan_out pin,
+    # because the output's budget leaves a long wire less room than the
+    # input's.
+    set index [expr {$first_index + $chain}]
+    set pin [[$block findBTerm "scan_out\[$index\]"] getBBox]
+    set distances {}
+    foreach flop [list [lindex $order 0] [lindex $order end]] {
+      lassign [$flop getLocation] x y
+      lappend distances [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
+    }
+    if {[lindex $distances 0] < [lindex $distances 1]} {
+      set order [lreverse $order]
+    }
+
     # A synchronizer's first stage may be anywhere in a chain but at its
     # end, where scan_out would be captured without a second stage.
     set last [lindex $order end]
@@ -156,7 +170,6 @@ proc stitch_scan_chains {clock_port chains first_index order_file} {
       set order [linsert [lrange $order 0 end-1] end-1 $last]
     }
 
-    set index [expr {$first_index + $chain}]
     set previous [scan_port_net "scan_in\[$index\]"]
     set position 0
     foreach flop $order {
