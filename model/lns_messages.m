@@ -16,7 +16,6 @@ const
   LANE_DEPTH : 1;
   OUT_DEPTH : 1;
   REPLAY_DEPTH : 1;
-  QUERY_DEPTH : 1;
   FORCE_DEPTH : 1;
   SESSION_CHANGES : 1;
 
@@ -53,6 +52,7 @@ type
     reason : reason_t;
     stale : boolean;
     force : boolean;
+    distance : ns_t;
     slot : slot_t;
     answer : answer_t;
     counted : boolean;
@@ -61,15 +61,26 @@ type
     old : boolean;
   end;
 
+  -- pool tag; late and old are ghost fields
   tag_t : record
     valid : boolean;
     in_flight : boolean;
+    due : boolean;
     forced : boolean;
     ns : ns_t;
     stale : boolean;
     purged : boolean;
+    late : boolean;
     old : boolean;
     packet : packet_t;
+  end;
+
+  -- pending force, which walks when its distance is 0; passed is a ghost
+  -- field
+  force_t : record
+    distance : ns_t;
+    ns : ns_t;
+    passed : boolean;
   end;
 
 var
@@ -79,9 +90,6 @@ var
   -- ghost: last delivery seen at egress
   order_valid : boolean;
   order_last : ns_t;
-
-  -- ghost: a query was dropped at a full queue or by a fence
-  lost_query : boolean;
 
   drain : boolean;
 
@@ -99,13 +107,11 @@ var
   -- pool bank
   pool : array [slot_t] of tag_t;
   credit_return : slots_t;
-  queries : array [0..QUERY_DEPTH-1] of ns_t;
-  query_count : 0..QUERY_DEPTH;
   search_active : boolean;
   search_ns : ns_t;
   replays : array [0..REPLAY_DEPTH-1] of desc_t;
   replay_count : 0..REPLAY_DEPTH;
-  forces : array [0..FORCE_DEPTH-1] of boolean;
+  forces : array [0..FORCE_DEPTH-1] of force_t;
   force_count : 0..FORCE_DEPTH;
   fence : fence_t;
 
@@ -176,35 +182,16 @@ begin
   replay_count := replay_count - 1;
 end;
 
-procedure query_push(ns : ns_t);
-begin
-  if query_count < QUERY_DEPTH then
-    queries[query_count] := ns;
-    query_count := query_count + 1;
-  else
-    cover "query dropped" true;
-    lost_query := true;
-  end;
-end;
-
-procedure query_pop();
-begin
-  for i : 0..QUERY_DEPTH-1 do
-    if i + 1 < query_count then
-      queries[i] := queries[i+1];
-    else
-      undefine queries[i];
-    end;
-  end;
-  query_count := query_count - 1;
-end;
-
--- A force that finds the queue full is dropped. Aging covers it.
-procedure force_push(stale : boolean);
+-- A force that finds one pending is dropped. Aging covers it.
+procedure force_push(m : msg_t);
 begin
   if force_count < FORCE_DEPTH then
-    forces[force_count] := stale;
+    forces[force_count].distance := m.distance;
+    forces[force_count].passed := false;
+    forces[force_count].ns := (m.distance = 0) ? 0 : m.ns;
     force_count := force_count + 1;
+  else
+    cover "force dropped behind a pending one" true;
   end;
 end;
 
@@ -241,9 +228,16 @@ begin
   credit_return := credit_return + 1;
 end;
 
+-- Searches and probes compare way and Ns alone.
+function idle(s : slot_t) : boolean;
+begin
+  return pool[s].valid & !pool[s].in_flight & !pool[s].purged;
+end;
+
+-- the walk reads the generation from the slot's word
 function candidate(s : slot_t; stale : boolean) : boolean;
 begin
-  return pool[s].valid & !pool[s].in_flight & !pool[s].purged & pool[s].stale = stale;
+  return idle(s) & pool[s].stale = stale;
 end;
 
 function quiet() : boolean;
@@ -257,13 +251,50 @@ begin
     & !exists t : slot_t do t != s & candidate(t, stale) & lower(pool[t].ns, pool[s].ns) end;
 end;
 
-procedure send_replay(s : slot_t; forced : boolean);
+function due_waits(s : slot_t) : boolean;
+begin
+  return idle(s) & pool[s].due;
+end;
+
+-- the scanner launches nothing while the chain runs or a due slot waits
+function chain_busy() : boolean;
+begin
+  return search_active | exists s : slot_t do due_waits(s) end;
+end;
+
+-- first Ns that a force probes, E + 1 as the hold saw it
+function probe_first(f : force_t) : ns_t;
+begin
+  return (f.ns + NS_RANGE + 1 - f.distance) % NS_RANGE;
+end;
+
+function probed(s : slot_t; f : force_t) : boolean;
+begin
+  return idle(s) & ahead(pool[s].ns, probe_first(f)) < f.distance;
+end;
+
+-- probes run upward, so the first hit is the lowest probed entry
+function probe_hit(s : slot_t; f : force_t) : boolean;
+begin
+  return probed(s, f)
+    & !exists t : slot_t do
+        probed(t, f) & ahead(pool[t].ns, probe_first(f)) < ahead(pool[s].ns, probe_first(f))
+      end;
+end;
+
+function probes_miss(f : force_t) : boolean;
+begin
+  return !exists s : slot_t do probed(s, f) end;
+end;
+
+procedure send_replay(s : slot_t; forced : boolean; probe : boolean);
 var d : desc_t;
 begin
-  if forced & !pool[s].purged then
+  if forced & !probe & !pool[s].purged then
     assert lowest(s, pool[s].stale) "forced release passes a lower held packet";
   end;
   pool[s].in_flight := true;
+  pool[s].due := false;
   pool[s].forced := forced;
   undefine d;
   d.kind := REPLAY;
@@ -275,6 +306,35 @@ begin
   d.forced := forced;
   d.old := pool[s].old;
   replay_push(d);
+end;
+
+-- A query marks every idle entry at its Ns due, duplicates included. The
+-- mark stays until the slot launches or is freed.
+procedure mark_due(n : ns_t);
+begin
+  for s : slot_t do
+    if idle(s) & pool[s].ns = n then
+      cover "two slots due" exists t : slot_t do t != s & pool[t].valid & pool[t].due end;
+      pool[s].due := true;
+    end;
+  end;
+end;
+
+-- Ghost bookkeeping of E moving past n. An entry or forcing packet at or
+-- below n falls behind E for good, even where the six-value range later
+-- shows its Ns ahead again.
+procedure fall_behind(n : ns_t);
+begin
+  for s : slot_t do
+    if pool[s].valid & !pool[s].stale & !pool[s].late & pool[s].ns <= n then
+      pool[s].late := true;
+    end;
+  end;
+  for i : 0..FORCE_DEPTH-1 do
+    if i < force_count & forces[i].distance > 0 & !forces[i].passed & forces[i].ns <= n then
+      forces[i].passed := true;
+    end;
+  end;
 end;
 
 -- E moves to n + 1: shift every Ns of the installed generation
@@ -309,9 +369,9 @@ begin
       pool[s].ns := ahead(pool[s].ns, k);
     end;
   end;
-  for i : 0..QUERY_DEPTH-1 do
-    if i < query_count then
-      queries[i] := ahead(queries[i], k);
+  for i : 0..FORCE_DEPTH-1 do
+    if i < force_count & forces[i].distance > 0 then
+      forces[i].ns := ahead(forces[i].ns, k);
     end;
   end;
   if search_active then
@@ -326,8 +386,8 @@ end;
 
 -- A new generation makes every held packet stale. Their Ns no longer
 -- matter, because they can only leave with reason stale, so they are set
--- to 0. Queries of the old generation are dropped, which leaves their
--- packets to aging.
+-- to 0. A query still compares Ns alone, but the purge reaches the bank
+-- before any launch.
 procedure retire();
 begin
   for i : 0..LANE_DEPTH-1 do
@@ -341,9 +401,6 @@ begin
       if out[i].kind = HOLD then
         out[i].stale := true;
         out[i].ns := 0;
-      elsif out[i].kind != PURGE then
-        out[i].query := false;
-        undefine out[i].query_ns;
       end;
     end;
   end;
@@ -353,19 +410,12 @@ begin
       pool[s].ns := 0;
     end;
   end;
-  undefine queries;
-  query_count := 0;
   search_active := false;
   undefine search_ns;
   for i : 0..REPLAY_DEPTH-1 do
     if i < replay_count then
       replays[i].stale := true;
       replays[i].ns := 0;
-    end;
-  end;
-  for i : 0..FORCE_DEPTH-1 do
-    if i < force_count then
-      forces[i] := true;
     end;
   end;
 end;
@@ -377,7 +427,6 @@ procedure end_install();
 begin
   order_valid := false;
   undefine order_last;
-  lost_query := false;
   for i : 0..LANE_DEPTH-1 do
     if i < lane_count & lane[i].kind = REPLAY then
       lane[i].old := true;
@@ -410,7 +459,6 @@ begin
   end;
   order_valid := false;
   undefine order_last;
-  lost_query := false;
   drain := false;
 
   undefine lane;
@@ -428,8 +476,6 @@ begin
     pool[s].valid := false;
   end;
   credit_return := 0;
-  undefine queries;
-  query_count := 0;
   search_active := false;
   undefine search_ns;
   undefine replays;
@@ -482,54 +528,62 @@ begin
   slice_free := slice_free + 1;
 end;
 
--- lane: sequence check of a packet, where d is Ns itself
-rule "lane checks packet"
-  lane_count > 0 & lane[0].kind = PACKET & out_count < OUT_DEPTH
-==>
-var m : msg_t; n : ns_t; moved : boolean;
-begin
-  n := lane[0].ns;
-  moved := false;
-  undefine m;
-  m.kind := RESULT;
-  m.packet := lane[0].packet;
-  m.ns := n;
-  m.stale := false;
-  m.old := false;
-  m.deliver := false;
-  m.query := false;
-  if !installed then
-    m.reason := NO_SESSION;
-  elsif n = 0 | (n > WINDOW & n < HALF & held = 0) then
-    cover "resync past a gap" n > 0;
-    m.deliver := true;
-    m.reason := NONE;
-    moved := true;
-    if held > 0 then
-      m.query := true;
-      m.query_ns := (n + 1) % NS_RANGE;
-      lost_query := false;
-    end;
-  elsif n < HALF then
-    if lane_credit then
-      m.kind := HOLD;
-      m.force := n > WINDOW;
-      cover "hold with force" m.force;
-      undefine m.deliver;
-      undefine m.query;
-      lane_credit := false;
-      held := held + 1;
+-- lane: sequence check of a packet, where d is Ns itself. A forcing
+-- packet 64 or more beyond E sends no distance, and its force walks. The
+-- six-value range cannot place a packet that far, so either kind of force
+-- may come from any packet beyond the window.
+ruleset far : boolean do
+  rule "lane checks packet"
+    lane_count > 0 & lane[0].kind = PACKET & out_count < OUT_DEPTH
+    & (!far | (installed & lane_credit & held > 0 & lane[0].ns > WINDOW & lane[0].ns < HALF))
+  ==>
+  var m : msg_t; n : ns_t; moved : boolean;
+  begin
+    n := lane[0].ns;
+    moved := false;
+    undefine m;
+    m.kind := RESULT;
+    m.packet := lane[0].packet;
+    m.ns := n;
+    m.stale := false;
+    m.old := false;
+    m.deliver := false;
+    m.query := false;
+    if !installed then
+      m.reason := NO_SESSION;
+    elsif n = 0 | (n > WINDOW & n < HALF & held = 0) then
+      cover "resync past a gap" n > 0;
+      m.deliver := true;
+      m.reason := NONE;
+      moved := true;
+      if held > 0 then
+        m.query := true;
+        m.query_ns := (n + 1) % NS_RANGE;
+      end;
+    elsif n < HALF then
+      if lane_credit then
+        m.kind := HOLD;
+        m.force := n > WINDOW;
+        m.distance := (m.force & !far) ? n : 0;
+        cover "hold with force" m.force & !far;
+        cover "hold with force far beyond E" far;
+        undefine m.deliver;
+        undefine m.query;
+        lane_credit := false;
+        held := held + 1;
+      else
+        cover "no room" true;
+        m.reason := NO_ROOM;
+      end;
     else
-      cover "no room" true;
-      m.reason := NO_ROOM;
+      m.reason := SEQUENCE;
     end;
-  else
-    m.reason := SEQUENCE;
-  end;
-  lane_pop();
-  out_push(m);
-  if moved then
-    advance(n);
+    lane_pop();
+    out_push(m);
+    if moved then
+      fall_behind(n);
+      advance(n);
+    end;
   end;
 end;
 
@@ -572,7 +626,6 @@ begin
     if held > 0 then
       m.query := true;
       m.query_ns := (n + 1) % NS_RANGE;
-      lost_query := false;
     end;
   else
     cover "keep" true;
@@ -581,6 +634,7 @@ begin
   lane_pop();
   out_push(m);
   if moved then
+    fall_behind(n);
     advance(n);
   end;
 end;
@@ -592,7 +646,7 @@ rule "pool passes result"
 begin
   egress(out[0].packet, out[0].ns, out[0].deliver, out[0].old);
   if out[0].query then
-    query_push(out[0].query_ns);
+    mark_due(out[0].query_ns);
   end;
   out_pop();
 end;
@@ -604,14 +658,16 @@ ruleset s : slot_t do
   begin
     pool[s].valid := true;
     pool[s].in_flight := false;
+    pool[s].due := false;
     pool[s].forced := false;
     pool[s].ns := out[0].ns;
     pool[s].stale := out[0].stale;
     pool[s].purged := false;
+    pool[s].late := false;
     pool[s].old := out[0].old;
     pool[s].packet := out[0].packet;
     if out[0].force then
-      force_push(out[0].stale);
+      force_push(out[0]);
     end;
     out_pop();
   end;
@@ -639,7 +695,7 @@ begin
     egress(pool[s].packet, pool[s].ns, out[0].answer = ANSWER_DELIVER, out[0].old);
     free_slot(s);
     if out[0].query then
-      query_push(out[0].query_ns);
+      mark_due(out[0].query_ns);
     end;
   end;
   out_pop();
@@ -647,7 +703,13 @@ end;
 
 -- Holds of the next install come behind the purge, so every valid entry
 -- is one of the install that ended. Its generation no longer matters once
--- it is purged, and the stale flag is cleared to save states.
+-- it is purged, and the stale and late flags are cleared to save states.
+-- So is its due mark, which the bank keeps but never uses on a purged
+-- slot.
+--
+-- The purge also ends a pending force of its way. Probes compare way and
+-- Ns alone, so a force of the ending install would otherwise probe the
+-- next session's entries and could force one past a lower held packet.
 rule "pool takes purge"
   out_count > 0 & out[0].kind = PURGE
 ==>
@@ -658,92 +720,98 @@ begin
       cover "purge marks a held entry" !pool[s].purged;
       pool[s].purged := true;
       pool[s].stale := false;
+      pool[s].late := false;
+      pool[s].due := false;
     end;
   end;
+  cover "purge ends a pending force" force_count > 0;
+  undefine forces;
+  force_count := 0;
   fence := FENCE_DOWN;
   out_pop();
 end;
 
--- pool: query search and chain
+-- pool: chain. The bank picks the lowest due slot index, which says
+-- nothing about Ns, so any due slot may go first.
 ruleset s : slot_t do
-  rule "query hits"
-    fence = FENCE_DOWN & !search_active & query_count > 0 & replay_count < REPLAY_DEPTH
-    & candidate(s, false) & pool[s].ns = queries[0]
+  rule "chain launches a due slot"
+    fence = FENCE_DOWN & !search_active & replay_count < REPLAY_DEPTH & due_waits(s)
   ==>
   begin
-    send_replay(s, false);
+    cover "due slot launched behind E" pool[s].late;
+    send_replay(s, false, false);
     search_active := true;
-    search_ns := (queries[0] + 1) % NS_RANGE;
-    query_pop();
+    search_ns := (pool[s].ns + 1) % NS_RANGE;
   end;
 
   rule "chain hits"
     fence = FENCE_DOWN & search_active & replay_count < REPLAY_DEPTH
-    & candidate(s, false) & pool[s].ns = search_ns
+    & idle(s) & pool[s].ns = search_ns
   ==>
   begin
     cover "chain" true;
-    send_replay(s, false);
+    send_replay(s, false, false);
     search_ns := (search_ns + 1) % NS_RANGE;
   end;
 end;
 
-rule "query misses"
-  !search_active & query_count > 0
-  & !exists s : slot_t do candidate(s, false) & pool[s].ns = queries[0] end
-==>
-begin
-  query_pop();
-end;
-
 rule "chain ends"
-  search_active & !exists s : slot_t do candidate(s, false) & pool[s].ns = search_ns end
+  search_active & !exists s : slot_t do idle(s) & pool[s].ns = search_ns end
 ==>
 begin
   search_active := false;
   undefine search_ns;
 end;
 
--- A fence ends a hit without a launch. Up to the key write the query
--- belongs to the installed session, so it counts as dropped.
-rule "fence stops a query"
-  fence != FENCE_DOWN & !search_active & query_count > 0
-  & exists s : slot_t do candidate(s, false) & pool[s].ns = queries[0] end
-==>
-begin
-  if fence = FENCE_UP then
-    lost_query := true;
-  end;
-  query_pop();
-end;
-
+-- A fence ends a chain run at a hit. The due marks stay.
 rule "fence stops the chain"
   fence != FENCE_DOWN & search_active
-  & exists s : slot_t do candidate(s, false) & pool[s].ns = search_ns end
+  & exists s : slot_t do idle(s) & pool[s].ns = search_ns end
 ==>
 begin
-  if fence = FENCE_UP then
-    lost_query := true;
-  end;
+  cover "due slot waits on a fence" exists s : slot_t do due_waits(s) end;
   search_active := false;
   undefine search_ns;
 end;
 
 -- pool: scanner, a hold with force ahead of aging
 ruleset s : slot_t do
-  rule "force request served"
-    fence = FENCE_DOWN & force_count > 0 & lowest(s, forces[0]) & replay_count < REPLAY_DEPTH
+  rule "force probe hits"
+    fence = FENCE_DOWN & force_count > 0 & forces[0].distance > 0 & !chain_busy()
+    & replay_count < REPLAY_DEPTH & probe_hit(s, forces[0])
   ==>
   begin
-    send_replay(s, true);
+    -- Once E has passed the forcing packet, the probes look behind E, and
+    -- what they hit is late like any entry that E has passed.
+    assert forces[0].passed | pool[s].late
+      | !exists t : slot_t do t != s & idle(t) & !pool[t].late & pool[t].ns < pool[s].ns end
+      "probed force passes a lower held packet";
+    cover "probe passes E + 1" pool[s].ns != probe_first(forces[0]);
+    send_replay(s, true, true);
+    force_pop();
+  end;
+
+  rule "force walk served"
+    fence = FENCE_DOWN & force_count > 0 & forces[0].distance = 0 & !chain_busy()
+    & replay_count < REPLAY_DEPTH & lowest(s, false)
+  ==>
+  begin
+    send_replay(s, true, false);
     force_pop();
   end;
 end;
 
-rule "force request finds nothing"
-  force_count > 0 & (fence != FENCE_DOWN | !exists s : slot_t do candidate(s, forces[0]) end)
+-- A force ends when its probes or its walk find nothing. It may also end
+-- while a fence is up or the chain is busy, because the slot that it chose
+-- may be purged or launched by the chain before the scanner's launch.
+rule "force ends without a launch"
+  force_count > 0
+  & (fence != FENCE_DOWN | chain_busy()
+     | (forces[0].distance > 0 & probes_miss(forces[0]))
+     | (forces[0].distance = 0 & !exists s : slot_t do candidate(s, false) end))
 ==>
 begin
+  cover "every probe misses" forces[0].distance > 0 & probes_miss(forces[0]);
   force_pop();
 end;
 
@@ -751,22 +819,23 @@ end;
 -- covers the low-slots trigger too.
 ruleset s : slot_t; t : slot_t do
   rule "slot ages out"
-    fence = FENCE_DOWN & force_count = 0 & candidate(t, pool[t].stale) & lowest(s, pool[t].stale)
+    fence = FENCE_DOWN & force_count = 0 & !chain_busy()
+    & candidate(t, pool[t].stale) & lowest(s, pool[t].stale)
     & replay_count < REPLAY_DEPTH
   ==>
   begin
-    send_replay(s, true);
+    send_replay(s, true, false);
   end;
 end;
 
 -- a purged slot goes back on its own
 ruleset s : slot_t do
   rule "purged slot sent back"
-    fence = FENCE_DOWN & pool[s].valid & !pool[s].in_flight & pool[s].purged
+    fence = FENCE_DOWN & !chain_busy() & pool[s].valid & !pool[s].in_flight & pool[s].purged
     & replay_count < REPLAY_DEPTH
   ==>
   begin
-    send_replay(s, true);
+    send_replay(s, true, false);
   end;
 end;
 
@@ -1001,16 +1070,25 @@ invariant "replay of an earlier install is stale"
     (i < replay_count & replays[i].old) -> (!installed | replays[i].stale | replays[i].purged)
   end);
 
--- A due packet waits for aging only after a query was dropped.
-invariant "due packet has a query"
-  !(installed & !lost_query
-    & (exists s : slot_t do candidate(s, false) & !pool[s].old & pool[s].ns = 0 end)
-    & !(exists s : slot_t do pool[s].valid & pool[s].in_flight & !pool[s].old & pool[s].ns = 0 end)
-    & !(exists i : 0..OUT_DEPTH-1 do
-          i < out_count & (out[i].kind = RESULT | out[i].kind = ANSWER) & out[i].query & out[i].query_ns = 0
-        end)
-    & !(exists i : 0..QUERY_DEPTH-1 do i < query_count & queries[i] = 0 end)
-    & !(search_active & search_ns = 0));
+invariant "due mark only on an idle slot"
+  forall s : slot_t do
+    (pool[s].valid & pool[s].due) -> idle(s)
+  end;
+
+function query_on_way(n : ns_t) : boolean;
+begin
+  return exists i : 0..OUT_DEPTH-1 do
+    i < out_count & (out[i].kind = RESULT | out[i].kind = ANSWER) & out[i].query & out[i].query_ns = n
+  end;
+end;
+
+-- An idle entry at E of the installed session is due, or the query that
+-- names it is still in the result stream, so it never waits for aging.
+invariant "entry at E is due"
+  installed -> forall s : slot_t do
+    (idle(s) & !pool[s].stale & !pool[s].old & !pool[s].late & pool[s].ns = 0)
+      -> (pool[s].due | query_on_way(0))
+  end;
 
 liveness "pool drains"
   !drain | forall p : packet_t do !live[p] end;
