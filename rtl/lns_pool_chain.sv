@@ -208,7 +208,7 @@ module lns_pool_chain
           end
         end
         CHAIN_FIRST: begin
-          if (fence) begin
+          if (fence | !ready[launch_slot]) begin
             state <= CHAIN_IDLE;
           end else if (launch) begin
             state <= CHAIN_WORD;
@@ -281,11 +281,11 @@ module lns_pool_chain
 
   assign unused_grant = grant;
 
-  // The scanner waits while a due slot waits too, so that a slot picked here
-  // is still idle when it is launched.
-  assign busy = (state != CHAIN_IDLE) | ready_any;
+  // The scanner may launch the slot picked here in the same cycle, so the
+  // first launch checks that it is still due and idle.
+  assign busy = state != CHAIN_IDLE;
   assign launching = (state == CHAIN_FIRST) | (state == CHAIN_LAUNCH);
-  assign launch = launching & allow & !fenced;
+  assign launch = launching & allow & !fenced & ((state != CHAIN_FIRST) | ready[launch_slot]);
   assign {launch_lane, launch_bucket, launch_way} = key;
 
 endmodule
