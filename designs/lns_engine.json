@@ -75,7 +75,8 @@
       "+test=reset_reg",
       "+test=reset_min",
       "+test=reset_phase",
-      "+test=pool_faults"
+      "+test=pool_faults",
+      "+test=pool_load +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
