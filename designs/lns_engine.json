@@ -75,8 +75,7 @@
       "+test=reset_reg",
       "+test=reset_min",
       "+test=reset_phase",
-      "+test=pool_faults",
-      "+test=pool_load +seed=2"
+      "+test=pool_faults"
     ]
   },
   "spec": "doc/spec.rst",

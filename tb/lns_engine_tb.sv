@@ -1668,7 +1668,7 @@ module lns_engine_tb;
   // traffic, software removes and reinstalls an unsequenced session in a
   // spare way of each lane in turn, and the fence of each of those key
   // writes holds back its bank's replays.
-  task automatic load_key_writes(input int per_channel);
+  task automatic load_key_writes(input int per_channel, input int case_seed);
     session_c list [$];
     session_c spare [GLOBAL_LANES];
     logic [15:0] stream [8 * GLOBAL_LANES][$];
@@ -1677,6 +1677,7 @@ module lns_engine_tb;
     int errors_before;
     channel_defaults();
     start_at_reset();
+    void'($urandom(case_seed));
     errors_before = bench_errors + sb.errors;
     load_sessions(list, 8 * GLOBAL_LANES);
     for (int g = 0; g < GLOBAL_LANES; g++) begin
@@ -1758,9 +1759,10 @@ module lns_engine_tb;
   task automatic test_pool_load();
     load_swapped_pairs("A1", seed);
     load_swapped_pairs("A2", seed + 1);
-    load_key_writes(3750);
+    load_key_writes(3750, seed + 2);
     channel_defaults();
     start_at_reset();
+    void'($urandom(seed + 3));
     load_lost_packet(2);
     load_lost_packet(4);
     load_lost_packet(8);
@@ -3625,6 +3627,8 @@ module lns_engine_tb;
         test_busy_bank();
         channel_defaults();
         test_reorder();
+        channel_defaults();
+        test_pool_load();
       end
       "pool_load": test_pool_load();
       "malformed": test_malformed();
