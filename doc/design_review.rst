@@ -4,7 +4,7 @@ LNS session engine: design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show. Findings R1 to R14 come from that
-review, and S1 to S5 from a second review of the plan. B1 to B5 were found
+review, and S1 to S5 from a second review of the plan. B1 to B7 were found
 in the built design by directed runs after its first sign-off. The specification
 and the interface specification hold the plan as fixed, and no requirement
 was eased.
@@ -108,8 +108,8 @@ tests.
        one swap. A query lost when four slices queried at once stalled its
        session for a whole hold limit.
      - moderate
-     - Chained search for Ns + 1 until a miss, a query queue of four per
-       slice, and the keep answer for a replay not yet due.
+     - Chained search for Ns + 1 until a miss, a due mark for every query,
+       and the keep answer for a replay not yet due.
      - message model, ``lns_engine_tb`` sequence (drain time)
      - yes, passes (CASE R8 in sequence)
    * - R9
@@ -243,9 +243,9 @@ tests.
        packets to aging, the banks filled, and 4,403 of 6,000 and 7,502 of
        8,800 packets left with reason 3.
      - serious
-     - The query queue holds one query a session, a newer one replacing the
-       older's Ns, and the chain compares the head query in the cycle it
-       takes it, so a miss costs one cycle (specification, sequencing rule 2).
+     - Each query is compared with every tag in the cycle it arrives and
+       marks its entry due, so no query is dropped (specification,
+       sequencing rule 2, and B6).
      - ``lns_engine_tb`` reorder (in pool_faults)
      - yes, passes (fails on the RTL of f4c36c1)
    * - B2
@@ -297,4 +297,33 @@ tests.
        miss.
      - ``lns_slice_tb`` burst
      - measured, 12 cycles (a listed miss)
-
+   * - B6
+     - More than four sessions of a slice waiting for the chain at once, or
+       queries arriving while a key write's fence stopped the chain. The
+       four-entry query queue dropped a fifth session's query, its due
+       packet waited for aging, and the banks filled as in B1. At the line
+       rate with half of every session's pairs swapped, 4,866 and 5,029 of
+       8,000 packets left with reason 3, and 7,308 of 15,001 beside 72 key
+       writes.
+     - serious
+     - No query queue. Each query is compared with all 64 tags in the cycle
+       it arrives, ahead of the chain and the scanner, and marks its entry
+       due. The chain launches due entries while no fence is up and reads
+       the run's session from the first slot's word (specification, "Reorder
+       pool" and sequencing rule 2).
+     - ``lns_engine_tb`` pool_faults, pool_load cases A and B
+     - yes, passes (fails on the RTL of 0ae0248)
+   * - B7
+     - One lost packet in a sequenced session at the lane rate. The force
+       from the first packet beyond the window waited for a walk of the
+       scanner, 64 cycles and more, while the session's later packets were
+       held, and the bank filled. 180 packets left with reason 3 at the lane
+       rate, 15 at one packet in four cycles.
+     - serious
+     - The force carries the packet's distance from E, the scanner probes
+       E + 1 upward through the chain's comparators, and the forced launch
+       starts a run of the chain, so the lowest entry leaves within a few
+       cycles and the rest follow one every two cycles (specification,
+       "Reorder pool" and sequencing rule 7).
+     - ``lns_engine_tb`` pool_faults, pool_load case C
+     - yes, passes (fails on the RTL of 0ae0248)

@@ -180,8 +180,8 @@ increasing Ns order.
 
 The pool forces a packet in three cases. The first is a packet that arrives
 beyond the window while its session has packets held. That packet is held
-too, and the session's lowest held packet is forced at once, so every held
-packet ahead of it leaves before it. The second is a held packet older than
+too, and the session's lowest held packet that is not behind E is forced at
+once, so every held packet ahead of it leaves before it. The second is a held packet older than
 the hold limit (register ``POOL_HOLD_LIMIT``). The third is a slice whose
 free pool slots have fallen below ``POOL_LOW_SLOTS``. Age is counted in
 ticks, and a tick passes only once every ingress channel has been empty or

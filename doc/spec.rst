@@ -180,9 +180,10 @@ Port                   Dir  Width       Function
 ``res_bucket``         out  8           bucket of the session (hold, query, purge)
 ``res_way``            out  2           way of the session (hold, query, purge)
 ``res_ns``             out  16          Ns of the held packet (hold), else query Ns
-``res_generation``     out  6           session generation (hold, query)
+``res_generation``     out  6           session generation (hold, answer)
 ``res_length``         out  16          packet length (hold)
-``res_slot``           out  6           slot answered (answer)
+``res_slot``           out  6           slot answered (answer); d when below 64, else 0
+                                        (hold with force)
 ``res_answer``         out  2           0 deliver, 1 drop, 2 keep (answer)
 ``res_reason``         out  4           drop reason (answer)
 ``res_query``          out  1           a query for E = ``res_ns`` rides along (result,
@@ -1022,8 +1023,8 @@ Two Murphi models check the exchange between lane and pool. They are run by
 
 The message model (``model/lns_messages.m``) follows one sequenced session
 through ingress, the lane's queue and sequence check, the result stream, a
-pool bank of two slots, the query queue, the search chain, the replay queue
-and the scanner. Ns runs over six values and is kept relative to E, which
+pool bank of two slots with their due marks, the search chain, the replay
+queue and the scanner with its probes and walks. Ns runs over six values and is kept relative to E, which
 is exact because every rule compares Ns only by difference. Three packets
 may be in flight, so loss, duplicates and any arrival order are all
 reached. Software may remove and reinstall the session once, with a new
@@ -1041,8 +1042,9 @@ exactly one replay or answer, that a packet is in exactly one place and
 gets one result, that deliveries leave in Ns order, that slice credits,
 lane credit, holds in the stream and occupied slots add up to the bank,
 that the held count in the context equals the session's packets in the
-pool, and that a due packet always has a query unless one was dropped.
-Stopping traffic from any state must drain the pool.
+pool, and that an idle entry of the installed session at E is marked due
+or its query is still in the result stream. A probed force must never pass
+a lower idle entry. Stopping traffic from any state must drain the pool.
 
 The pipeline model (``model/lns_pipeline.m``) runs L0 to L3 cycle by cycle
 at one bucket of two ways, with packets, replays and every register access
@@ -1057,11 +1059,11 @@ stall with a result register loaded, and a packet right after a key write.
 ========================  ============================  ==========  =======
 Model                     States                        Time        Result
 ========================  ============================  ==========  =======
-lns_messages              4,979,542                     165 s       no error
-lns_pipeline              9,637,136                     89 s        no error
+lns_messages              706,476                       28 s        no error
+lns_pipeline              9,637,136                     133 s       no error
 ========================  ============================  ==========  =======
 
-The figures are from ``make model`` at commit 31ad8e0, with four threads.
+The figures are from ``make model`` at commit 6db0f37, with two threads.
 
 Writing the models settled these rules, which the RTL follows:
 
@@ -1069,9 +1071,11 @@ Writing the models settled these rules, which the RTL follows:
   its held count is zero. Otherwise it is held with force, and the session's
   lowest held entry is released at once, so a single loss never turns the
   packets already held into late drops.
-* A force request that finds the force queue full is dropped, and aging
-  releases the entry later. A query of an old generation is dropped too, so
-  its packets also leave by aging, with reason stale.
+* A force request that finds another one pending is dropped, and aging
+  releases the entry later.
+* A purge ends a pending force of its way. Searches compare the way and Ns
+  alone, and such a force would otherwise probe the next session's entries
+  and force one of them past a lower one.
 * A replay carries the generation that its hold saw, and the lane answers
   with a drop for a stale one whatever its Ns.
 
