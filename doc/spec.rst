@@ -314,17 +314,17 @@ purge                     marks every valid entry of its lane, bucket and way pu
 
 The bank compares every query with all 64 tags in the cycle that it
 arrives, for a valid entry that is neither in flight nor purged with the
-query's lane, bucket, way and Ns, and marks that entry due. The
-stream's queries and purges have the comparators first, the chain next and
-the scanner's probes last, so a query never waits. The chain launches the
+query's lane, bucket, way and Ns, and marks that entry due. The stream's
+queries and purges have the comparators first, the chain next and the
+scanner's probes last, so a query never waits. The chain launches the
 lowest due slot, takes the session and Ns from the slot's word that the
 launch reads, and compares Ns + 1 with all tags two cycles later. From then
 on it compares the next Ns beside each launch and launches the lowest
 matching slot in the cycle after, one launch every two cycles, until the
 first miss. A forced launch of the scanner starts such a run as well. A
 launch waits while the replay queue is full or a fence is up. A replay
-queue holds four replays, and the crossbar sends them ahead of
-packets when the lane has a credit.
+queue holds four replays, and the crossbar sends them ahead of packets
+when the lane has a credit.
 
 A slot in flight matches no search, does not age and is never forced. An
 answer names its slot, and the pool acts on it only while that slot is valid
@@ -402,8 +402,8 @@ necessary.
 3. **Chained search.** The chain launches a due slot, queues its replay,
    and searches again for Ns + 1 until the first miss. The bank compares
    one Ns with all 64 tags in a cycle and launches the lowest matching slot
-   in the next, and a launch waits while the replay queue is full. Held packets of a run therefore go back to the lane one after
-   another. One replay per round trip through the lane (about 14 to 16
+   in the next, and a launch waits while the replay queue is full. Held
+   packets of a run therefore go back to the lane one after another. One replay per round trip through the lane (about 14 to 16
    cycles) would drain a session only at about 100 M packets/s, and a
    sequenced session at the full lane rate would never catch up after a
    single swap.
@@ -442,7 +442,8 @@ necessary.
    reaches the bank while the fence is still up, and in the next cycle the
    chain's comparators mark every held entry of the way purged. Those leave
    as purged replays with reason 6 and change no session, while entries
-   held after the purge belong to the new session. Packets held for a
+   held after the purge belong to the new session. The purge also ends a
+   pending force of the way and a probe or walk of it. Packets held for a
    removed session thus never join the order of a later session of its
    way, whatever generation that session has. A replay launched before the
    fence has been answered under the old key before the write reaches the
@@ -1024,8 +1025,9 @@ Two Murphi models check the exchange between lane and pool. They are run by
 The message model (``model/lns_messages.m``) follows one sequenced session
 through ingress, the lane's queue and sequence check, the result stream, a
 pool bank of two slots with their due marks, the search chain, the replay
-queue and the scanner with its probes and walks. Ns runs over six values and is kept relative to E, which
-is exact because every rule compares Ns only by difference. Three packets
+queue and the scanner with its probes and walks. Ns runs over six values
+and is kept relative to E, which is exact because every rule compares Ns
+only by difference. Three packets
 may be in flight, so loss, duplicates and any arrival order are all
 reached. Software may remove and reinstall the session once, with a new
 generation or with the one in the context. Every key write is fenced and

@@ -538,3 +538,58 @@ one whose RTL and scripts the run used.
      - 0
      - 180,636 cells, 76.76% utilization
      - ``port_budgets.rst``
+
+   * - slice of the due-mark RTL, route stage only (b9ea14c)
+     - lns_slice
+     - routed, gate only
+     - -32.8 gate
+     - -2,078
+     - +7.6 fast
+     - -
+     - 0
+     - 61.15% at the floorplan
+     - ``pool_due.rst``
+
+   * - slice with its eco stage, three rounds (b9ea14c)
+     - lns_slice
+     - eco stage, gate only
+     - -9.7 gate (``scan_out[3]``)
+     - -40
+     - +9.5 fast
+     - -
+     - 0
+     - 64.02% routed
+     - ``pool_due.rst``
+
+   * - slice with scan chains ending by their pins (f0a183d)
+     - lns_slice
+     - GDS, SIGNOFF PASS (28 checks)
+     - +17.4 gate, +8.3 sign-off
+     - 0
+     - +8.0 fast
+     - -
+     - 0
+     - 63.95% routed
+     - ``pool_due.rst``
+
+   * - top of the due-mark RTL (fa10883, slice of f0a183d)
+     - lns_engine
+     - eco stage, GDS; TOP_RUN_STAGE
+     - -19.6 eco and gate
+     - -669
+     - +10.2 fast
+     - -
+     - 0
+     - 166,963 cells, 76.12% utilization
+     - ``pool_due.rst``
+
+   * - top with two clock stages added on the extraction (trial, not kept)
+     - lns_engine
+     - eco stage
+     - -22.0 eco
+     - -1,204
+     - +5.4 fast
+     - -
+     - 0
+     - 166,109 cells, 76.10% utilization
+     - ``pool_due.rst``
