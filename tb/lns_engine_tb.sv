@@ -1778,12 +1778,15 @@ module lns_engine_tb;
   // chain is still launching the run, and the last of those four queries
   // must release E + 4 at once. The kept run leaves later by age.
   //
-  // Kept then holds a run of 50 in slots 0 to 49, and packets of other
-  // without S pass beside its replays. Their lengths put 49, the slot of the
-  // last replay, in the slot field of every result.
+  // Kept then holds a run of 50 in slots 0 to 49, and packets of an
+  // unsequenced session of the other lane pass beside its replays. Each
+  // carries an Ns 49 ahead of that session's E, and a packet's slot field
+  // holds its distance from E, so every result names 49, the slot of the
+  // last replay.
   task automatic pool_runs();
     session_c kept [SLICES];
     session_c other [SLICES];
+    session_c namer [SLICES];
     logic [63:0] rewound [SLICES];
     logic [15:0] first [SLICES];
     logic [15:0] base [SLICES];
@@ -1906,8 +1909,9 @@ module lns_engine_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       set_window(slice, 8'd64);
       kept[slice].trace.delete();
-      other[slice].tracing = 0;
-      other_before[slice] = other[slice].results;
+      new_session(namer[slice], 2 * slice + 1, -1, $urandom_range(3), 0, 0, slice);
+      install_expected(namer[slice], 16'd1000);
+      other_before[slice] = namer[slice].results;
       first[slice] = kept[slice].expected;
       for (int n = 1; n <= 50; n++) begin
         send_ns(kept[slice], first[slice] + 16'(n));
@@ -1918,8 +1922,8 @@ module lns_engine_tb;
       reg_expect(A_POOL_FREE + 24'(slice), 32'd14, $sformatf("run of 50 held in bank %0d", slice));
       send_ns(kept[slice], first[slice]);
       for (int k = 0; k < 80; k++) begin
-        send(slice, new_packet(build_header(data_fields(other[slice].key, 16'(k), 0)), 16'(64 * (1 + k % 22) + 49),
-                               other[slice].peer, slice));
+        send(slice, new_packet(build_header(data_fields(namer[slice].key, 16'd1049, 1)), 16'(64 * (1 + k % 22) + 49),
+                               namer[slice].peer, slice));
       end
     end
     // some results of other must still follow the last replay of each run
@@ -1931,7 +1935,7 @@ module lns_engine_tb;
       for (int slice = 0; slice < SLICES; slice++) begin
         if (!done[slice] && kept[slice].trace.size() >= 51) begin
           done[slice] = 1;
-          if (other[slice].results - other_before[slice] >= 80) begin
+          if (namer[slice].results - other_before[slice] >= 80) begin
             fail($sformatf("setup: every result beside the run of bank %0d left before its last replay", slice));
           end
         end
@@ -1941,10 +1945,11 @@ module lns_engine_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       expect_trace(kept[slice], {$sformatf("%0d", first[slice]), ns_list(int'(first[slice]) + 1, int'(first[slice]) + 50, "R")},
                    $sformatf("run of 50 in bank %0d beside results that name slot 49", slice));
-      if (other[slice].results - other_before[slice] != 80) begin
-        fail($sformatf("results beside the run of bank %0d: %0d of 80", slice, other[slice].results - other_before[slice]));
+      if (namer[slice].results - other_before[slice] != 80) begin
+        fail($sformatf("results beside the run of bank %0d: %0d of 80", slice, namer[slice].results - other_before[slice]));
       end
       set_window(slice, 8'd32);
+      remove(namer[slice]);
     end
     check_pool_free("runs of 50");
     $display("CASE P checked: in every bank a run of 50 replays left in order beside 80 results naming slot 49");
