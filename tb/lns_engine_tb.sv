@@ -3467,10 +3467,11 @@ module lns_engine_tb;
 
   // A slot chosen by a force walk is freed and held again before the launch.
   // In every slice, x has E lost and E + 1 to E + 30 held in slots 0 to 29,
-  // then E + 40 arrives beyond the window and forces. E follows at once, so
+  // then E + 64 arrives beyond the window and forces. At 64 beyond E the
+  // force carries no distance and walks. E follows at once, so
   // the chain launches the run while the walk reads it, and 32 holds of y in
   // the other lane take the slots as the run frees them. A walk that chose a
-  // slot of the run must end without a launch, and one that chose E + 40
+  // slot of the run must end without a launch, and one that chose E + 64
   // forces it. The delay before each round moves the slot where the walk
   // begins.
   task automatic refilled_walk();
@@ -3506,7 +3507,7 @@ module lns_engine_tb;
 
       // the force, then E at once
       for (int slice = 0; slice < SLICES; slice++) begin
-        send_ns(x[slice], x_start[slice] + 16'd40);
+        send_ns(x[slice], x_start[slice] + 16'd64);
         send_ns(x[slice], x_start[slice]);
       end
       // The holds of y start as the run begins to free its slots. Sent
@@ -3521,7 +3522,7 @@ module lns_engine_tb;
 
       // the gap of x and E of y
       for (int slice = 0; slice < SLICES; slice++) begin
-        for (int n = 31; n < 40; n++) begin
+        for (int n = 31; n < 64; n++) begin
           send_ns(x[slice], x_start[slice] + 16'(n));
         end
         send_ns(y[slice], y_start[slice]);
@@ -3531,14 +3532,14 @@ module lns_engine_tb;
       for (int slice = 0; slice < SLICES; slice++) begin
         string run;
         run = {$sformatf("%0d", x_start[slice]), ns_list(int'(x_start[slice]) + 1, int'(x_start[slice]) + 30, "R")};
-        if (x[slice].trace.size() > 31 && x[slice].trace[31] == $sformatf("%0dRF", x_start[slice] + 16'd40)) begin
-          expect_trace(x[slice], {run, $sformatf(" %0dRF", x_start[slice] + 16'd40),
-                                  ns_list(int'(x_start[slice]) + 31, int'(x_start[slice]) + 39, ":D2")},
-                       $sformatf("walk of bank %0d forced E + 40, round %0d", slice, round));
+        if (x[slice].trace.size() > 31 && x[slice].trace[31] == $sformatf("%0dRF", x_start[slice] + 16'd64)) begin
+          expect_trace(x[slice], {run, $sformatf(" %0dRF", x_start[slice] + 16'd64),
+                                  ns_list(int'(x_start[slice]) + 31, int'(x_start[slice]) + 63, ":D2")},
+                       $sformatf("walk of bank %0d forced E + 64, round %0d", slice, round));
         end else begin
           errors_now = bench_errors;
-          expect_trace(x[slice], {run, ns_list(int'(x_start[slice]) + 31, int'(x_start[slice]) + 39, ""),
-                                  $sformatf(" %0dR", x_start[slice] + 16'd40)},
+          expect_trace(x[slice], {run, ns_list(int'(x_start[slice]) + 31, int'(x_start[slice]) + 63, ""),
+                                  $sformatf(" %0dR", x_start[slice] + 16'd64)},
                        $sformatf("walk of bank %0d ended without a launch, round %0d", slice, round));
           if (bench_errors == errors_now) begin
             without_launch[slice]++;
@@ -3546,7 +3547,7 @@ module lns_engine_tb;
         end
         expect_trace(y[slice], {$sformatf("%0d", y_start[slice]), ns_list(int'(y_start[slice]) + 1, int'(y_start[slice]) + 32, "R")},
                      $sformatf("y held into the slots of bank %0d, round %0d", slice, round));
-        x[slice].next_ns = x_start[slice] + 16'd41;
+        x[slice].next_ns = x_start[slice] + 16'd65;
         y[slice].next_ns = y_start[slice] + 16'd33;
       end
     end
