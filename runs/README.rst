@@ -583,6 +583,17 @@ one whose RTL and scripts the run used.
      - 166,963 cells, 76.12% utilization
      - ``pool_due.rst``
 
+   * - top with the hold buffers on late paths taken out (trial, not kept)
+     - lns_engine
+     - eco stage
+     - -11.4 eco
+     - -38
+     - +5.0 fast
+     - -
+     - 0
+     - 166,889 cells, 76.12% utilization
+     - ``pool_due.rst``
+
    * - top with two clock stages added on the extraction (trial, not kept)
      - lns_engine
      - eco stage

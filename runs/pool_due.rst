@@ -152,26 +152,92 @@ registers, clocked early, lose that much on their inputs' setup and their
 outputs' hold, and the ingress port registers, the earliest sinks, take
 the skew past its limit.
 
-Clock balance on the extraction, a trial
-----------------------------------------
+Trials on the routed top for the next round
+-------------------------------------------
 
-In a separate checkout the eco stage added delay stages at the end of that
-chain, on the extraction and before its repair, until the top's median
-register reached the latest slice register less the 10 ps margin. The
-stages' nets are routed with the round's other changes. It was not taken
-into this round's build, whose whole sign-off had started.
+Two changes to the top's eco stage were tried in a separate checkout, on
+this build's routed database. Neither is in this round's build, whose whole
+sign-off had started.
 
-==========================  ==============  ==============  ==============
-Eco stage                   this build      one stage       two stages
-==========================  ==============  ==============  ==============
-top register mean (slow)    545.5 ps        564.5 ps        583.8 ps
-gate setup, TNS             -19.6, -669     -19.0, -919     -22.0, -1,204
-gate hold (fast)            +10.2           +5.6            +5.4
-flat setup (slow)           -50.2           -36.4           -25.4
-flat hold (fast)            -24.4           -18.2           -12.4
-flat skew (slow)            121.7           102.2           86.4
-==========================  ==============  ==============  ==============
+The first adds delay stages at the end of the chain ahead of the register
+tree, on the extraction and before the repair, until the top's median
+register reaches the latest slice register less the 10 ps margin. Each
+stage is a BUFx2 beside the chain's last one and gives about 19 ps there.
+The round's repair routes the new nets with its other changes.
 
-Each stage is a BUFx2 beside the chain's last one and gives about 19 ps on
-the extraction. Two stages bring the means together and the skew within
-its limit; the egress paths then need the rest of the port-budget work.
+The second looks at the hold buffers anywhere on the worst paths of late
+endpoints, not only those in front of the endpoint, and takes each out
+alone if the design's worst hold slack keeps the 5 ps margin and the
+endpoint gains setup. On this build ``egr2_ready`` passes two hold buffers
+ahead of its input buffer and its five branches, whose hold slack was
+still +17.5 ps at the fast corner; the existing step, which looks only at
+chains in front of an endpoint, left them.
+
+==========================  ===========  ===========  ===========  ===========  ===========
+Eco stage                   this build   one stage    two stages   two stages,  hold buffers
+                                                                   hold buffers alone
+==========================  ===========  ===========  ===========  ===========  ===========
+top register mean (slow)    545.5 ps     564.5 ps     583.8 ps     583.9 ps     545.5 ps
+gate setup, TNS             -19.6, -669  -19.0, -919  -22.0,       -21.2, -185  -11.4, -38
+                                                      -1,204
+gate hold (fast)            +10.2        +5.6         +5.4         +5.4         +5.0
+flat setup (slow)           -50.2        -36.4        -25.4        -23.8        -28.5
+flat hold (fast)            -24.4        -18.2        -12.4        -12.4        -23.6
+flat skew (slow)            121.7        102.2        86.4         86.4         121.8
+==========================  ===========  ===========  ===========  ===========  ===========
+
+With the hold buffers alone 68 of 91 came out and the gate's worst paths
+became bank 3's SRAM into the scanner's chosen slot (-11.4 ps) and bank 2's
+SRAM into its near egress buffer. With two stages as well, the worst path
+became the crossbar's output registers into slice 1 (-21.2 ps), which the
+later top clock costs. The flat hold misses are the egress outputs, whose
+-min budget counts from a slice register in flat timing.
+
+Mutants
+-------
+
+The sign-off command's sources run at 7086203 (the CI replica below) drew
+30 and 20 mutants at each level. The top caught 27 and 17 (90% and 85%),
+the slice 30 and 18 (its whole run gives the same). Two of the top's
+survivors got better cases, each seen to fail on a copy of the RTL with
+the change made by hand in bank 1 alone, where the old case passed:
+
+* 26 and 28, a tag's in-flight bit cleared by any message that names its
+  slot: a packet's slot field now carries its distance from E, so case P
+  no longer named slot 49 beside the run of 50 in slots 0 to 49. Its
+  results now come from an unsequenced session whose packets lie 49 ahead
+  of its E (d574046). The stuck-at version of the whole bank was already
+  caught by earlier cases of the pool run.
+* 100, the scanner's stale flag stuck at 0: case W's force from E + 40
+  now probes instead of walking, and it forces from E + 64, which walks
+  (73f699e).
+
+The others change nothing that a port can see, by reasoning, not by a
+finished proof:
+
+* 14, the chain's pick of a match ignoring slot 25's purged flag: a match
+  turns purged only by a purge, which comes while its way is fenced, and a
+  run of the fenced way ends without a launch, while the probe's launch
+  checks the slot's flags again.
+* 92, a slice's pending flag in the crossbar set by any valid window
+  slot: the slice's output registers then load zeros in idle cycles, which
+  no lane reads without a valid bit (the reasoning of 93 in
+  runs/pool_fence.rst).
+* 108, the hash macro read in every cycle A: the read data is used only
+  for an entry or a key access that the cycle took.
+* The slice's 93 and 101, the context read of L1 on every slot and on a
+  miss: the read data is used only for a hit of a packet or replay, and
+  the extra reads fall in cycle A, when nothing is written.
+
+CI replica
+----------
+
+``.ci/run`` on a clean checkout of 7086203, with an empty home, passed in
+50 min 56 s, beside the top's sign-off and the trials above. Its gates
+equal the builds of this record: the slice +17.4 ps and hold +7.5 ps, the
+top -19.6 ps (listed as lns_engine-flow-setup) and hold +10.2 ps. The
+sign-off command's sources run passed at both levels: at the top 16 of 16
+bench items, lines 99.04% and branches 98.25%, mutants 27 of 30 and 17 of
+20; at the slice lines and branches 100%, mutants 30 of 30 and 18 of 20.
+The bench at the top took 2,337 s of it on the loaded machine, its runs
+55 s in all.
