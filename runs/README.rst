@@ -574,7 +574,7 @@ one whose RTL and scripts the run used.
 
    * - top of the due-mark RTL (fa10883, slice of f0a183d)
      - lns_engine
-     - eco stage, GDS; TOP_RUN_STAGE
+     - eco stage, GDS; sign-off in parts, slack open, not all ended
      - -19.6 eco and gate
      - -669
      - +10.2 fast

@@ -152,6 +152,43 @@ registers, clocked early, lose that much on their inputs' setup and their
 outputs' hold, and the ingress port registers, the earliest sinks, take
 the skew past its limit.
 
+Sign-off of the top, in parts
+-----------------------------
+
+The whole run on this build (``--record``) was started once with a bench
+of 13 runs, which its design check refused (at most 12), and again after
+the pool_load cases moved into pool_faults. Thirteen minutes into the
+second, the machine ran out of memory, with the first CI replica and a
+trial layout beside it, and the kernel stopped the run's 15 GB process.
+About five hours alone did not fit in what was left of the round, so the
+checks were run in three parts, each with ``--only`` and a folder of its
+own:
+
+==============================  =======  ==============================================
+Check                           Result   Figure or note
+==============================  =======  ==============================================
+slack                           OPEN     setup -10.4 ps (func, slow), 38 of 72,098
+                                         endpoints, -192.5 ps in all, ``egr2_ready``
+                                         into bank 2's egress output register; hold
+                                         +4.7 ps (fast); listed
+electrical                      pass     nothing left under its pending row, which
+                                         this round removes
+power                           PASS     4 of 4
+lock, size, structure, design,  PASS
+equiv, rtl, placement
+gatesim                         PASS     24 of 24 items
+clocks, ir                      -        not ended after 2 h 55 min
+crossings, macros, grid,        -        not ended after 1 h 50 min
+routing, drc, lvs, corners,
+parasitics, levels, goals
+exceptions, constrained, sdc    -        not ended after 2 h 55 min (the timing audits)
+bench, coverage, mutants        PASS     in the CI replicas (below)
+==============================  =======  ==============================================
+
+The slack check reads this path 9 ps better than the flow's gate (-19.6
+ps). At the slice the two differ by as much the other way (+17.4 ps in the
+gate, +8.3 ps at sign-off).
+
 Trials on the routed top for the next round
 -------------------------------------------
 
@@ -196,29 +233,35 @@ later top clock costs. The flat hold misses are the egress outputs, whose
 Mutants
 -------
 
-The sign-off command's sources run at 7086203 (the CI replica below) drew
-30 and 20 mutants at each level. The top caught 27 and 17 (90% and 85%),
-the slice 30 and 18 (its whole run gives the same). Two of the top's
-survivors got better cases, each seen to fail on a copy of the RTL with
-the change made by hand in bank 1 alone, where the old case passed:
+The sign-off command's sources run in the CI replica of 7086203 drew 30 and
+20 mutants at each level. The top caught 27 and 17 (90% and 85%), the
+slice 30 and 18 (its whole run gives the same). Two of the top's survivors
+got better cases, each seen to fail on a copy of the RTL with the change
+made by hand in bank 1 alone, where the old case passed:
 
-* 26 and 28, a tag's in-flight bit cleared by any message that names its
-  slot: a packet's slot field now carries its distance from E, so case P
-  no longer named slot 49 beside the run of 50 in slots 0 to 49. Its
-  results now come from an unsequenced session whose packets lie 49 ahead
-  of its E (d574046). The stuck-at version of the whole bank was already
-  caught by earlier cases of the pool run.
+* 26, a tag's in-flight bit cleared by any message that names its slot: a
+  packet's slot field now carries its distance from E, so case P no longer
+  named slot 49 beside the run of 50 in slots 0 to 49. Its results now come
+  from an unsequenced session whose packets lie 49 ahead of its E
+  (d574046).
 * 100, the scanner's stale flag stuck at 0: case W's force from E + 40
   now probes instead of walking, and it forces from E + 64, which walks
   (73f699e).
 
-The others change nothing that a port can see, by reasoning, not by a
-finished proof:
+In the CI replica of 9051771, with those cases, both are caught, and the
+top caught 27 of 30 and 15 of 20 (90% and 75%). Its tries of the survivors
+for equivalence did not run, because the synthesis they use ran out of
+memory on the loaded machine, so survivors that earlier runs had proved
+equivalent stand as survivors there: 7, 14, 28, 92, 97, 104, 106 and 108.
+Of these, by reasoning and not by a finished proof:
 
 * 14, the chain's pick of a match ignoring slot 25's purged flag: a match
   turns purged only by a purge, which comes while its way is fenced, and a
   run of the fenced way ends without a launch, while the probe's launch
   checks the slot's flags again.
+* 28, bank 3's release term stuck at 1 in the in-flight clear: the same
+  change made by hand in bank 1 fails the pool run, so the sign-off's
+  version differs in some way that was not looked into.
 * 92, a slice's pending flag in the crossbar set by any valid window
   slot: the slice's output registers then load zeros in idle cycles, which
   no lane reads without a valid bit (the reasoning of 93 in
@@ -229,11 +272,14 @@ finished proof:
   miss: the read data is used only for a hit of a packet or replay, and
   the extra reads fall in cycle A, when nothing is written.
 
+Survivors 7, 97, 104 and 106 were not looked into in this round.
+
 CI replica
 ----------
 
 ``.ci/run`` on a clean checkout of 7086203, with an empty home, passed in
-50 min 56 s, beside the top's sign-off and the trials above. Its gates
+50 min 56 s, beside the top's sign-off and the trials above, and on one of
+9051771 in 51 min 7 s. Its gates
 equal the builds of this record: the slice +17.4 ps and hold +7.5 ps, the
 top -19.6 ps (listed as lns_engine-flow-setup) and hold +10.2 ps. The
 sign-off command's sources run passed at both levels: at the top 16 of 16
