@@ -177,11 +177,12 @@ power                           PASS     4 of 4
 lock, size, structure, design,  PASS
 equiv, rtl, placement
 gatesim                         PASS     24 of 24 items
-clocks, ir                      -        not ended after 2 h 55 min
-crossings, macros, grid,        -        not ended after 1 h 50 min
-routing, drc, lvs, corners,
-parasitics, levels, goals
-exceptions, constrained, sdc    -        not ended after 2 h 55 min (the timing audits)
+crossings                       PASS     8 of 8 items
+clocks, ir                      -        not ended after 3 h
+macros, grid, routing, drc,     -        not ended after 2 h
+lvs, corners, parasitics,
+levels, goals
+exceptions, constrained, sdc    -        not ended after 3 h (the timing audits)
 bench, coverage, mutants        PASS     in the CI replicas (below)
 ==============================  =======  ==============================================
 

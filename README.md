@@ -41,7 +41,7 @@ paths rest on typical-only views and are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/pool_due.rst (f0a183d, --record) |
-| Sign-off, top | SIGNOFF PASS | not signed off; the whole run of this build has not been made. In parts: slack open at -10.4 ps (listed), and lock, size, structure, design, equiv, rtl, placement, gatesim, electrical and power pass; clocks, ir, drc, lvs, routing, levels and the timing audits had not ended when this was written. SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/pool_due.rst; runs/top_closure.rst (f4c36c1) |
+| Sign-off, top | SIGNOFF PASS | not signed off; the whole run of this build has not been made. In parts: slack open at -10.4 ps (listed), and lock, size, structure, design, equiv, rtl, placement, gatesim, crossings, electrical and power pass; clocks, ir, drc, lvs, routing, levels and the timing audits had not ended when this was written. SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/pool_due.rst; runs/top_closure.rst (f4c36c1) |
 | Core clock, slice | 711.111 ps | +8.3 ps at sign-off; +17.4 ps in the gate | runs/pool_due.rst |
 | Core clock, top | 711.111 ps | -10.4 ps at sign-off (38 of 72,098 endpoints, TNS -192.5 ps, listed), hold +4.7 ps; -19.6 ps after the eco stage and in the gate (TNS -669 ps, `egr2_ready` into bank 2's egress output register); flat -50.2 ps | runs/pool_due.rst (fa10883) |
 | Port budgets | 285 ps ingress and 355 ps egress outside, against neighbours balanced to 650 ps | counted from the engine's own mean arrival (545.5 ps on the flow's extraction), not from the neighbours' trees; a listed miss | runs/port_budgets.rst, runs/pool_due.rst |
