@@ -1756,6 +1756,61 @@ module lns_engine_tb;
              spacing, outcome(errors_before), spacing, case_counts());
   endtask
 
+  // One session from reset on channel 0, on average one packet every
+  // spacing cycles. E is lost, E + 1 to E + held are sent and held, the next
+  // burst Ns are lost, and the rest up to E + 599 are sent. The first packet
+  // after the burst lies beyond the window with packets held and is held with
+  // force, and from 64 beyond E that force carries no distance. Every packet
+  // sent must be delivered once in Ns order. POOL_FREE is read beside the
+  // traffic, so the peak of slots in use is a sample and can miss a short top.
+  task automatic load_held_burst(input int spacing, input int held, input int burst);
+    session_c list [$];
+    logic [15:0] first;
+    logic [31:0] free;
+    string name;
+    int errors_before;
+    int slice;
+    int in_use;
+    int reads;
+    bit finished;
+    channel_defaults();
+    start_at_reset();
+    errors_before = bench_errors + sb.errors;
+    name = $sformatf("load_burst_%0d_%0d_%0d", spacing, held, burst);
+    load_sessions(list, 1);
+    first = list[0].next_ns;
+    for (int n = 1; n < 600; n++) begin
+      if (n <= held || n > held + burst) begin
+        case_send(list, 0, first + 16'(n));
+      end
+    end
+    list[0].next_ns = first + 16'd600;
+    slice = list[0].lane / 2;
+
+    // traffic and POOL_FREE reads together
+    in_use = 0;
+    reads = 0;
+    finished = 0;
+    fork
+      begin
+        reorder_run(name, list, 10000 / spacing);
+        finished = 1;
+      end
+      while (!finished) begin
+        reg_rd(A_POOL_FREE + 24'(slice), free);
+        reads++;
+        if (64 - int'(free) > in_use) begin
+          in_use = 64 - int'(free);
+        end
+      end
+    join
+    $display("FIGURE pool_%s_slots_in_use %0d", name, in_use);
+    settle_and_check($sformatf("pool_load D, one packet every %0d cycles, %0d held, %0d lost", spacing, held, burst));
+    $display("CASE pool_load D%0d h%0d b%0d %s: one session on channel 0, E lost, E + 1 to E + %0d sent, E + %0d to E + %0d lost, E + %0d to E + 599 sent, on average one packet every %0d cycles; %s; at most %0d of 64 slots in use at %0d reads of POOL_FREE",
+             spacing, held, burst, outcome(errors_before), held, held + 1, held + burst, held + burst + 1, spacing,
+             case_counts(), in_use, reads);
+  endtask
+
   task automatic test_pool_load();
     load_swapped_pairs("A1", seed);
     load_swapped_pairs("A2", seed + 1);
@@ -1766,6 +1821,13 @@ module lns_engine_tb;
     load_lost_packet(2);
     load_lost_packet(4);
     load_lost_packet(8);
+    void'($urandom(seed + 4));
+    load_held_burst(2, 1, 100);
+    load_held_burst(2, 10, 60);
+    load_held_burst(2, 20, 45);
+    load_held_burst(2, 30, 30);
+    load_held_burst(4, 30, 100);
+    load_held_burst(8, 20, 45);
   endtask
 
   // Runs of held packets in every bank, session kept on lane 0 of each slice
