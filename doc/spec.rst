@@ -182,8 +182,8 @@ Port                   Dir  Width       Function
 ``res_ns``             out  16          Ns of the held packet (hold), else query Ns
 ``res_generation``     out  6           session generation (hold, answer)
 ``res_length``         out  16          packet length (hold)
-``res_slot``           out  6           slot answered (answer); d when below 64, else 0
-                                        (hold with force)
+``res_slot``           out  16          slot answered in bits 5:0 (answer); the
+                                        session's E (hold)
 ``res_answer``         out  2           0 deliver, 1 drop, 2 keep (answer)
 ``res_reason``         out  4           drop reason (answer)
 ``res_query``          out  1           a query for E = ``res_ns`` rides along (result,
@@ -336,16 +336,33 @@ A scanner per bank looks at the flags of one slot a cycle. It picks a
 trigger: a slot whose age has reached ``POOL_HOLD_LIMIT``, or, while the
 bank's free slots are below ``POOL_LOW_SLOTS``, the first valid slot that is
 not in flight. A hold with force is a trigger too, and takes precedence. Its
-message carries the packet's distance d from E in the slot field, or zero
-when d is 64 or more. The scanner then probes E + 1, E + 2 and on up to the
-packet's own Ns through the chain's comparators, one value in each cycle
-that they are free, and forces the first idle entry that it finds. When
-every probe misses, those entries are already in flight, and the force ends.
-A force without a distance and every other trigger walk over all 64 slots
-once to find the trigger session's entry with the lowest Ns in serial order,
-where a is lower than b when (b - a) mod 2^16 is below 2^15, and send it as a
-forced replay. A purged slot is a trigger of its own, and the pass reads
-that slot alone and sends it.
+message carries the session's E in the slot field, and the scanner searches
+the session's idle entries from E up to the forcing packet's own Ns F
+through the chain's comparators. A probe compares the way and the Ns bits
+above a given level, so it asks whether the way holds an idle entry in an
+aligned block of 2^level values. The search tests the blocks that tile E to
+F in ascending order, each the largest that is aligned and ends at or below
+F, until one hits, and then halves that block down to a single value, whose
+slot it forces. For example, with E = 13 and F = 40 it tests 13, 14 to 15,
+16 to 31, 32 to 39 and 40. A miss in the left half of a block that hit sends
+the search on into the right half without testing it. When the last block
+misses, every entry up to F is already in flight, and the force ends.
+
+Since F - E is below 2^15, the blocks on the way up and the halvings on the
+way down number about 15 each, whatever the distance and however many
+values are missing. The search model ``model/search_bound.py`` counted at
+most 30 probes over every distance from eight values of E and over 100,000
+random sets of entries. A probe takes two cycles when the comparators are
+free, and a session at the lane rate brings about 30 packets in those 60
+cycles. The scanner keeps one force at a time, pending or searching, and a
+force that finds it taken is dropped. Its session forces again with its
+next packet beyond the window, or by age.
+
+Every other trigger walks over all 64 slots once to find the trigger
+session's entry with the lowest Ns in serial order, where a is lower than b
+when (b - a) mod 2^16 is below 2^15, and sends it as a forced replay. A
+purged slot is a trigger of its own, and the pass reads that slot alone and
+sends it.
 
 The walk reads every valid slot that is not in flight from the bank's
 memory and compares the key and Ns stored in its word. It reads only in a
@@ -443,7 +460,7 @@ necessary.
    chain's comparators mark every held entry of the way purged. Those leave
    as purged replays with reason 6 and change no session, while entries
    held after the purge belong to the new session. The purge also ends a
-   pending force of the way and a probe or walk of it. Packets held for a
+   pending force of the way and a search or walk of it. Packets held for a
    removed session thus never join the order of a later session of its
    way, whatever generation that session has. A replay launched before the
    fence has been answered under the old key before the write reaches the
@@ -471,13 +488,14 @@ necessary.
    such a packet directly, as for a session with nothing held, would move E
    past every held packet and have them all dropped with reason 2. Held
    instead, it leaves in turn after the packets ahead of it. The force names
-   the packet's distance from E, and the scanner probes upward from E + 1,
-   so the lowest entry that is not behind E leaves within a few cycles. A
-   session at the lane rate brings a packet every two cycles, all beyond the
-   window until that entry is delivered, and a walk of 64 cycles and more
-   would let them fill the bank. The scanner keeps one such force pending. A
-   second that finds one pending is dropped, and its session forces again
-   with its next packet beyond the window, or by age.
+   the session's E, and the scanner's search reaches the lowest idle entry
+   from E up to the forcing packet within 30 probes, about 60 cycles, at any
+   distance. A session at the lane rate brings a packet every two cycles,
+   all beyond the window until that entry is delivered, so a search bounded
+   by the span's logarithm keeps the bank from filling, where a walk of the
+   64 slots would not. The scanner keeps one force at a time, and a second
+   that finds it taken is dropped. Its session forces again with its next
+   packet beyond the window, or by age.
 
 8. **Reset.** A core reset discards every descriptor, result and held packet
    without producing a result, empties the pool and restores the credits, and
@@ -1025,7 +1043,7 @@ Two Murphi models check the exchange between lane and pool. They are run by
 The message model (``model/lns_messages.m``) follows one sequenced session
 through ingress, the lane's queue and sequence check, the result stream, a
 pool bank of two slots with their due marks, the search chain, the replay
-queue and the scanner with its probes and walks. Ns runs over six values
+queue and the scanner with its searches and walks. Ns runs over six values
 and is kept relative to E, which is exact because every rule compares Ns
 only by difference. Three packets
 may be in flight, so loss, duplicates and any arrival order are all
@@ -1045,8 +1063,8 @@ gets one result, that deliveries leave in Ns order, that slice credits,
 lane credit, holds in the stream and occupied slots add up to the bank,
 that the held count in the context equals the session's packets in the
 pool, and that an idle entry of the installed session at E is marked due
-or its query is still in the result stream. A probed force must never pass
-a lower idle entry. Stopping traffic from any state must drain the pool.
+or its query is still in the result stream. A force's search, taken as one
+step, must never pass a lower idle entry. Stopping traffic from any state must drain the pool.
 
 The pipeline model (``model/lns_pipeline.m``) runs L0 to L3 cycle by cycle
 at one bucket of two ways, with packets, replays and every register access

@@ -10,10 +10,10 @@ MODEL_CFLAGS := -O2 -mcx16 -pthread
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
 
-.PHONY: model $(addprefix model-,$(MODEL_NAMES))
+.PHONY: model model-search $(addprefix model-,$(MODEL_NAMES))
 .SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c)
 
-model: $(addprefix model-,$(MODEL_NAMES))
+model: $(addprefix model-,$(MODEL_NAMES)) model-search
 
 $(MODEL_BUILD):
 	mkdir -p $@
@@ -36,3 +36,7 @@ $(addprefix model-,$(MODEL_NAMES)): model-%: $(MODEL_BUILD)/%.bin
 	  echo "$* failed (exit $$status), see $(MODEL_BUILD)/$*.log"; \
 	  exit 1; \
 	fi
+
+# probe count of the scanner's force search
+model-search:
+	python3 $(MODEL_DIR)/search_bound.py

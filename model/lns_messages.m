@@ -75,8 +75,7 @@ type
     packet : packet_t;
   end;
 
-  -- pending force, which walks when its distance is 0; passed is a ghost
-  -- field
+  -- pending force; passed is a ghost field
   force_t : record
     distance : ns_t;
     ns : ns_t;
@@ -188,7 +187,7 @@ begin
   if force_count < FORCE_DEPTH then
     forces[force_count].distance := m.distance;
     forces[force_count].passed := false;
-    forces[force_count].ns := (m.distance = 0) ? 0 : m.ns;
+    forces[force_count].ns := m.ns;
     force_count := force_count + 1;
   else
     cover "force dropped behind a pending one" true;
@@ -262,18 +261,18 @@ begin
   return search_active | exists s : slot_t do due_waits(s) end;
 end;
 
--- first Ns that a force probes, E + 1 as the hold saw it
+-- first Ns that a force searches, E as the hold saw it
 function probe_first(f : force_t) : ns_t;
 begin
-  return (f.ns + NS_RANGE + 1 - f.distance) % NS_RANGE;
+  return (f.ns + NS_RANGE - f.distance) % NS_RANGE;
 end;
 
 function probed(s : slot_t; f : force_t) : boolean;
 begin
-  return idle(s) & ahead(pool[s].ns, probe_first(f)) < f.distance;
+  return idle(s) & ahead(pool[s].ns, probe_first(f)) <= f.distance;
 end;
 
--- probes run upward, so the first hit is the lowest probed entry
+-- the search ends on the lowest idle entry from E up to the forcing packet
 function probe_hit(s : slot_t; f : force_t) : boolean;
 begin
   return probed(s, f)
@@ -331,7 +330,7 @@ begin
     end;
   end;
   for i : 0..FORCE_DEPTH-1 do
-    if i < force_count & forces[i].distance > 0 & !forces[i].passed & forces[i].ns <= n then
+    if i < force_count & !forces[i].passed & forces[i].ns <= n then
       forces[i].passed := true;
     end;
   end;
@@ -370,7 +369,7 @@ begin
     end;
   end;
   for i : 0..FORCE_DEPTH-1 do
-    if i < force_count & forces[i].distance > 0 then
+    if i < force_count then
       forces[i].ns := ahead(forces[i].ns, k);
     end;
   end;
@@ -528,14 +527,9 @@ begin
   slice_free := slice_free + 1;
 end;
 
--- lane: sequence check of a packet, where d is Ns itself. A forcing
--- packet 64 or more beyond E sends no distance, and its force walks. The
--- six-value range cannot place a packet that far, so either kind of force
--- may come from any packet beyond the window.
-ruleset far : boolean do
+-- lane: sequence check of a packet, where d is Ns itself
   rule "lane checks packet"
     lane_count > 0 & lane[0].kind = PACKET & out_count < OUT_DEPTH
-    & (!far | (installed & lane_credit & held > 0 & lane[0].ns > WINDOW & lane[0].ns < HALF))
   ==>
   var m : msg_t; n : ns_t; moved : boolean;
   begin
@@ -564,9 +558,8 @@ ruleset far : boolean do
       if lane_credit then
         m.kind := HOLD;
         m.force := n > WINDOW;
-        m.distance := (m.force & !far) ? n : 0;
-        cover "hold with force" m.force & !far;
-        cover "hold with force far beyond E" far;
+        m.distance := m.force ? n : 0;
+        cover "hold with force" m.force;
         undefine m.deliver;
         undefine m.query;
         lane_credit := false;
@@ -585,7 +578,6 @@ ruleset far : boolean do
       advance(n);
     end;
   end;
-end;
 
 -- lane: sequence check of a replay
 rule "lane checks replay"
@@ -777,7 +769,7 @@ end;
 -- pool: scanner, a hold with force ahead of aging
 ruleset s : slot_t do
   rule "force probe hits"
-    fence = FENCE_DOWN & force_count > 0 & forces[0].distance > 0 & !chain_busy()
+    fence = FENCE_DOWN & force_count > 0 & !chain_busy()
     & replay_count < REPLAY_DEPTH & probe_hit(s, forces[0])
   ==>
   begin
@@ -786,32 +778,22 @@ ruleset s : slot_t do
     assert forces[0].passed | pool[s].late
       | !exists t : slot_t do t != s & idle(t) & !pool[t].late & pool[t].ns < pool[s].ns end
       "probed force passes a lower held packet";
-    cover "probe passes E + 1" pool[s].ns != probe_first(forces[0]);
+    cover "search passes E + 1" ahead(pool[s].ns, probe_first(forces[0])) > 1;
     send_replay(s, true, true);
-    force_pop();
-  end;
-
-  rule "force walk served"
-    fence = FENCE_DOWN & force_count > 0 & forces[0].distance = 0 & !chain_busy()
-    & replay_count < REPLAY_DEPTH & lowest(s, false)
-  ==>
-  begin
-    send_replay(s, true, false);
     force_pop();
   end;
 end;
 
--- A force ends when its probes or its walk find nothing. It may also end
+-- A force ends when its search finds nothing. It may also end
 -- while a fence is up or the chain is busy, because the slot that it chose
 -- may be purged or launched by the chain before the scanner's launch.
 rule "force ends without a launch"
   force_count > 0
   & (fence != FENCE_DOWN | chain_busy()
-     | (forces[0].distance > 0 & probes_miss(forces[0]))
-     | (forces[0].distance = 0 & !exists s : slot_t do candidate(s, false) end))
+     | probes_miss(forces[0]))
 ==>
 begin
-  cover "every probe misses" forces[0].distance > 0 & probes_miss(forces[0]);
+  cover "every probe misses" probes_miss(forces[0]);
   force_pop();
 end;
 

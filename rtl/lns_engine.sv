@@ -118,7 +118,7 @@ module lns_engine
   logic [SLICES-1:0][NS_BITS-1:0]              res_ns;
   logic [SLICES-1:0][GEN_BITS-1:0]             res_generation;
   logic [SLICES-1:0][15:0]                     res_length;
-  logic [SLICES-1:0][SLOT_BITS-1:0]            res_slot;
+  logic [SLICES-1:0][RESULT_SLOT_BITS-1:0]     res_slot;
   logic [SLICES-1:0][1:0]                      res_answer;
   logic [SLICES-1:0][3:0]                      res_reason;
   logic [SLICES-1:0]                           res_query;

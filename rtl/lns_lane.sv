@@ -189,7 +189,6 @@ module lns_lane (
   logic         in_order;
   logic         behind;
   logic         in_window;
-  logic [5:0]   force_distance;
   logic         held_any;
   logic         data_message;
   logic         malformed;
@@ -245,7 +244,7 @@ module lns_lane (
   logic [15:0]  l3_ns;
   logic [5:0]   l3_generation;
   logic [15:0]  l3_length;
-  logic [5:0]   l3_slot;
+  logic [15:0]  l3_slot;
   logic [1:0]   l3_answer;
   logic         l3_query;
   logic         l3_force;
@@ -636,11 +635,6 @@ module lns_lane (
   assign in_window = (l2_distance[15:8] == 8'd0) & (l2_distance[7:0] <= hold_window);
   assign held_any = held != 7'd0;
 
-  // A packet's slot field tells the pool how far beyond E a forcing packet
-  // lies, so that the pool can look for E + 1 first. Zero stands for 64 and
-  // more.
-  assign force_distance = (l2_distance[15:6] == 10'd0) ? l2_distance[5:0] : 6'd0;
-
   // packet checks in the order of the verdict
   assign malformed = !l2_version_ok;
   assign control_message = l2_version_ok & l2_control;
@@ -872,7 +866,9 @@ module lns_lane (
       l3_ns <= holds ? l2_ns : l2_ns_next;
       l3_generation <= (l2_hit & (l2_replay | data_message)) ? generation : 6'd0;
       l3_length <= l2_length;
-      l3_slot <= l2_packet ? force_distance : l2_meta[R_SLOT +: 6];
+      // a packet's slot field carries its session's E, where the pool's
+      // search for a forcing hold starts
+      l3_slot <= l2_packet ? context_now[C_EXPECTED +: 16] : {10'd0, l2_meta[R_SLOT +: 6]};
       l3_answer <= answer_next;
       l3_query <= query;
       l3_force <= holds & !in_window;

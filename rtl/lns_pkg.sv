@@ -9,6 +9,7 @@ package lns_pkg;
   localparam int GLOBAL_LANES = SLICES * LANES;
   localparam int POOL_SLOTS = 64;
   localparam int SLOT_BITS = 6;
+  localparam int RESULT_SLOT_BITS = 16;
 
   // scan chains
   localparam int SLICE_CHAINS = 4;

@@ -21,7 +21,7 @@ module lns_pool
   input  logic [SLICES-1:0][NS_BITS-1:0]         res_ns,
   input  logic [SLICES-1:0][GEN_BITS-1:0]        res_generation,
   input  logic [SLICES-1:0][LENGTH_BITS-1:0]     res_length,
-  input  logic [SLICES-1:0][SLOT_BITS-1:0]       res_slot,
+  input  logic [SLICES-1:0][RESULT_SLOT_BITS-1:0] res_slot,
   input  logic [SLICES-1:0][1:0]                 res_answer,
   input  logic [SLICES-1:0][REASON_BITS-1:0]     res_reason,
   input  logic [SLICES-1:0]                      res_query,
@@ -58,7 +58,7 @@ module lns_pool
 );
 
   localparam int MESSAGE_BITS = 2 + INNER_BITS + VERDICT_BITS + LANE_BITS + BUCKET_BITS + WAY_BITS
-                                + NS_BITS + GEN_BITS + LENGTH_BITS + SLOT_BITS + 2 + REASON_BITS + 2;
+                                + NS_BITS + GEN_BITS + LENGTH_BITS + RESULT_SLOT_BITS + 2 + REASON_BITS + 2;
 
   logic [CHANNELS-1:0] progress;
 
@@ -83,7 +83,7 @@ module lns_pool
     logic [NS_BITS-1:0]        message_ns;
     logic [GEN_BITS-1:0]       message_generation;
     logic [LENGTH_BITS-1:0]    message_length;
-    logic [SLOT_BITS-1:0]      message_slot;
+    logic [RESULT_SLOT_BITS-1:0] message_slot;
     logic [1:0]                message_answer;
     logic [REASON_BITS-1:0]    message_reason;
     logic                      message_query;

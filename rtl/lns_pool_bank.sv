@@ -29,7 +29,7 @@ module lns_pool_bank
   input  logic [NS_BITS-1:0]        message_ns,
   input  logic [GEN_BITS-1:0]       message_generation,
   input  logic [LENGTH_BITS-1:0]    message_length,
-  input  logic [SLOT_BITS-1:0]      message_slot,
+  input  logic [RESULT_SLOT_BITS-1:0] message_slot,
   input  logic [1:0]                message_answer,
   input  logic [REASON_BITS-1:0]    message_reason,
   input  logic                      message_query,
@@ -109,6 +109,7 @@ module lns_pool_bank
   logic                       held;
 
   // free slot
+  logic [SLOT_BITS-1:0]       answer_slot;
   logic [SLOT_BITS-1:0]       free_slot;
   logic                       free_found;
   logic [POOL_SLOTS-1:0]      free_request;
@@ -137,6 +138,7 @@ module lns_pool_bank
   logic [WAY_BITS-1:0]        chain_way;
   logic                       probe;
   logic [NS_BITS-1:0]         probe_ns;
+  logic [NS_BITS-1:0]         probe_mask;
   logic                       probe_taken;
   logic                       probe_hit;
   logic [SLOT_BITS-1:0]       probe_slot;
@@ -172,6 +174,9 @@ module lns_pool_bank
   logic [WAY_BITS-1:0]        replay_way;
   logic [LENGTH_BITS-1:0]     replay_length;
 
+  // An answer's slot field names its slot, and a hold's gives its session's E.
+  assign answer_slot = message_slot[SLOT_BITS-1:0];
+
   // Message decode. A result needs the skid input of egress at once. Every
   // other message may use the memory port, so it waits while the egress stage
   // reads its slot again or a replay launch claims the port.
@@ -186,7 +191,7 @@ module lns_pool_bank
   // answer is stale and leaves no result. A slot is launched only while
   // valid and is freed only by an answer that also clears its in-flight bit,
   // so the in-flight bit alone tells.
-  assign answer_live = tag_in_flight[message_slot];
+  assign answer_live = tag_in_flight[answer_slot];
   assign release_slot = accept & is_answer & answer_live
                         & ((message_answer == ANSWER_DELIVER) | (message_answer == ANSWER_DROP));
   assign keep_slot = accept & is_answer & answer_live & (message_answer == ANSWER_KEEP);
@@ -197,9 +202,9 @@ module lns_pool_bank
   assign stage_valid = (accept & is_result) | release_slot;
   assign stage_pool = is_answer;
   assign stage_drop = (message_answer == ANSWER_DROP);
-  assign stage_forced = tag_forced[message_slot];
+  assign stage_forced = tag_forced[answer_slot];
   assign stage_reason = message_reason;
-  assign stage_slot = message_slot;
+  assign stage_slot = answer_slot;
   assign stage_hdr = message_hdr;
   assign stage_verdict = message_verdict;
 
@@ -277,7 +282,7 @@ module lns_pool_bank
     end else if (is_hold) begin
       address = free_slot;
     end else begin
-      address = message_slot;
+      address = answer_slot;
     end
   end
 
@@ -304,7 +309,7 @@ module lns_pool_bank
     .hold_ns(message_ns),
     .release_slot(release_slot),
     .keep_slot(keep_slot),
-    .answer_slot(message_slot),
+    .answer_slot(answer_slot),
     .purge(purging),
     .purge_match(purge_match),
     .launch(launch),
@@ -338,6 +343,7 @@ module lns_pool_bank
     .probe(probe),
     .probe_key({scan_lane, scan_bucket, scan_way}),
     .probe_ns(probe_ns),
+    .probe_mask(probe_mask),
     .probe_taken(probe_taken),
     .probe_hit(probe_hit),
     .probe_slot(probe_slot),
@@ -375,7 +381,7 @@ module lns_pool_bank
     .force_way(message_way),
     .force_generation(message_generation),
     .force_ns(message_ns),
-    .force_distance(message_slot),
+    .force_expected(message_slot),
     .hold_limit(hold_limit),
     .low(low),
     .valid(tag_valid),
@@ -393,6 +399,7 @@ module lns_pool_bank
     .read_ns(read_data[W_NS +: NS_BITS]),
     .probe(probe),
     .probe_ns(probe_ns),
+    .probe_mask(probe_mask),
     .probe_taken(probe_taken),
     .probe_hit(probe_hit),
     .probe_slot(probe_slot),

@@ -29,6 +29,7 @@ module lns_pool_chain
   input  logic                                   probe,
   input  logic [LANE_BITS+BUCKET_BITS+WAY_BITS-1:0] probe_key,
   input  logic [NS_BITS-1:0]                     probe_ns,
+  input  logic [NS_BITS-1:0]                     probe_mask,
   output logic                                   probe_taken,
   output logic                                   probe_hit,
   output logic [SLOT_BITS-1:0]                   probe_slot,
@@ -82,6 +83,9 @@ module lns_pool_chain
   logic                     compare;
   logic [KEY_WIDTH-1:0]     compare_key;
   logic [NS_BITS-1:0]       compare_ns;
+  logic [NS_BITS-1:0]       compare_mask;
+  logic [NS_BITS-1:0]       compare_one;
+  logic [NS_BITS-1:0]       compare_zero;
   logic [POOL_SLOTS-1:0]    way_match;
   logic [POOL_SLOTS-1:0]    entry_match;
   logic [POOL_SLOTS-1:0]    match;
@@ -125,11 +129,18 @@ module lns_pool_chain
 
   // Entries match by way and Ns alone. The purge at every key write keeps a
   // removed session's entries out of the searches, and the lane drops a
-  // replay of another generation as stale.
+  // replay of another generation as stale. A probe leaves its masked low Ns
+  // bits out, so that it finds any entry in an aligned block of values. Each
+  // bit compares as a select between the bit's values for one and for zero,
+  // which costs a slot no more than an exact compare.
+  assign compare_mask = (query | chain_compare) ? '0 : probe_mask;
+  assign compare_one = compare_ns | compare_mask;
+  assign compare_zero = ~compare_ns | compare_mask;
+
   always_comb begin
     for (int i = 0; i < POOL_SLOTS; i++) begin
       way_match[i] = {lane[i], bucket[i], way[i]} == (purge ? fence_key : compare_key);
-      entry_match[i] = way_match[i] & (ns[i] == compare_ns);
+      entry_match[i] = way_match[i] & (((ns[i] & compare_one) | (~ns[i] & compare_zero)) == '1);
     end
   end
 

@@ -1,9 +1,10 @@
 // Force scanner of one pool bank. It looks at one slot's flags a cycle for a
 // trigger: a pending force from a hold, a slot at the hold limit, or any idle
-// slot while free slots are low. A force that comes with its distance from E
-// probes E + 1, E + 2 and on up to the forcing packet's own Ns through the
-// chain's comparators and takes the first hit. Other triggers make the
-// scanner walk the 64 slots once, reading each idle one from the bank's
+// slot while free slots are low. A force searches its session's entries from
+// E up to the forcing packet's own Ns through the chain's comparators,
+// which test one aligned block of Ns values a probe: blocks upward until one
+// hits, then halves down to the lowest entry. Other triggers make the scanner
+// walk the 64 slots once, reading each idle one from the bank's
 // memory in a cycle that the stream leaves the port free, and keep the
 // trigger session's entry with the lowest Ns in serial order. The chosen slot
 // is launched as a forced replay if it is still idle and has not been held
@@ -23,7 +24,7 @@ module lns_pool_scan
   input  logic [WAY_BITS-1:0]                 force_way,
   input  logic [GEN_BITS-1:0]                 force_generation,
   input  logic [NS_BITS-1:0]                  force_ns,
-  input  logic [SLOT_BITS-1:0]                force_distance,
+  input  logic [NS_BITS-1:0]                  force_expected,
 
   // thresholds
   input  logic [AGE_BITS-1:0]                 hold_limit,
@@ -53,6 +54,7 @@ module lns_pool_scan
   // probes through the chain's comparators
   output logic                                probe,
   output logic [NS_BITS-1:0]                  probe_ns,
+  output logic [NS_BITS-1:0]                  probe_mask,
   input  logic                                probe_taken,
   input  logic                                probe_hit,
   input  logic [SLOT_BITS-1:0]                probe_slot,
@@ -94,15 +96,20 @@ module lns_pool_scan
 
   logic                  pending;
   logic [KEY_WIDTH-1:0]  pending_key;
-  logic [NS_BITS-1:0]    pending_start;
-  logic [SLOT_BITS-1:0]  pending_steps;
-  logic [SLOT_BITS-1:0]  probe_steps;
-  logic                  probing;
+  logic [NS_BITS-1:0]    search_end;
+  logic                  searching;
+  logic [3:0]            level;
+  logic                  left_half;
   logic                  probe_miss;
+  logic                  probe_found;
+  logic                  probe_down;
   logic                  probe_last;
+  logic [NS_BITS-1:0]    next_ns;
+  logic [NS_BITS-1:0]    level_start;
+  logic [NS_BITS-1:0]    level_span;
+  logic [3:0]            start_level;
   logic [KEY_WIDTH-1:0]  key;
   logic                  keyed;
-  logic                  force_pass;
   logic                  purge_pass;
   logic                  best_valid;
   logic [SLOT_BITS-1:0]  best_slot;
@@ -134,17 +141,18 @@ module lns_pool_scan
   assign slot_doomed = slot_valid & !slot_in_flight & purged[pointer];
   assign slot_ready = purge_pass ? slot_doomed : slot_idle;
 
-  // One force waits at a time, and a force that finds it taken is dropped.
-  // Its session forces again with its next packet beyond the window, or by
-  // age.
-  assign accept_force = force_request & (!pending | take_pending);
+  // One force waits or searches at a time, and a force that finds it taken
+  // is dropped. Its session forces again with its next packet beyond the
+  // window, or by age.
+  assign searching = (state == SCAN_PROBE) | (state == SCAN_MATCH);
+  assign accept_force = force_request & !pending & !searching;
 
   // A purge ends a waiting force and a pass of its way. Probes and walks
   // match by way, and after the purge they would find the next session's
   // entries and force one of them past a lower one.
   assign forget = purging & (pending_key[KEY_WIDTH-1:GEN_BITS] == fence_key);
   assign abandon = purging & keyed & (key[KEY_WIDTH-1:GEN_BITS] == fence_key) & !take_pending
-                   & ((state == SCAN_PROBE) | (state == SCAN_MATCH) | (state == SCAN_READ) | (state == SCAN_CHECK));
+                   & (searching | (state == SCAN_READ) | (state == SCAN_CHECK));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,33 +171,68 @@ module lns_pool_scan
     .gated_clk(pending_clk)
   );
 
-  // A force whose packet lies d < 64 beyond E probes the d values from E + 1
-  // up to the packet itself. A distance of zero means that E was too far
-  // behind to send, and such a force walks.
+  // A force searches its session from E up to the forcing packet.
   always_ff @(posedge pending_clk) begin
     pending_key <= {force_lane, force_bucket, force_way, force_generation};
-    pending_start <= force_ns - NS_BITS'(force_distance) + NS_BITS'(1);
-    pending_steps <= force_distance;
+    search_end <= force_ns;
   end
 
   // triggers, a pending force first
   assign walking = (state == SCAN_READ) | (state == SCAN_CHECK);
-  assign take_pending = pending & !forget & ((state == SCAN_SEARCH) | (walking & !force_pass));
+  assign take_pending = pending & !forget & ((state == SCAN_SEARCH) | walking);
   assign trigger = slot_idle & ((slot_age >= hold_limit) | low);
-  assign probing = pending_steps != '0;
 
-  // probes, one value a cycle that the comparators are free
+  // Search probes. A probe tests the block of 2^level values from probe_ns,
+  // which is aligned to its size and ends at or below the forcing packet. A
+  // hit halves the block, down to one value, whose slot is the answer. A miss
+  // moves on to the next block, the largest that is aligned and still fits.
+  // After a miss in the left half of a block that hit, the right half must
+  // hold the entry, so the search goes straight on to its left quarter, and
+  // only a miss in a right half means that the entry has gone meanwhile.
   assign probe = (state == SCAN_PROBE);
+  assign probe_mask = ~(NS_BITS'('1) << level);
   assign probe_miss = (state == SCAN_MATCH) & !probe_hit;
-  assign probe_last = probe_steps == SLOT_BITS'(1);
+  assign probe_found = (state == SCAN_MATCH) & probe_hit & (level == '0);
+  assign probe_down = (state == SCAN_MATCH) & probe_hit & (level != '0);
+  assign next_ns = probe_ns + (NS_BITS'(1) << level);
+
+  // Largest aligned block from level_start that ends at or below the packet.
+  // Spans stay below 2^15, so a negative one means that the last block has
+  // been tested.
+  assign level_start = take_pending ? probe_ns : next_ns;
+  assign level_span = search_end - level_start;
+  assign probe_last = level_span[NS_BITS-1];
+
+  always_comb begin
+    start_level = '0;
+    for (int size = 1; size < NS_BITS; size++) begin
+      if ((((level_span >> size) != '0) | ((level_span & ~(NS_BITS'('1) << size)) == ~(NS_BITS'('1) << size)))
+          & ((level_start & ~(NS_BITS'('1) << size)) == '0)) begin
+        start_level = 4'(size);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_force) begin
+      probe_ns <= force_expected;
+    end else if (probe_miss) begin
+      probe_ns <= next_ns;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (take_pending) begin
-      probe_ns <= pending_start;
-      probe_steps <= pending_steps;
+      level <= start_level;
+      left_half <= 1'b0;
+    end else if (probe_down) begin
+      level <= level - 4'd1;
+      left_half <= 1'b1;
+    end else if (probe_miss & left_half) begin
+      level <= (level == '0) ? level : level - 4'd1;
+      left_half <= level != '0;
     end else if (probe_miss) begin
-      probe_ns <= probe_ns + NS_BITS'(1);
-      probe_steps <= probe_steps - SLOT_BITS'(1);
+      level <= start_level;
     end
   end
 
@@ -240,15 +283,15 @@ module lns_pool_scan
     end else begin
       case (state)
         SCAN_SEARCH: begin
-          if (take_pending & probing) begin
+          if (take_pending) begin
             state <= SCAN_PROBE;
-          end else if (take_pending | trigger | slot_doomed) begin
+          end else if (trigger | slot_doomed) begin
             state <= SCAN_READ;
           end
         end
         SCAN_READ: begin
           if (take_pending) begin
-            state <= probing ? SCAN_PROBE : SCAN_READ;
+            state <= SCAN_PROBE;
           end else if (!slot_ready & !keyed) begin
             state <= SCAN_SEARCH;
           end else if (skip & last) begin
@@ -259,7 +302,7 @@ module lns_pool_scan
         end
         SCAN_CHECK: begin
           if (take_pending) begin
-            state <= probing ? SCAN_PROBE : SCAN_READ;
+            state <= SCAN_PROBE;
           end else if (last | purge_pass) begin
             state <= SCAN_LOAD;
           end else begin
@@ -283,12 +326,12 @@ module lns_pool_scan
             state <= SCAN_MATCH;
           end
         end
-        // When every probe misses, the forcing packet and all below it
+        // When the last block misses, the forcing packet and all below it
         // are in flight or gone, and the session drains without a force.
         SCAN_MATCH: begin
-          if (probe_hit) begin
+          if (probe_found) begin
             state <= SCAN_LOAD;
-          end else if (probe_last) begin
+          end else if (probe_miss & !left_half & probe_last) begin
             state <= SCAN_SEARCH;
           end else begin
             state <= SCAN_PROBE;
@@ -305,11 +348,9 @@ module lns_pool_scan
   always_ff @(posedge clk) begin
     if (take_pending) begin
       keyed <= 1'b1;
-      force_pass <= 1'b1;
       purge_pass <= 1'b0;
     end else if ((state == SCAN_SEARCH) & (trigger | slot_doomed)) begin
       keyed <= 1'b0;
-      force_pass <= 1'b0;
       purge_pass <= slot_doomed;
     end else if (better) begin
       keyed <= 1'b1;
@@ -333,7 +374,7 @@ module lns_pool_scan
       if (step) begin
         count <= count + SLOT_BITS'(1);
       end
-      if (better | probe_hit) begin
+      if (better | probe_found) begin
         best_valid <= 1'b1;
       end
     end
@@ -343,7 +384,7 @@ module lns_pool_scan
     if (better) begin
       best_slot <= pointer;
       best_ns <= read_ns;
-    end else if (probe_hit) begin
+    end else if (probe_found) begin
       best_slot <= probe_slot;
       best_ns <= probe_ns;
     end
@@ -352,7 +393,7 @@ module lns_pool_scan
   // A chosen slot can only be refilled after a replay and an answer freed
   // it, and its word then belongs to another packet.
   always_ff @(posedge clk) begin
-    if (better | probe_hit) begin
+    if (better | probe_found) begin
       stale <= 1'b0;
     end else if (fill & (fill_slot == best_slot)) begin
       stale <= 1'b1;

@@ -30,7 +30,7 @@ module lns_slice #(
   output logic [lns_pkg::NS_BITS-1:0]        res_ns,
   output logic [lns_pkg::GEN_BITS-1:0]       res_generation,
   output logic [15:0]                        res_length,
-  output logic [lns_pkg::SLOT_BITS-1:0]      res_slot,
+  output logic [lns_pkg::RESULT_SLOT_BITS-1:0] res_slot,
   output logic [1:0]                         res_answer,
   output logic [3:0]                         res_reason,
   output logic                               res_query,

@@ -35,7 +35,7 @@ package lns_slice_pkg;
     logic [15:0]  ns;
     logic [5:0]   generation;
     logic [15:0]  length;
-    logic [5:0]   slot;
+    logic [15:0]  slot;
     logic [1:0]   answer;
     logic [3:0]   reason;
     logic         query;

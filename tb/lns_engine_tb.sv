@@ -1758,12 +1758,13 @@ module lns_engine_tb;
 
   // One session from reset on channel 0, on average one packet every
   // spacing cycles. E is lost, E + 1 to E + held are sent and held, the next
-  // burst Ns are lost, and the rest up to E + 599 are sent. The first packet
+  // burst Ns are lost, and the rest up to E + last are sent. The first packet
   // after the burst lies beyond the window with packets held and is held with
-  // force, and from 64 beyond E that force carries no distance. Every packet
-  // sent must be delivered once in Ns order. POOL_FREE is read beside the
-  // traffic, so the peak of slots in use is a sample and can miss a short top.
-  task automatic load_held_burst(input int spacing, input int held, input int burst);
+  // force, as far beyond E as the burst and the held packets reach. Every
+  // packet sent must be delivered once in Ns order. POOL_FREE is read beside
+  // the traffic, so the peak of slots in use is a sample and can miss a
+  // short top.
+  task automatic load_held_burst(input int spacing, input int held, input int burst, input int last = 599);
     session_c list [$];
     logic [15:0] first;
     logic [31:0] free;
@@ -1779,12 +1780,12 @@ module lns_engine_tb;
     name = $sformatf("load_burst_%0d_%0d_%0d", spacing, held, burst);
     load_sessions(list, 1);
     first = list[0].next_ns;
-    for (int n = 1; n < 600; n++) begin
+    for (int n = 1; n <= last; n++) begin
       if (n <= held || n > held + burst) begin
         case_send(list, 0, first + 16'(n));
       end
     end
-    list[0].next_ns = first + 16'd600;
+    list[0].next_ns = first + 16'(last + 1);
     slice = list[0].lane / 2;
 
     // traffic and POOL_FREE reads together
@@ -1806,8 +1807,8 @@ module lns_engine_tb;
     join
     $display("FIGURE pool_%s_slots_in_use %0d", name, in_use);
     settle_and_check($sformatf("pool_load D, one packet every %0d cycles, %0d held, %0d lost", spacing, held, burst));
-    $display("CASE pool_load D%0d h%0d b%0d %s: one session on channel 0, E lost, E + 1 to E + %0d sent, E + %0d to E + %0d lost, E + %0d to E + 599 sent, on average one packet every %0d cycles; %s; at most %0d of 64 slots in use at %0d reads of POOL_FREE",
-             spacing, held, burst, outcome(errors_before), held, held + 1, held + burst, held + burst + 1, spacing,
+    $display("CASE pool_load D%0d h%0d b%0d %s: one session on channel 0, E lost, E + 1 to E + %0d sent, E + %0d to E + %0d lost, E + %0d to E + %0d sent, on average one packet every %0d cycles; %s; at most %0d of 64 slots in use at %0d reads of POOL_FREE",
+             spacing, held, burst, outcome(errors_before), held, held + 1, held + burst, held + burst + 1, last, spacing,
              case_counts(), in_use, reads);
   endtask
 
@@ -1828,6 +1829,7 @@ module lns_engine_tb;
     load_held_burst(2, 30, 30);
     load_held_burst(4, 30, 100);
     load_held_burst(8, 20, 45);
+    load_held_burst(2, 10, 30000, 30509);
   endtask
 
   // Runs of held packets in every bank, session kept on lane 0 of each slice

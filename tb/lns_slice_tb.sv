@@ -28,7 +28,7 @@ module lns_slice_tb;
   logic [15:0]  res_ns;
   logic [5:0]   res_generation;
   logic [15:0]  res_length;
-  logic [5:0]   res_slot;
+  logic [15:0]  res_slot;
   logic [1:0]   res_answer;
   logic [3:0]   res_reason;
   logic         res_query;
