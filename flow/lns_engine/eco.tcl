@@ -70,6 +70,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -setup_margin $setup_margin
   drop_spare_hold_buffers $spare_hold_setup_target $hold_margin
+  drop_path_hold_buffers $spare_hold_setup_target $hold_margin
   restore_port_buffers $port_buffer
   strengthen_port_buffers $port_buffer_strong
   # The buffers of this round, port buffers included, can leave long wires

@@ -367,3 +367,45 @@ proc strengthen_port_buffers {strong_cell} {
   }
   puts "ports: [llength $strengthened] port buffers before a clock gate strengthened: $strengthened"
 }
+
+# Hold buffers anywhere on the worst paths of late endpoints, such as those
+# that repair put on an input port's net ahead of its fanout. Each is taken
+# out alone, and stays out if the design's worst hold slack keeps the margin
+# and its endpoint gains setup.
+proc drop_path_hold_buffers {setup_target hold_margin} {
+  if {[string trim [info body repair_trial_begin]] eq ""} {
+    return 0
+  }
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $setup_target] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set inst [get_property $pin instance]
+      if {$inst eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[string match hold* $name] && [string match BUF* [get_property [get_property $inst liberty_cell] name]]} {
+        dict set candidates $name [get_full_name [get_property $path_end endpoint]]
+      }
+    }
+  }
+  set removed 0
+  dict for {name endpoint} $candidates {
+    set hold_before [sta::worst_slack -min]
+    set setup_before [get_property [get_pins $endpoint] slack_max]
+    repair_trial_begin
+    remove_buffers [get_cells $name]
+    set hold [sta::worst_slack -min]
+    set setup [get_property [get_pins $endpoint] slack_max]
+    set good [expr {$hold >= min($hold_margin, $hold_before) && $setup > $setup_before}]
+    repair_trial_end $good
+    if {$good} {
+      incr removed
+      puts [format "eco: %s out, %s setup %.1f to %.1f ps, worst hold %.1f ps" $name $endpoint $setup_before $setup $hold]
+    }
+  }
+  puts "eco: $removed of [dict size $candidates] hold buffers on late paths taken out"
+  return $removed
+}
