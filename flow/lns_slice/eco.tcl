@@ -67,9 +67,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   detailed_placement
 
   set rerouted 0

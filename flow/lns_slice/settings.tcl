@@ -100,7 +100,10 @@ set flow_free_ports {scan_en}
 set global_route_adjustment 0.25
 set route_passes 4
 # repair rounds on the routed slice's extraction
+# Rerouting a round's repairs cost up to 7 ps on the next extraction, so the
+# rounds repair setup to a margin above zero.
 set eco_rounds 4
+set eco_setup_margin 8
 # Each threshold flavour needs fillers of its own implant.
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
