@@ -4,7 +4,7 @@ LNS session engine: design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show. Findings R1 to R14 come from that
-review, and S1 to S5 from a second review of the plan. B1 to B7 were found
+review, and S1 to S5 from a second review of the plan. B1 to B8 were found
 in the built design by directed runs after its first sign-off. The specification
 and the interface specification hold the plan as fixed, and no requirement
 was eased.
@@ -320,10 +320,23 @@ tests.
        held, and the bank filled. 180 packets left with reason 3 at the lane
        rate, 15 at one packet in four cycles.
      - serious
-     - The force carries the packet's distance from E, the scanner probes
-       E + 1 upward through the chain's comparators, and the forced launch
-       starts a run of the chain, so the lowest entry leaves within a few
-       cycles and the rest follow one every two cycles (specification,
-       "Reorder pool" and sequencing rule 7).
+     - The force carries the session's E, the scanner searches from E
+       through the chain's comparators (B8), and the forced launch starts a
+       run of the chain, so the rest follow one every two cycles
+       (specification, "Reorder pool" and sequencing rule 7).
      - ``lns_engine_tb`` pool_faults, pool_load case C
      - yes, passes (fails on the RTL of 0ae0248)
+   * - B8
+     - A lost packet, then a burst of losses, in one session at half the
+       lane rate or more. A force whose packet lay 64 or more beyond E
+       walked the 64 slots, and one with a distance probed one value a
+       cycle, so crossing the burst took 100 to 260 cycles while the
+       session's later packets filled the bank. 37 to 320 packets left with
+       reason 3.
+     - serious
+     - The scanner searches E to the forcing packet by aligned blocks of Ns
+       values, which a probe's masked compare tests in one step, then halves
+       the first block that hits. About 30 probes at any distance
+       (specification, "Reorder pool").
+     - ``lns_engine_tb`` pool_faults, pool_load case D; ``search_bound.py``
+     - yes, passes (fails on the RTL of 9dd096a)
