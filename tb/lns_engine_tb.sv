@@ -1596,13 +1596,13 @@ module lns_engine_tb;
   // Sequenced sessions, session k in lane k mod 8 and fed from channel
   // k mod 4, so all sessions of a lane come from one channel and each
   // channel feeds two lanes in different slices.
-  task automatic load_sessions(output session_c list [$], input int count);
+  task automatic load_sessions(output session_c list [$], input int count, input int first_lane = 0);
     session_c s;
     case_first.delete();
     case_sent.delete();
     case_packets.delete();
     for (int k = 0; k < count; k++) begin
-      new_session(s, k % GLOBAL_LANES, -1, $urandom_range(3), 1, 0, k % 4);
+      new_session(s, (first_lane + k) % GLOBAL_LANES, -1, $urandom_range(3), 1, 0, k % 4);
       list.push_back(s);
       case_first.push_back(s.next_ns);
       case_sent.push_back(0);
@@ -1756,29 +1756,28 @@ module lns_engine_tb;
              spacing, outcome(errors_before), spacing, case_counts());
   endtask
 
-  // One session from reset on channel 0, on average one packet every
-  // spacing cycles. E is lost, E + 1 to E + held are sent and held, the next
+  // One session of the given slice from reset on channel 0, on average one
+  // packet every spacing cycles. E is lost, E + 1 to E + held are sent and held, the next
   // burst Ns are lost, and the rest up to E + last are sent. The first packet
   // after the burst lies beyond the window with packets held and is held with
   // force, as far beyond E as the burst and the held packets reach. Every
   // packet sent must be delivered once in Ns order. POOL_FREE is read beside
   // the traffic, so the peak of slots in use is a sample and can miss a
   // short top.
-  task automatic load_held_burst(input int spacing, input int held, input int burst, input int last = 599);
+  task automatic load_held_burst(input int slice, input int spacing, input int held, input int burst, input int last = 599);
     session_c list [$];
     logic [15:0] first;
     logic [31:0] free;
     string name;
     int errors_before;
-    int slice;
     int in_use;
     int reads;
     bit finished;
     channel_defaults();
     start_at_reset();
     errors_before = bench_errors + sb.errors;
-    name = $sformatf("load_burst_%0d_%0d_%0d", spacing, held, burst);
-    load_sessions(list, 1);
+    name = $sformatf("load_burst_%0d_%0d_%0d_slice%0d", spacing, held, burst, slice);
+    load_sessions(list, 1, slice * LANES);
     first = list[0].next_ns;
     for (int n = 1; n <= last; n++) begin
       if (n <= held || n > held + burst) begin
@@ -1786,7 +1785,6 @@ module lns_engine_tb;
       end
     end
     list[0].next_ns = first + 16'(last + 1);
-    slice = list[0].lane / 2;
 
     // traffic and POOL_FREE reads together
     in_use = 0;
@@ -1806,9 +1804,9 @@ module lns_engine_tb;
       end
     join
     $display("FIGURE pool_%s_slots_in_use %0d", name, in_use);
-    settle_and_check($sformatf("pool_load D, one packet every %0d cycles, %0d held, %0d lost", spacing, held, burst));
-    $display("CASE pool_load D%0d h%0d b%0d %s: one session on channel 0, E lost, E + 1 to E + %0d sent, E + %0d to E + %0d lost, E + %0d to E + %0d sent, on average one packet every %0d cycles; %s; at most %0d of 64 slots in use at %0d reads of POOL_FREE",
-             spacing, held, burst, outcome(errors_before), held, held + 1, held + burst, held + burst + 1, last, spacing,
+    settle_and_check($sformatf("pool_load D, slice %0d, one packet every %0d cycles, %0d held, %0d lost", slice, spacing, held, burst));
+    $display("CASE pool_load D%0d h%0d b%0d slice %0d %s: one session on channel 0, E lost, E + 1 to E + %0d sent, E + %0d to E + %0d lost, E + %0d to E + %0d sent, on average one packet every %0d cycles; %s; at most %0d of 64 slots in use at %0d reads of POOL_FREE",
+             spacing, held, burst, slice, outcome(errors_before), held, held + 1, held + burst, held + burst + 1, last, spacing,
              case_counts(), in_use, reads);
   endtask
 
@@ -1823,13 +1821,15 @@ module lns_engine_tb;
     load_lost_packet(4);
     load_lost_packet(8);
     void'($urandom(seed + 4));
-    load_held_burst(2, 1, 100);
-    load_held_burst(2, 10, 60);
-    load_held_burst(2, 20, 45);
-    load_held_burst(2, 30, 30);
-    load_held_burst(4, 30, 100);
-    load_held_burst(8, 20, 45);
-    load_held_burst(2, 10, 30000, 30509);
+    load_held_burst(0, 2, 1, 100);
+    load_held_burst(1, 2, 10, 60);
+    load_held_burst(2, 2, 20, 45);
+    load_held_burst(3, 2, 30, 30);
+    load_held_burst(0, 4, 30, 100);
+    load_held_burst(1, 8, 20, 45);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      load_held_burst(slice, 2, 10, 30000, 30509);
+    end
   endtask
 
   // Runs of held packets in every bank, session kept on lane 0 of each slice
