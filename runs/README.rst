@@ -604,3 +604,58 @@ one whose RTL and scripts the run used.
      - 0
      - 166,109 cells, 76.10% utilization
      - ``pool_due.rst``
+
+   * - top of the block-search RTL, trial (106,639 cells)
+     - lns_engine
+     - synthesis
+     - estimate missed by 4 ps
+     -
+     -
+     -
+     -
+     - 106,639 cells, over the 105,000 limit; not kept
+     - ``pool_search.rst``
+
+   * - slice of the block-search RTL, eco repair to 0 ps (eb49840)
+     - lns_slice
+     - eco stage, gate only
+     - -7.2 gate
+     - -
+     - +9.2 fast
+     - -
+     - 0
+     - -
+     - ``pool_search.rst``
+
+   * - slice with eco repair to 8 ps (d080576)
+     - lns_slice
+     - GDS, SIGNOFF FAIL (slack, ir)
+     - +5.7 gate, -7.6 sign-off
+     - -7.6
+     - +9.4 fast
+     - -
+     - 0
+     - 64.43% routed
+     - ``pool_search.rst``
+
+   * - slice with eco repair to 16 ps and a 10 ps target (trial, not kept)
+     - lns_slice
+     - eco stage, gate only
+     - +0.6 gate
+     - 0
+     - +10.2 fast
+     - -
+     - 0
+     - -
+     - ``pool_search.rst``
+
+   * - top of the block-search RTL (cc53de6, slice of d080576)
+     - lns_engine
+     - eco stage, GDS; sign-off in parts
+     - -37.4 eco and gate
+     - -3,506
+     - +5.8 fast
+     - -
+     - 0
+     - 175,524 cells, 76.36% utilization
+     - ``pool_search.rst``
