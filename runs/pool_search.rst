@@ -136,8 +136,10 @@ routing. One eco round took it to -37.4 ps (TNS -3,506 ps), hold +5.8 ps,
     timing: eco round 1, extracted, worst slack -143.0 ps, total -74981 ps, hold -11.7 ps
     summary: eco, extracted, slow setup -37.4 ps (total -3506), hold 29.5 ps, fast setup 126.2 ps (total 0), hold 5.8 ps, 175524 cells, utilization 76.36%
 
-The worst paths run from the scanner's state through the port claim and the
-stream's ready into the comparators' match registers of bank 2 (-37.4 ps),
+The eco stage took out 93 of 131 hold buffers on late paths, and left
+hold at +5.8 ps. The worst paths run from the scanner's state through the
+port claim and the stream's ready into the comparators' match registers of
+bank 2 (-37.4 ps),
 from ``egr0_ready`` into bank 0's egress output register (-36.3 ps), and
 around the search's level register in bank 1 (-34.1 ps). The masked compare
 doubles the lines that the stream's query selects.
@@ -163,8 +165,12 @@ slack,electrical,power,ir``, beside the CI replica below):
     OPEN  slack        35 of 36 items passed, 3753 s
           fail setup/func/SS: -0.027276 ns (at least 0), u_pool.g_bank[2].u_bank.u_scan.state[2]$_DFFE_PP_/QN to u_pool.g_bank[2].u_bank.u_chain.match[63]$_DFF_P_/D; 136 of 72194 endpoints miss, by 1.204 ns in all
     PASS  power        4 of 4 items passed, 4519 s
+    PASS  ir           2 of 2 items passed, 5609 s
+    figures: power_mw=859.27 period_ns=0.71111 setup_slack_ns=-0.027276 hold_slack_ns=0.002038
 
-Hold passes at +2.0 ps (fast). The project's own checks on the same builds:
+Hold passes at +2.0 ps (fast). The top's static drop is 1.07% on VDD and
+1.56% on VSS, and with the slice's (``make ir-sum``) 1.75% and 2.64%
+against 3%. The project's own checks on the same builds:
 
 ==============================  ============================================
 Check                           Result

@@ -38,7 +38,7 @@ paths rest on typical-only views and are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; slack -7.6 ps on one SRAM path and VSS drop 1.08%, both listed since. SIGNOFF PASS on the slice of f0a183d, 28 checks | runs/pool_search.rst (d080576, --record); runs/pool_due.rst (f0a183d) |
-| Sign-off, top | SIGNOFF PASS | not signed off; the whole run of this build has not been made. In parts: slack open at -27.3 ps (listed), electrical and power pass. SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/pool_search.rst; runs/top_closure.rst (f4c36c1) |
+| Sign-off, top | SIGNOFF PASS | not signed off; the whole run of this build has not been made. In parts: slack open at -27.3 ps (listed); electrical, power (859.3 mW) and IR drop pass. SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/pool_search.rst; runs/top_closure.rst (f4c36c1) |
 | Core clock, slice | 711.111 ps | -7.6 ps at sign-off (1 of 35,319 endpoints, listed); +5.7 ps in the gate | runs/pool_search.rst |
 | Core clock, top | 711.111 ps | -27.3 ps at sign-off (136 of 72,194 endpoints, TNS -1,204 ps, listed), hold +2.0 ps; -37.4 ps after the eco stage and in the gate (TNS -3,506 ps, listed); flat -63.8 ps | runs/pool_search.rst (cc53de6) |
 | Port budgets | 285 ps ingress and 355 ps egress outside, against neighbours balanced to 650 ps | counted from the engine's own mean arrival, not from the neighbours' trees; a listed miss | runs/port_budgets.rst, runs/pool_due.rst |
@@ -50,7 +50,7 @@ paths rest on typical-only views and are estimates.
 | Slice utilization | 62% at first placement | 61.23% at the floorplan, 64.43% routed | runs/pool_search.rst |
 | Channel between slices | at most 12 um | 11.664 um | runs/trial_placement.rst |
 | Clock insertion | at most 650 ps, skew 120 ps | 646.1 ps, skew 110.5 ps (slow corner, flat, every flop and SRAM); 411.5 ps and 99.9 ps fast | runs/pool_search.rst (make clock-insertion) |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.69% (VDD) and 1.08% (VSS), the latter a listed miss; the top's check had not ended when this was written (0.98% and 0.94% at f4c36c1), so the sum of both levels is not checked | runs/pool_search.rst |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.69% (VDD) and 1.08% (VSS), the latter a listed miss; top 1.07% and 1.56%; both levels 1.75% and 2.64% | runs/pool_search.rst (make ir-sum) |
 | SLVT share | at most 25% | 15.86% of the routed instances (64,355 of 405,848) | runs/pool_search.rst (make slvt-share-final) |
 | Scan | every chain shifts | 20 chains pass in the routed netlists (11,234 shift cycles) | runs/pool_search.rst (make scan-shift) |
 | Lane rate | 0.5 packets a cycle | 0.500 | bench, eb49840 |
