@@ -115,8 +115,10 @@ database gives the same file with and without the sign-off's
 ``define_process_corner`` line, so the difference must come from the
 database that sign-off builds from the DEF, which was not looked into
 further. The VSS drop was 0.89% on the slice of
-f0a183d. Its hot spot is an M1 rail at y = 48.6 um, and the cell area grew
-by 2.2% (10,186.7 to 10,414.7 um2) with the repairs of the 8 ps margin.
+f0a183d. Its hot spot is an M1 rail at y = 48.6 um, where the rows from
+x = 80 to 94 um hold 24 BUFx4 and 16 other buffers and inverters of the
+repairs beside a session SRAM, and the cell area grew by 2.2% (10,186.7 to
+10,414.7 um2) with the repairs of the 8 ps margin.
 Neither is mended in this round.
 
 A second eco stage in a separate build folder, repairing to 16 ps and
