@@ -112,9 +112,14 @@ the net from the macro clock buffer to the two context SRAMs agree within
 10%, but the sign-off's network lumps them at the SRAMs' clock pins, and the
 buffer's delay grows from 68.4 to 76.9 ps. The flow's extraction of its
 database gives the same file with and without the sign-off's
-``define_process_corner`` line, so the difference must come from the
-database that sign-off builds from the DEF, which was not looked into
-further. The VSS drop was 0.89% on the slice of
+``define_process_corner`` line. Read from the slice's DEF and the kit's
+LEFs in a fresh session, the router's own extraction again gives the
+distributed network (1.498 fF, eleven resistors), while OpenROAD's
+extraction of the same DEF with the same rules gives sign-off's lumped one
+(1.372 fF, 4.1, 183.0 and 165.8 ohms). The gap therefore lies in the two
+tools' extractors, not in the database. Extraction is a step of sign-off,
+so the flow's eco stages and gate can take it from OpenROAD, as sign-off
+does. The VSS drop was 0.89% on the slice of
 f0a183d. Its hot spot is an M1 rail at y = 48.6 um, where the rows from
 x = 80 to 94 um hold 24 BUFx4 and 16 other buffers and inverters of the
 repairs beside a session SRAM, and the cell area grew by 2.2% (10,186.7 to
