@@ -95,6 +95,8 @@ module lns_engine_tb;
   int      gap_percent [4];
   int      change_percent [4];
   int      offer_rate [4];
+  int      offer_period [4];
+  longint  offer_from [4];
 
   // egress control
   int      ready_percent [4];
@@ -199,7 +201,7 @@ module lns_engine_tb;
   // watchdog
   initial begin
     longint limit_cycles;
-    limit_cycles = 400000;
+    limit_cycles = 800000;
     void'($value$plusargs("max_cycles=%d", limit_cycles));
     wait (cycle >= limit_cycles);
     $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, cycle);
@@ -290,8 +292,12 @@ module lns_engine_tb;
     end
   end
 
-  // offer rate in parts of 10,000 where set, else the gap in percent
+  // offer in every period-th cycle from a start where a period is set, else
+  // the offer rate in parts of 10,000 where set, else the gap in percent
   function automatic bit offered(int c);
+    if (offer_period[c] > 0) begin
+      return cycle >= offer_from[c] && (cycle - offer_from[c]) % offer_period[c] == 0;
+    end
     if (offer_rate[c] > 0) begin
       return $urandom_range(9999) < offer_rate[c];
     end
@@ -787,6 +793,7 @@ module lns_engine_tb;
       gap_percent[c] = 0;
       change_percent[c] = 0;
       offer_rate[c] = 0;
+      offer_period[c] = 0;
       ready_percent[c] = 100;
       egress_stall[c] = 0;
     end
@@ -1810,6 +1817,129 @@ module lns_engine_tb;
              case_counts(), in_use, reads);
   endtask
 
+  // Two sequenced sessions of slice 1 from reset, every register at its
+  // reset value: A on lane 0 fed from channel 0 and B on lane 1 fed from
+  // channel 1. Each channel offers one descriptor every spacing cycles, both
+  // in the same cycles, and B starts delay packets after A. Of A's 600 Ns, E
+  // is lost, E + 1 to E + held are sent and held, the next burst Ns are lost
+  // and the rest are sent. B sends the same, or with swapped all its 600 Ns
+  // in pairs, E + 1 ahead of E. Only the lost Ns may be missing: every packet
+  // sent must be delivered once in Ns order, none dropped for no room.
+  task automatic load_held_pair(input int case_seed, input int spacing, input int held, input int burst,
+                                input bit swapped, input int delay);
+    session_c list [$];
+    logic [15:0] first [2];
+    logic [31:0] free;
+    string kind;
+    string label;
+    string name;
+    string pattern;
+    string beside;
+    int errors_before;
+    int in_use;
+    int reads;
+    bit finished;
+    channel_defaults();
+    start_at_reset();
+    void'($urandom(case_seed));
+    errors_before = bench_errors + sb.errors;
+    if (swapped) begin
+      kind = "swapped";
+      label = $sformatf("F%0d h%0d b%0d", spacing, held, burst);
+    end else begin
+      kind = "held";
+      label = $sformatf("E%0d h%0d b%0d", spacing, held, burst);
+    end
+    if (delay > 0) begin
+      label = $sformatf("%s late %0d", label, delay);
+    end
+    name = $sformatf("load_pair_%s_%0d_%0d_%0d_%0d_seed%0d", kind, spacing, held, burst, delay, case_seed);
+    load_sessions(list, 2, LANES);
+
+    // both channels in the same cycles, B later by delay packets
+    for (int c = 0; c < 2; c++) begin
+      offer_period[c] = spacing;
+      offer_from[c] = cycle + 2 + (c == 1 ? delay * spacing : 0);
+    end
+
+    // 600 Ns a session
+    foreach (list[i]) begin
+      first[i] = list[i].next_ns;
+    end
+    for (int n = 1; n < 600; n++) begin
+      if (n <= held || n > held + burst) begin
+        case_send(list, 0, first[0] + 16'(n));
+      end
+    end
+    for (int n = 0; n < 600; n++) begin
+      if (swapped) begin
+        case_send(list, 1, first[1] + 16'(n ^ 1));
+      end else if (n > 0 && (n <= held || n > held + burst)) begin
+        case_send(list, 1, first[1] + 16'(n));
+      end
+    end
+    foreach (list[i]) begin
+      list[i].next_ns = first[i] + 16'd600;
+    end
+
+    // traffic and POOL_FREE reads together
+    in_use = 0;
+    reads = 0;
+    finished = 0;
+    fork
+      begin
+        reorder_run(name, list, 10000 / spacing);
+        finished = 1;
+      end
+      while (!finished) begin
+        reg_rd(A_POOL_FREE + 24'd1, free);
+        reads++;
+        if (64 - int'(free) > in_use) begin
+          in_use = 64 - int'(free);
+        end
+      end
+    join
+    for (int c = 0; c < 2; c++) begin
+      offer_period[c] = 0;
+    end
+    $display("FIGURE pool_%s_slots_in_use %0d", name, in_use);
+    settle_and_check($sformatf("pool_load %s seed %0d", label, case_seed));
+
+    pattern = $sformatf("E lost, E + 1 to E + %0d sent, E + %0d to E + %0d lost, E + %0d to E + 599 sent", held,
+                        held + 1, held + burst, held + burst + 1);
+    if (swapped) begin
+      beside = "B on lane 1 from channel 1 with its 600 Ns in swapped pairs, E + 1 first";
+    end else begin
+      beside = $sformatf("B on lane 1 from channel 1 the same, %0d packets after A", delay);
+    end
+    $display("CASE pool_load %s seed %0d %s: two sessions of slice 1, A on lane 0 from channel 0 with %s, %s, one packet every %0d cycles on each channel; %s; at most %0d of 64 slots in use at %0d reads of POOL_FREE",
+             label, case_seed, outcome(errors_before), pattern, beside, spacing, case_counts(), in_use, reads);
+  endtask
+
+  // Two sessions of slice 1, each run from reset under a seed of its own
+  task automatic test_pool_pair();
+    // both sessions with 10 held and 60 lost
+    for (int k = 0; k < 8; k++) begin
+      load_held_pair(seed + 10 + k, 2, 10, 60, 0, 0);
+    end
+
+    // 20 packets apart, and at one packet every four cycles
+    load_held_pair(seed + 18, 2, 10, 60, 0, 20);
+    load_held_pair(seed + 19, 4, 10, 60, 0, 0);
+
+    // both sessions with E + 1 held and 100 lost
+    for (int k = 0; k < 8; k++) begin
+      load_held_pair(seed + 20 + k, 2, 1, 100, 0, 0);
+    end
+
+    // A beside B in swapped pairs
+    for (int k = 0; k < 8; k++) begin
+      load_held_pair(seed + 30 + k, 2, 10, 60, 1, 0);
+    end
+    load_held_pair(seed + 38, 2, 1, 100, 1, 0);
+    load_held_pair(seed + 39, 2, 20, 45, 1, 0);
+  endtask
+
   task automatic test_pool_load();
     load_swapped_pairs("A1", seed);
     load_swapped_pairs("A2", seed + 1);
@@ -1830,6 +1960,7 @@ module lns_engine_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       load_held_burst(slice, 2, 10, 30000, 30509);
     end
+    test_pool_pair();
   endtask
 
   // Runs of held packets in every bank, session kept on lane 0 of each slice
@@ -3673,6 +3804,7 @@ module lns_engine_tb;
       gap_percent[c] = 0;
       change_percent[c] = 0;
       offer_rate[c] = 0;
+      offer_period[c] = 0;
       ready_percent[c] = 100;
       egress_stall[c] = 0;
     end
@@ -3701,6 +3833,7 @@ module lns_engine_tb;
         test_pool_load();
       end
       "pool_load": test_pool_load();
+      "pool_pair": test_pool_pair();
       "malformed": test_malformed();
       "backpressure": test_backpressure();
       "reset_core": test_reset_core();
