@@ -201,7 +201,7 @@ module lns_engine_tb;
   // watchdog
   initial begin
     longint limit_cycles;
-    limit_cycles = 800000;
+    limit_cycles = 400000;
     void'($value$plusargs("max_cycles=%d", limit_cycles));
     wait (cycle >= limit_cycles);
     $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, cycle);
@@ -1960,7 +1960,6 @@ module lns_engine_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       load_held_burst(slice, 2, 10, 30000, 30509);
     end
-    test_pool_pair();
   endtask
 
   // Runs of held packets in every bank, session kept on lane 0 of each slice

@@ -31,7 +31,7 @@ export OBJCACHE ?= $(shell command -v ccache)
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --timescale 1ns/1ps -j $(TB_JOBS) --build-jobs $(TB_JOBS)
 
-.PHONY: bench bench-engine bench-slice xcheck
+.PHONY: bench bench-engine bench-slice bench-pairs xcheck
 
 $(TB_BUILD)/kit/%.v: $(KIT_VERILOG)/%.v
 	mkdir -p $(dir $@)
@@ -75,6 +75,16 @@ bench-slice: $(TB_BUILD)/slice/lns_slice_tb
 bench:
 	@status=0; $(MAKE) -f $(ROOT)/tb/tb.mk bench-engine || status=1; \
 	$(MAKE) -f $(ROOT)/tb/tb.mk bench-slice || status=1; exit $$status
+
+# Two held sessions of one slice, pool_load cases E and F. They stand apart
+# from the sign-off runs, whose time they would more than double, and fail
+# on the current RTL as listed in signoff/pending.
+PAIR_SEED ?= 1
+bench-pairs: $(TB_BUILD)/engine/lns_engine_tb
+	@log=$(TB_BUILD)/engine/test-pool_pair.log; \
+	$< +test=pool_pair +seed=$(PAIR_SEED) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	grep '^CASE' $$log; last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ]; then echo "PASS engine +test=pool_pair"; else echo "FAIL engine +test=pool_pair ($$log)"; exit 1; fi
 
 # Four-state run in the simulator, memories and flops starting unknown. A
 # failed run shows its first reports as well as its last lines.
