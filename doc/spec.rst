@@ -354,9 +354,12 @@ values are missing. The search model ``model/search_bound.py`` counted at
 most 30 probes over every distance from eight values of E and over 100,000
 random sets of entries. A probe takes two cycles when the comparators are
 free, and a session at the lane rate brings about 30 packets in those 60
-cycles. The scanner keeps one force at a time, pending or searching, and a
-force that finds it taken is dropped. Its session forces again with its
-next packet beyond the window, or by age.
+cycles. The scanner keeps one waiting force for each lane of the slice, and
+a force that finds its lane's place taken is dropped. Its session forces
+again with its next packet beyond the window, or by age. The waiting forces
+of the two lanes are taken in turn, so a force waits for at most one search
+of the other lane, and a search is taken even while a walk runs. The
+forced launch still waits until the chain is idle.
 
 Every other trigger walks over all 64 slots once to find the trigger
 session's entry with the lowest Ns in serial order, where a is lower than b
@@ -491,11 +494,15 @@ necessary.
    the session's E, and the scanner's search reaches the lowest idle entry
    from E up to the forcing packet within 30 probes, about 60 cycles, at any
    distance. A session at the lane rate brings a packet every two cycles,
-   all beyond the window until that entry is delivered, so a search bounded
-   by the span's logarithm keeps the bank from filling, where a walk of the
-   64 slots would not. The scanner keeps one force at a time, and a second
-   that finds it taken is dropped. Its session forces again with its next
-   packet beyond the window, or by age.
+   all beyond the window until that entry is delivered, so for a session
+   alone a search bounded by the span's logarithm keeps the bank from
+   filling, where a walk of the 64 slots would not. The scanner keeps one
+   waiting force a lane, and a second of the same lane that finds it taken
+   is dropped. Its session forces again with its next packet beyond the
+   window, or by age. Two sessions of one slice that lose packets at the
+   same time at the lane rate are not bounded this way: their searches run
+   one after the other, a forced launch waits until the chain has finished
+   the other session's run, and the bank can fill.
 
 8. **Reset.** A core reset discards every descriptor, result and held packet
    without producing a result, empties the pool and restores the credits, and

@@ -1,6 +1,6 @@
 // Force scanner of one pool bank. It looks at one slot's flags a cycle for a
-// trigger: a pending force from a hold, a slot at the hold limit, or any idle
-// slot while free slots are low. A force searches its session's entries from
+// trigger: a force from a hold, kept waiting one per lane, a slot at the hold
+// limit, or any idle slot while free slots are low. A force searches its session's entries from
 // E up to the forcing packet's own Ns through the chain's comparators,
 // which test one aligned block of Ns values a probe: blocks upward until one
 // hits, then halves down to the lowest entry. Other triggers make the scanner
@@ -80,6 +80,7 @@ module lns_pool_scan
     SCAN_CHECK,
     SCAN_LOAD,
     SCAN_PUSH,
+    SCAN_START,
     SCAN_PROBE,
     SCAN_MATCH
   } scan_state_t;
@@ -94,8 +95,18 @@ module lns_pool_scan
   logic                  slot_doomed;
   logic                  slot_ready;
 
+  logic [LANES-1:0]                          waiting;
+  logic [LANES-1:0][KEY_WIDTH-LANE_BITS-1:0] waiting_key;
+  logic [LANES-1:0][NS_BITS-1:0]             waiting_start;
+  logic [LANES-1:0][NS_BITS-1:0]             waiting_end;
+  logic [LANES-1:0]                          waiting_clk;
+  logic [LANES-1:0]                          accept_lane;
+  logic [LANES-1:0]                          forget;
   logic                  pending;
-  logic [KEY_WIDTH-1:0]  pending_key;
+  logic [1:0]            waiting_pair;
+  logic                  take_lane;
+  logic                  turn;
+  logic                  end_clk;
   logic [NS_BITS-1:0]    search_end;
   logic                  searching;
   logic [3:0]            level;
@@ -116,9 +127,7 @@ module lns_pool_scan
   logic [NS_BITS-1:0]    best_ns;
   logic                  stale;
 
-  logic                  accept_force;
   logic                  take_pending;
-  logic                  forget;
   logic                  abandon;
   logic                  trigger;
   logic                  walking;
@@ -131,7 +140,6 @@ module lns_pool_scan
   logic                  still_ready;
   logic                  settled;
   logic                  ready_seen;
-  logic                  pending_clk;
 
   // flags of the slot under the pointer, live
   assign slot_valid = valid[pointer];
@@ -141,45 +149,73 @@ module lns_pool_scan
   assign slot_doomed = slot_valid & !slot_in_flight & purged[pointer];
   assign slot_ready = purge_pass ? slot_doomed : slot_idle;
 
-  // One force waits or searches at a time, and a force that finds it taken
-  // is dropped. Its session forces again with its next packet beyond the
-  // window, or by age.
-  assign searching = (state == SCAN_PROBE) | (state == SCAN_MATCH);
-  assign accept_force = force_request & !pending & !searching;
+  // Each lane keeps one force waiting, and a force that finds its lane's
+  // place taken is dropped. Its session forces again with its next packet
+  // beyond the window, or by age. Waiting forces of the two lanes are taken
+  // in turn, so a force never waits behind a second force of the other lane.
+  assign searching = (state == SCAN_START) | (state == SCAN_PROBE) | (state == SCAN_MATCH);
+  assign pending = waiting != '0;
+  assign waiting_pair = 2'(waiting);
+  assign take_lane = waiting_pair[1] & (!waiting_pair[0] | turn);
 
   // A purge ends a waiting force and a pass of its way. Probes and walks
   // match by way, and after the purge they would find the next session's
   // entries and force one of them past a lower one.
-  assign forget = purging & (pending_key[KEY_WIDTH-1:GEN_BITS] == fence_key);
   assign abandon = purging & keyed & (key[KEY_WIDTH-1:GEN_BITS] == fence_key) & !take_pending
                    & (searching | (state == SCAN_READ) | (state == SCAN_CHECK));
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending <= 1'b0;
-    end else if (accept_force) begin
-      pending <= 1'b1;
-    end else if (take_pending | forget) begin
-      pending <= 1'b0;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_force
+    assign accept_lane[lane] = force_request & (force_lane == LANE_BITS'(lane)) & !waiting[lane];
+    assign forget[lane] = purging
+                          & ({LANE_BITS'(lane), waiting_key[lane][KEY_WIDTH-LANE_BITS-1:GEN_BITS]} == fence_key);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting[lane] <= 1'b0;
+      end else if (accept_lane[lane]) begin
+        waiting[lane] <= 1'b1;
+      end else if ((take_pending & (take_lane == 1'(lane))) | forget[lane]) begin
+        waiting[lane] <= 1'b0;
+      end
+    end
+
+    lns_clock_gate u_waiting_gate (
+      .clk(clk),
+      .enable(accept_lane[lane]),
+      .test_mode(test_mode),
+      .gated_clk(waiting_clk[lane])
+    );
+
+    always_ff @(posedge waiting_clk[lane]) begin
+      waiting_key[lane] <= {force_bucket, force_way, force_generation};
+      waiting_start[lane] <= force_expected;
+      waiting_end[lane] <= force_ns;
     end
   end
 
-  lns_clock_gate u_pending_gate (
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= 1'b0;
+    end else if (take_pending) begin
+      turn <= !take_lane;
+    end
+  end
+
+  // The search starts from the session's E and ends at the forcing packet.
+  lns_clock_gate u_end_gate (
     .clk(clk),
-    .enable(accept_force),
+    .enable(take_pending),
     .test_mode(test_mode),
-    .gated_clk(pending_clk)
+    .gated_clk(end_clk)
   );
 
-  // A force searches its session from E up to the forcing packet.
-  always_ff @(posedge pending_clk) begin
-    pending_key <= {force_lane, force_bucket, force_way, force_generation};
-    search_end <= force_ns;
+  always_ff @(posedge end_clk) begin
+    search_end <= waiting_end[take_lane];
   end
 
   // triggers, a pending force first
   assign walking = (state == SCAN_READ) | (state == SCAN_CHECK);
-  assign take_pending = pending & !forget & ((state == SCAN_SEARCH) | walking);
+  assign take_pending = pending & !forget[take_lane] & ((state == SCAN_SEARCH) | walking);
   assign trigger = slot_idle & ((slot_age >= hold_limit) | low);
 
   // Search probes. A probe tests the block of 2^level values from probe_ns,
@@ -199,7 +235,7 @@ module lns_pool_scan
   // Largest aligned block from level_start that ends at or below the packet.
   // Spans stay below 2^15, so a negative one means that the last block has
   // been tested.
-  assign level_start = take_pending ? probe_ns : next_ns;
+  assign level_start = (state == SCAN_START) ? probe_ns : next_ns;
   assign level_span = search_end - level_start;
   assign probe_last = level_span[NS_BITS-1];
 
@@ -214,15 +250,15 @@ module lns_pool_scan
   end
 
   always_ff @(posedge clk) begin
-    if (accept_force) begin
-      probe_ns <= force_expected;
+    if (take_pending) begin
+      probe_ns <= waiting_start[take_lane];
     end else if (probe_miss) begin
       probe_ns <= next_ns;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_pending) begin
+    if (state == SCAN_START) begin
       level <= start_level;
       left_half <= 1'b0;
     end else if (probe_down) begin
@@ -284,14 +320,14 @@ module lns_pool_scan
       case (state)
         SCAN_SEARCH: begin
           if (take_pending) begin
-            state <= SCAN_PROBE;
+            state <= SCAN_START;
           end else if (trigger | slot_doomed) begin
             state <= SCAN_READ;
           end
         end
         SCAN_READ: begin
           if (take_pending) begin
-            state <= SCAN_PROBE;
+            state <= SCAN_START;
           end else if (!slot_ready & !keyed) begin
             state <= SCAN_SEARCH;
           end else if (skip & last) begin
@@ -302,7 +338,7 @@ module lns_pool_scan
         end
         SCAN_CHECK: begin
           if (take_pending) begin
-            state <= SCAN_PROBE;
+            state <= SCAN_START;
           end else if (last | purge_pass) begin
             state <= SCAN_LOAD;
           end else begin
@@ -320,6 +356,9 @@ module lns_pool_scan
           if (launch | !still_ready) begin
             state <= SCAN_SEARCH;
           end
+        end
+        SCAN_START: begin
+          state <= SCAN_PROBE;
         end
         SCAN_PROBE: begin
           if (probe_taken) begin
@@ -362,7 +401,7 @@ module lns_pool_scan
   // which arrives late in the cycle, and a gate's enable is due early.
   always_ff @(posedge clk) begin
     if (take_pending | (better & !keyed)) begin
-      key <= take_pending ? pending_key : read_key;
+      key <= take_pending ? {LANE_BITS'(take_lane), waiting_key[take_lane]} : read_key;
     end
   end
 
