@@ -99,7 +99,8 @@ module lns_egress
   // ready ran to the bank's stream logic and its valid came back in the same
   // cycle, twice across the spine.
   lns_skid #(
-    .WIDTH(RESULT_BITS)
+    .WIDTH(RESULT_BITS),
+    .LATE_READY(1'b0)
   ) u_near_skid (
     .clk(clk),
     .rst_n(rst_n),
