@@ -35,7 +35,7 @@ SLICE_VIEWS := $(SLICE_BUILD)/lns_slice.lef $(SLICE_BUILD)/lns_slice_slow.lib $(
 # run_layout LEVEL_BUILD SCRIPT LOG NETLIST SDC [more environment]
 define run_layout
 	@mkdir -p $(1)/logs
-	env BUILD_DIR=$(1) NETLIST=$(4) SDC_FILE=$(5) THREADS=$(PNR_THREADS) $(6) \
+	env BUILD_DIR=$(1) NETLIST=$(4) SDC_FILE=$(5) THREADS=$(PNR_THREADS) OPENROAD=$(OPENROAD) $(6) \
 	  $(PNR) -exit -no_init -threads $(PNR_THREADS) $(2) > $(1)/logs/$(3).log 2>&1 \
 	  || { tail -40 $(1)/logs/$(3).log; exit 1; }
 	@grep -E "^(outline|floorplan|place|scan|taps|groute|timing)" $(1)/logs/$(3).log || true

@@ -18,8 +18,7 @@ write_verilog -remove_cells $physical_masters $build_dir/final.v
 # parasitics
 # The kit has one set of extraction rules, so every corner gets the same
 # parasitics, written once more under each corner's name for the hand-off.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+extract_as_signoff $build_dir/final.spef
 foreach corner $corner_names {
   file copy -force $build_dir/final.spef $build_dir/final_$corner.spef
   read_spef -corner $corner $build_dir/final_$corner.spef

@@ -300,3 +300,28 @@ proc reroute_violating_nets {report} {
   global_route -end_incremental
   return $count
 }
+
+# Extraction by OpenROAD itself, as sign-off extracts. On the same routed DEF
+# the router's own extraction gives a macro's clock pin a distributed network,
+# where OpenROAD lumps the net's resistance at the pins, and the slice's SRAM
+# clock buffers read 8 ps apart between the two. Repair and the final timing
+# therefore take the parasitics that sign-off will see.
+proc extract_as_signoff {spef} {
+  global lef_files platform_dir threads
+  set base [file rootname $spef]
+  write_def $base.def
+  set script [open $base.tcl w]
+  foreach lef $lef_files {
+    puts $script "read_lef $lef"
+  }
+  puts $script "read_def $base.def"
+  puts $script "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+  puts $script "write_spef $spef"
+  close $script
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  exec $openroad -exit -no_init -threads $threads $base.tcl > $base.log 2>@1
+  if {![file exists $spef]} {
+    error "extraction wrote no $spef, see $base.log"
+  }
+  file delete $base.def
+}

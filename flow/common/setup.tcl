@@ -12,19 +12,21 @@ set_thread_count $threads
 set vt_tags {R L SL}
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
 
-read_lef $lef_dir/asap7_tech_1x_201209.lef
+set lef_files [list $lef_dir/asap7_tech_1x_201209.lef]
 foreach vt $vt_tags {
-  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend lef_files $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach master $sram_masters {
-  read_lef $lef_dir/$master.lef
+  lappend lef_files $lef_dir/$master.lef
 }
 
 # hardened partitions that a level instantiates
 if {[info exists ::env(BLOCK_LEFS)]} {
-  foreach lef $::env(BLOCK_LEFS) {
-    read_lef $lef
-  }
+  lappend lef_files {*}$::env(BLOCK_LEFS)
+}
+
+foreach lef $lef_files {
+  read_lef $lef
 }
 
 # corners

@@ -44,10 +44,7 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 remove_fillers
 set previous -1e9
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  # The extraction annotates the first corner alone, so every corner reads
-  # it back from SPEF.
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::env(BUILD_DIR)/eco.spef
+  extract_as_signoff $::env(BUILD_DIR)/eco.spef
   foreach corner $corner_names {
     read_spef -corner $corner $::env(BUILD_DIR)/eco.spef
   }
@@ -122,9 +119,11 @@ write_verilog $::env(BUILD_DIR)/final.v
 # parasitics and final timing
 # ASAP7 has one set of extraction rules, so every corner reads the same
 # parasitics.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_as_signoff $::env(BUILD_DIR)/final_slow.spef
 foreach corner $corner_names {
-  write_spef $::env(BUILD_DIR)/final_$corner.spef
+  if {$corner ne "slow"} {
+    file copy -force $::env(BUILD_DIR)/final_slow.spef $::env(BUILD_DIR)/final_$corner.spef
+  }
 }
 file delete $::env(BUILD_DIR)/eco.spef
 foreach corner $corner_names {

@@ -47,8 +47,7 @@ remove_fillers
 puts "eco: [close_channels_again $::env(BUILD_DIR)/floorplan.def] channel blockages"
 set previous -1e9
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::env(BUILD_DIR)/eco.spef
+  extract_as_signoff $::env(BUILD_DIR)/eco.spef
   foreach corner $corner_names {
     read_spef -corner $corner $::env(BUILD_DIR)/eco.spef
   }
