@@ -308,7 +308,7 @@ proc reroute_violating_nets {report} {
 # therefore take the parasitics that sign-off will see.
 proc extract_as_signoff {spef} {
   global lef_files platform_dir threads
-  set base [file rootname $spef]
+  set base [file rootname $spef]_extraction
   write_def $base.def
   set script [open $base.tcl w]
   foreach lef $lef_files {
