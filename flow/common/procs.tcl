@@ -305,7 +305,8 @@ proc reroute_violating_nets {report} {
 # the router's own extraction gives a macro's clock pin a distributed network,
 # where OpenROAD lumps the net's resistance at the pins, and the slice's SRAM
 # clock buffers read 8 ps apart between the two. Repair and the final timing
-# therefore take the parasitics that sign-off will see.
+# therefore take the parasitics that sign-off will see. The vias take the
+# kit's resistances: without them the slice read 13 ps better than sign-off.
 proc extract_as_signoff {spef} {
   global lef_files platform_dir threads
   set base [file rootname $spef]_extraction
@@ -315,9 +316,15 @@ proc extract_as_signoff {spef} {
     puts $script "read_lef $lef"
   }
   puts $script "read_def $base.def"
+  set channel [open $platform_dir/setRC.tcl]
+  foreach {line via kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $channel]] {
+    puts $script "\[\[ord::get_db_tech\] findLayer $via\] setResistance [expr {$kilohms * 1000.0}]"
+  }
+  close $channel
   puts $script "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
   puts $script "write_spef $spef"
   close $script
+  file delete $spef
   set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
   exec $openroad -exit -no_init -threads $threads $base.tcl > $base.log 2>@1
   if {![file exists $spef]} {
