@@ -18,12 +18,19 @@ session's entries from E up to that packet by aligned blocks of Ns values,
 about 30 probes at any distance, and starts a run of the chain. Every key
 write is fenced, so that the packets held for a removed session leave with
 reason 6 (doc/spec.rst, "Reorder pool" and sequencing rules 2, 6 and 7).
-Neither level is signed off on this RTL. The slice, laid out at d080576,
-fails its whole sign-off run on one SRAM path (-7.6 ps, +7.9 ps on the
-flow's own extraction) and on its VSS drop (1.08% against 1%), both listed.
-The top, laid out at cc53de6 around that slice, reads -37.4 ps on its own
-extraction (listed), and its whole sign-off run, about five hours alone,
-has not been made (runs/pool_search.rst). The port budgets do not yet count
+Neither level is signed off on this RTL. The flow now takes its
+parasitics from OpenROAD's extraction with the kit's via resistances, which
+equals sign-off's. The slice, laid out again at 51b43db (its RTL is that of
+d080576), passes its sign-off's slack check (+1.7 ps setup, +9.5 ps hold)
+and misses only its VSS drop (1.09% against 1%, listed); the flow's own gate
+reads -2.3 ps on the same parasitics (listed). The top of this RTL
+(19156e0, 946ffcb) was synthesized (103,926 cells) and placed and routed
+around that slice, but its eco stage had not finished when the session
+ended (round 1 read -108.4 ps, hold -21.9 ps), so the last finished top
+layout is still that of cc53de6 (figures below), and its whole sign-off
+run has not been made. Two sessions of one slice that lose packets at the
+same time at the lane rate can still fill their bank (`make bench-pairs`,
+listed, runs/pool_pairs.rst). The port budgets do not yet count
 the neighbours' 650 ps trees (runs/port_budgets.rst). The last signed-off
 top is the build of f4c36c1, on the RTL before the pool changes, and the
 last signed-off slice that of f0a183d. The open items are listed below and
@@ -37,16 +44,16 @@ paths rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; slack -7.6 ps on one SRAM path and VSS drop 1.08%, both listed since. SIGNOFF PASS on the slice of f0a183d, 28 checks | runs/pool_search.rst (d080576, --record); runs/pool_due.rst (f0a183d) |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL on the layout of 51b43db, 26 checks passed: setup +1.7 ps and hold +9.5 ps, and the slack check failed only because its pending row no longer applied (the row is removed since); VSS drop 1.09% (open, listed). SIGNOFF PASS on the slice of f0a183d, 28 checks | runs/pool_pairs.rst (51b43db, --record); runs/pool_due.rst (f0a183d) |
 | Sign-off, top | SIGNOFF PASS | not signed off; the whole run of this build has not been made. In parts: slack open at -27.3 ps (listed); electrical, power (859.3 mW) and IR drop pass. SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/pool_search.rst; runs/top_closure.rst (f4c36c1) |
-| Core clock, slice | 711.111 ps | -7.6 ps at sign-off (1 of 35,319 endpoints, listed); +5.7 ps in the gate | runs/pool_search.rst |
+| Core clock, slice | 711.111 ps | +1.7 ps at sign-off; -2.3 ps in the gate on the same parasitics (listed) | runs/pool_pairs.rst (51b43db) |
 | Core clock, top | 711.111 ps | -27.3 ps at sign-off (136 of 72,194 endpoints, TNS -1,204 ps, listed), hold +2.0 ps; -37.4 ps after the eco stage and in the gate (TNS -3,506 ps, listed); flat -63.8 ps | runs/pool_search.rst (cc53de6) |
 | Port budgets | 285 ps ingress and 355 ps egress outside, against neighbours balanced to 650 ps | counted from the engine's own mean arrival, not from the neighbours' trees; a listed miss | runs/port_budgets.rst, runs/pool_due.rst |
 | Hold | met at the fast corner | slice +9.4 ps at sign-off; top +5.8 ps in the gate; flat -14.5 ps at the egress outputs, a listed miss | runs/pool_search.rst |
 | Router violations | none | 0 at both levels | runs/pool_search.rst |
 | Global-route overflow | none in macro channels | trial routes of the floorplans, unchanged: slice 0 tracks in the way channels (907 in all, 904 in the band), top 216, none at the pin edges | runs/slice_gaps.rst (7903af9), runs/top_closure.rst (82a2261) |
 | Placed timing | within 5% of the period | top -28.6 ps on global routes after placement repair, within the 35.6 ps | runs/pool_search.rst |
-| Cells | about 295,000 instances as placed | 42,807 per slice and 104,114 at the top at synthesis (275,342 in all; the top's limit is 105,000); 57,581 per slice and 175,524 at the top routed (405,848) | runs/pool_search.rst |
+| Cells | about 295,000 instances as placed | 42,807 per slice and 103,926 at the top at synthesis (the top's limit is 105,000); routed counts are of the slice of d080576 (57,581) and the top of cc53de6 (175,524) | runs/pool_pairs.rst, runs/pool_search.rst |
 | Slice utilization | 62% at first placement | 61.23% at the floorplan, 64.43% routed | runs/pool_search.rst |
 | Channel between slices | at most 12 um | 11.664 um | runs/trial_placement.rst |
 | Clock insertion | at most 650 ps, skew 120 ps | 646.1 ps, skew 110.5 ps (slow corner, flat, every flop and SRAM); 411.5 ps and 99.9 ps fast | runs/pool_search.rst (make clock-insertion) |
