@@ -368,6 +368,15 @@ proc strengthen_port_buffers {strong_cell} {
   puts "ports: [llength $strengthened] port buffers before a clock gate strengthened: $strengthened"
 }
 
+# Setup slack of an endpoint named as a pin or as an output port.
+proc endpoint_setup_slack {endpoint} {
+  set object [get_pins -quiet $endpoint]
+  if {$object eq ""} {
+    set object [get_ports $endpoint]
+  }
+  return [get_property $object slack_max]
+}
+
 # Hold buffers anywhere on the worst paths of late endpoints, such as those
 # that repair put on an input port's net ahead of its fanout. Each is taken
 # out alone, and stays out if the design's worst hold slack keeps the margin
@@ -394,11 +403,11 @@ proc drop_path_hold_buffers {setup_target hold_margin} {
   set removed 0
   dict for {name endpoint} $candidates {
     set hold_before [sta::worst_slack -min]
-    set setup_before [get_property [get_pins $endpoint] slack_max]
+    set setup_before [endpoint_setup_slack $endpoint]
     repair_trial_begin
     remove_buffers [get_cells $name]
     set hold [sta::worst_slack -min]
-    set setup [get_property [get_pins $endpoint] slack_max]
+    set setup [endpoint_setup_slack $endpoint]
     set good [expr {$hold >= min($hold_margin, $hold_before) && $setup > $setup_before}]
     repair_trial_end $good
     if {$good} {
