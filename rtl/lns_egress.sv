@@ -100,7 +100,8 @@ module lns_egress
   // cycle, twice across the spine.
   lns_skid #(
     .WIDTH(RESULT_BITS),
-    .LATE_READY(1'b0)
+    .LATE_READY(1'b0),
+    .GATE_BITS(32)
   ) u_near_skid (
     .clk(clk),
     .rst_n(rst_n),

@@ -5,10 +5,13 @@
 // receiver's ready reaches it. Where the receiver's ready arrives late from
 // the far side of a boundary (LATE_READY), the output register holds by a
 // multiplexer, because a gate's enable is checked against the early clock at
-// the gate. Elsewhere it sits behind a gate too.
+// the gate. Elsewhere it sits behind a gate too. A wide buffer splits its
+// registers into groups of GATE_BITS, each behind its own gate, so that each
+// gate drives a leaf of the clock tree and sees a late clock.
 module lns_skid #(
   parameter int WIDTH = 8,
-  parameter bit LATE_READY = 1'b1
+  parameter bit LATE_READY = 1'b1,
+  parameter int GATE_BITS = WIDTH
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -29,6 +32,9 @@ module lns_skid #(
   logic             out_load;
   logic             spare_load;
   logic             spare_clk;
+
+  localparam int GATES = (WIDTH + GATE_BITS - 1) / GATE_BITS;
+  localparam int FIRST_BITS = (WIDTH < GATE_BITS) ? WIDTH : GATE_BITS;
 
   assign take = in_valid & in_ready;
   assign give = out_valid & out_ready;
@@ -61,7 +67,24 @@ module lns_skid #(
     );
 
     always_ff @(posedge out_clk) begin
-      out_data <= spare_valid ? spare_data : in_data;
+      out_data[FIRST_BITS-1:0] <= spare_valid ? spare_data[FIRST_BITS-1:0] : in_data[FIRST_BITS-1:0];
+    end
+
+    for (genvar group = 1; group < GATES; group++) begin : g_group
+      localparam int LOW = group * GATE_BITS;
+      localparam int BITS = (WIDTH - LOW < GATE_BITS) ? WIDTH - LOW : GATE_BITS;
+      logic group_clk;
+
+      lns_clock_gate u_out_gate (
+        .clk(clk),
+        .enable(out_load),
+        .test_mode(test_mode),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        out_data[LOW +: BITS] <= spare_valid ? spare_data[LOW +: BITS] : in_data[LOW +: BITS];
+      end
     end
   end
 
@@ -91,7 +114,24 @@ module lns_skid #(
   );
 
   always_ff @(posedge spare_clk) begin
-    spare_data <= in_data;
+    spare_data[FIRST_BITS-1:0] <= in_data[FIRST_BITS-1:0];
+  end
+
+  for (genvar group = 1; group < GATES; group++) begin : g_spare
+    localparam int LOW = group * GATE_BITS;
+    localparam int BITS = (WIDTH - LOW < GATE_BITS) ? WIDTH - LOW : GATE_BITS;
+    logic group_clk;
+
+    lns_clock_gate u_spare_gate (
+      .clk(clk),
+      .enable(spare_load),
+      .test_mode(test_mode),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      spare_data[LOW +: BITS] <= in_data[LOW +: BITS];
+    end
   end
 
   // ready only while the spare entry is free
