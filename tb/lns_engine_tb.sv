@@ -1972,19 +1972,29 @@ module lns_engine_tb;
   // chain is still launching the run, and the last of those four queries
   // must release E + 4 at once. The kept run leaves later by age.
   //
-  // Kept then holds a run of 50 in slots 0 to 49, and packets of an
-  // unsequenced session of the other lane pass beside its replays. Each
-  // carries an Ns 49 ahead of that session's E, and a packet's slot field
-  // holds its distance from E, so every result names 49, the slot of the
-  // last replay.
+  // Kept then holds a run of 63 in slots 0 to 62, all that its lane may take
+  // while the other lane keeps a credit, and other holds E + 1 in slot 63,
+  // so the bank is full. The run and then other's replay go out beside the
+  // packets of namer, a third session in other's lane, sent in order. The
+  // slot field of a packet's result carries its session's E, so namer's
+  // results name one slot value after another, and its E starts LEAD below a
+  // multiple of 64 so that each slot is named while its replay is out. A
+  // bank that took such a result for the slot's answer would find the real
+  // answer stale and keep the slot.
   task automatic pool_runs();
+    localparam int LEAD = 5;
     session_c kept [SLICES];
     session_c other [SLICES];
     session_c namer [SLICES];
     logic [63:0] rewound [SLICES];
     logic [15:0] first [SLICES];
     logic [15:0] base [SLICES];
-    int other_before [SLICES];
+    logic [15:0] named [SLICES];
+    logic [15:0] ns;
+    int run_before [SLICES][$];
+    int other_before [SLICES][$];
+    longint named_at [SLICES][$];
+    longint released [SLICES];
     int waited;
     bit seen;
     bit done [SLICES];
@@ -2099,54 +2109,98 @@ module lns_engine_tb;
     end
     $display("CASE K checked: in every bank a run of 24 kept, four queries queued behind it and served at once, the run released by age");
 
-    // runs of 50 with results beside them
+    // bank full: the run of 63 in slots 0 to 62 and E + 1 of other in 63
     for (int slice = 0; slice < SLICES; slice++) begin
       set_window(slice, 8'd64);
       kept[slice].trace.delete();
-      new_session(namer[slice], 2 * slice + 1, -1, $urandom_range(3), 0, 0, slice);
-      install_expected(namer[slice], 16'd1000);
-      other_before[slice] = namer[slice].results;
+      other[slice].trace.delete();
+      new_session(namer[slice], 2 * slice + 1, -1, $urandom_range(3), 1, 0, slice);
+      install_expected(namer[slice], {10'($urandom), 6'(-LEAD)});
+      namer[slice].tracing = 1;
+      named[slice] = namer[slice].next_ns;
       first[slice] = kept[slice].expected;
-      for (int n = 1; n <= 50; n++) begin
+      base[slice] = other[slice].expected;
+      for (int n = 1; n <= 63; n++) begin
         send_ns(kept[slice], first[slice] + 16'(n));
       end
     end
     wait_quiet(60);
     for (int slice = 0; slice < SLICES; slice++) begin
-      reg_expect(A_POOL_FREE + 24'(slice), 32'd14, $sformatf("run of 50 held in bank %0d", slice));
+      send_ns(other[slice], base[slice] + 16'd1);
+    end
+    wait_quiet(60);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      reg_expect(A_POOL_FREE + 24'(slice), 32'd0, $sformatf("run of 63 and E + 1 of other held in bank %0d", slice));
+    end
+
+    // E of kept and of other, then namer's packets in order
+    for (int slice = 0; slice < SLICES; slice++) begin
       send_ns(kept[slice], first[slice]);
+      send_ns(other[slice], base[slice]);
       for (int k = 0; k < 80; k++) begin
-        send(slice, new_packet(build_header(data_fields(namer[slice].key, 16'd1049, 1)), 16'(64 * (1 + k % 22) + 49),
+        ns = named[slice] + 16'(k);
+        send(slice, new_packet(build_header(data_fields(namer[slice].key, ns, 1)), 16'(64 * (1 + k % 22)) + 16'(ns[5:0]),
                                namer[slice].peer, slice));
       end
     end
-    // some results of other must still follow the last replay of each run
+
+    // egress order, at most one result a cycle in each slice
     waited = 0;
     done = '{0, 0, 0, 0};
+    released = '{0, 0, 0, 0};
     while (!(done[0] && done[1] && done[2] && done[3]) && waited < 2000) begin
       @(posedge clk_core);
       waited++;
       for (int slice = 0; slice < SLICES; slice++) begin
-        if (!done[slice] && kept[slice].trace.size() >= 51) begin
-          done[slice] = 1;
-          if (namer[slice].results - other_before[slice] >= 80) begin
-            fail($sformatf("setup: every result beside the run of bank %0d left before its last replay", slice));
-          end
+        if (released[slice] == 0 && kept[slice].trace.size() > 0) begin
+          released[slice] = cycle;
         end
+        while (run_before[slice].size() < namer[slice].trace.size()) begin
+          run_before[slice].push_back(kept[slice].trace.size());
+          other_before[slice].push_back(other[slice].trace.size());
+          named_at[slice].push_back(cycle);
+        end
+        done[slice] = run_before[slice].size() >= 80;
       end
     end
     wait_quiet(100);
+
+    // The result naming slot s must pass the bank after s is launched and
+    // ahead of its answer. Egress keeps the order of the bank's stream, the
+    // chain launches the first replays two cycles apart a few cycles after
+    // E, and a replay comes back about 15 cycles after its launch. So each
+    // result must leave ahead of the replay from its slot, at least 8 + 2s
+    // cycles after E, and from slot 6 on behind the replay from s - 6.
     for (int slice = 0; slice < SLICES; slice++) begin
-      expect_trace(kept[slice], {$sformatf("%0d", first[slice]), ns_list(int'(first[slice]) + 1, int'(first[slice]) + 50, "R")},
-                   $sformatf("run of 50 in bank %0d beside results that name slot 49", slice));
-      if (namer[slice].results - other_before[slice] != 80) begin
-        fail($sformatf("results beside the run of bank %0d: %0d of 80", slice, namer[slice].results - other_before[slice]));
+      for (int slot = 0; slot < 64; slot++) begin
+        int k;
+        int left;
+        bit ahead;
+        bit behind;
+        k = slot + LEAD;
+        left = int'(named_at[slice][k] - released[slice]);
+        ahead = slot < 63 ? run_before[slice][k] <= slot + 1 : other_before[slice][k] == 1;
+        behind = left >= 8 + 2 * slot && (slot < 6 || run_before[slice][k] >= slot - 4);
+        if (!ahead || !behind) begin
+          fail($sformatf("setup: in bank %0d the result naming slot %0d left %0d cycles after E, behind %0d results of the run and %0d of other",
+                         slice, slot, left, run_before[slice][k], other_before[slice][k]));
+          break;
+        end
       end
+    end
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_trace(kept[slice], {$sformatf("%0d", first[slice]), ns_list(int'(first[slice]) + 1, int'(first[slice]) + 63, "R")},
+                   $sformatf("run of 63 in bank %0d beside results that name every slot", slice));
+      expect_trace(other[slice], $sformatf("%0d %0dR", base[slice], base[slice] + 16'd1),
+                   $sformatf("E + 1 of other in slot 63 of bank %0d", slice));
+      expect_trace(namer[slice], ns_list(int'(named[slice]), int'(named[slice]) + 79, ""),
+                   $sformatf("results beside the run of bank %0d", slice));
       set_window(slice, 8'd32);
       remove(namer[slice]);
     end
-    check_pool_free("runs of 50");
-    $display("CASE P checked: in every bank a run of 50 replays left in order beside 80 results naming slot 49");
+    check_pool_free("runs of 63");
+    $display("CASE P checked: in every bank all 64 slots replayed in order, a run of 63 and then E + 1 of another session, beside 80 results that named each slot while it was in flight");
   endtask
 
   task automatic test_pool();
