@@ -28,6 +28,10 @@ foreach {layer resistance} $upper_layer_resistance {
 }
 source $block_dir/routing.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* TAPCELL* FILLER* DECAP*}
+# Repair may size a scan flop up within its own family once the tree is
+# routed. A late path into the pool's comparators started at an x1 flop that
+# drove its net with 158 ps of slew.
+unset_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
   source $::env(PNR_SETTINGS)
 }
