@@ -87,8 +87,15 @@ banks (commit 70ace01):
 * Four queries behind a launching run, which fill the query queue of four.
   The four results must leave within 40 cycles of E (24 measured). This
   catches 14.
-* A run of 50 released while 80 plain results carry 49 in their slot
-  field. This catches 26.
+* A full bank released, a run of 63 in slots 0 to 62 and one packet of
+  another session in slot 63, while 80 in-order results of a third session
+  carry its E, and so each slot value in turn, in their slot field, each
+  while that slot's replay is out. This catches 26 and 28, and the same
+  change at any slot of any bank (hand-made copies of all 256 pairs of
+  bank and slot fail the run). An earlier form of the case, a run of 50
+  beside results that all named slot 49, stopped catching 26 when the slot
+  field of a plain result began to carry E (eb49840): its results named
+  slot 40.
 
 With the RTL of commit bebbc37, signoff's mutants gave 29 of 30 and 20 of
 20 at the slice, and 30 of 30 and 17 of 20 at the top (one proved
