@@ -22,15 +22,15 @@ lns_slice,bench_burst_latency_position_4_cycles,12
 lns_slice,bench_burst_latency_worst_cycles,12
 lns_slice,bench_lane_latency_cycles,9
 lns_slice,bench_lane_packets_per_cycle,0.5
-lns_slice,cell_area_um2,10423.7
+lns_slice,cell_area_um2,10312.7
 lns_slice,core_area_um2,46959.3
 lns_slice,die_area_um2,47398.8
 lns_slice,excepted_endpoints,0
 lns_slice,exceptions,4
-lns_slice,hold_slack_ns,0.009468
+lns_slice,hold_slack_ns,0.00741
 lns_slice,period_ns,0.711111
-lns_slice,power_mw,177.557
-lns_slice,setup_slack_ns,0.001674
+lns_slice,power_mw,178.245
+lns_slice,setup_slack_ns,0.024027
 lns_slice,synth_cells,42807
 lns_slice,timed_endpoints,71764
-lns_slice,wire_length_um,713086
+lns_slice,wire_length_um,713605

@@ -9,62 +9,60 @@ and four placed copies of the hardened partition `lns_slice` (two lanes each,
 nine SRAMs a lane), with 8 pool SRAMs at the top. The design is described in
 doc/spec.rst and its ports and registers in doc/interface.rst.
 
-![Routed lns_engine after its eco stage, the build of cc53de6 with the slice of d080576 (make pictures-route): four slices around the spine, the pool in its east half, the ends beyond 60 um from the spine closed](doc/images/lns_engine_eco.png)
+![Routed lns_engine after its eco stage, the build of a7eb201 with the slice of 2835a01 (make pictures-route): four slices around the spine, the pool in its east half, the ends beyond 60 um from the spine closed](doc/images/lns_engine_eco.png)
 
-The reorder pool changed after both levels were signed off. Every query
-marks its entry due in the cycle it arrives, so none is dropped however many
-sessions wait. A force from a packet beyond the window searches the
-session's entries from E up to that packet by aligned blocks of Ns values,
-about 30 probes at any distance, and starts a run of the chain. Every key
-write is fenced, so that the packets held for a removed session leave with
-reason 6 (doc/spec.rst, "Reorder pool" and sequencing rules 2, 6 and 7).
-Neither level is signed off on this RTL. The flow now takes its
-parasitics from OpenROAD's extraction with the kit's via resistances, which
-equals sign-off's. The slice, laid out again at 51b43db (its RTL is that of
-d080576), passes its sign-off's slack check (+1.7 ps setup, +9.5 ps hold)
-and misses only its VSS drop (1.09% against 1%, listed); the flow's own gate
-reads -2.3 ps on the same parasitics (listed). The top of this RTL
-(19156e0, 946ffcb) was synthesized (103,926 cells) and placed and routed
-around that slice, but its eco stage had not finished when the session
-ended (round 1 read -108.4 ps, hold -21.9 ps), so the last finished top
-layout is still that of cc53de6 (figures below), and its whole sign-off
-run has not been made. Two sessions of one slice that lose packets at the
-same time at the lane rate can still fill their bank (`make bench-pairs`,
-listed, runs/pool_pairs.rst). The port budgets do not yet count
-the neighbours' 650 ps trees (runs/port_budgets.rst). The last signed-off
-top is the build of f4c36c1, on the RTL before the pool changes, and the
-last signed-off slice that of f0a183d. The open items are listed below and
-in signoff/pending.
+The reorder pool changed after both levels were first signed off. Every
+query marks its entry due in the cycle it arrives, so none is dropped
+however many sessions wait. A force from a packet beyond the window
+searches the session's entries from E up to that packet by aligned blocks
+of Ns values, about 30 probes at any distance, and starts a run of the
+chain; each lane of a slice keeps one force waiting. Every key write is
+fenced, so that the packets held for a removed session leave with reason 6
+(doc/spec.rst, "Reorder pool" and sequencing rules 2, 6 and 7).
+
+The slice of this RTL, laid out at 2835a01 with its M5 straps moved so that
+every channel's rails end near a strap, is signed off (SIGNOFF PASS, 28
+checks). The top, laid out around it at a7eb201, reads -3.6 ps after its
+eco stage at two clock gate enables of one egress buffer (listed); its
+whole sign-off run has not been made, and its slack check in parts is
+given below. Flat timing still misses at the egress ports, and the flat
+clock skew misses its limit at the slow corner (both listed). Two sessions
+of one slice that lose packets at the same time at the lane rate can still
+fill their bank (`make bench-pairs`, listed, runs/pool_pairs.rst). The port
+budgets do not yet count the neighbours' 650 ps trees
+(runs/port_budgets.rst). The last signed-off top is the build of f4c36c1,
+on the RTL before the pool changes. The open items are listed below and in
+signoff/pending.
 
 ## Targets and measured results
 
 Measured figures are from the builds of the current RTL: the slice laid out
-at d080576 and the top at cc53de6, unless a row names another run. SRAM
+at 2835a01 and the top at a7eb201, unless a row names another run. SRAM
 paths rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL on the layout of 51b43db, 26 checks passed: setup +1.7 ps and hold +9.5 ps, and the slack check failed only because its pending row no longer applied (the row is removed since); VSS drop 1.09% (open, listed). SIGNOFF PASS on the slice of f0a183d, 28 checks | runs/pool_pairs.rst (51b43db, --record); runs/pool_due.rst (f0a183d) |
-| Sign-off, top | SIGNOFF PASS | not signed off; the whole run of this build has not been made. In parts: slack open at -27.3 ps (listed); electrical, power (859.3 mW) and IR drop pass. SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/pool_search.rst; runs/top_closure.rst (f4c36c1) |
-| Core clock, slice | 711.111 ps | +1.7 ps at sign-off; -2.3 ps in the gate on the same parasitics (listed) | runs/pool_pairs.rst (51b43db) |
-| Core clock, top | 711.111 ps | -27.3 ps at sign-off (136 of 72,194 endpoints, TNS -1,204 ps, listed), hold +2.0 ps; -37.4 ps after the eco stage and in the gate (TNS -3,506 ps, listed); flat -63.8 ps | runs/pool_search.rst (cc53de6) |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS on the layout of 2835a01, 28 checks (setup +24.0 ps, hold +7.4 ps, VDD 0.51%, VSS 0.57%) | runs/grid_and_gates.rst (--record) |
+| Sign-off, top | SIGNOFF PASS | not signed off; the whole run of this build has not been made. In parts: TOPPARTS. SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/grid_and_gates.rst; runs/top_closure.rst (f4c36c1) |
+| Core clock, slice | 711.111 ps | +24.0 ps at sign-off, +22.6 ps in the gate | runs/grid_and_gates.rst (2835a01) |
+| Core clock, top | 711.111 ps | TOPSLACK; -3.6 ps after the eco stage and in the gate (TNS -6.7 ps, two clock gate enables, listed); flat -30.8 ps (listed) | runs/grid_and_gates.rst (a7eb201) |
 | Port budgets | 285 ps ingress and 355 ps egress outside, against neighbours balanced to 650 ps | counted from the engine's own mean arrival, not from the neighbours' trees; a listed miss | runs/port_budgets.rst, runs/pool_due.rst |
-| Hold | met at the fast corner | slice +9.4 ps at sign-off; top +5.8 ps in the gate; flat -14.5 ps at the egress outputs, a listed miss | runs/pool_search.rst |
-| Router violations | none | 0 at both levels | runs/pool_search.rst |
+| Hold | met at the fast corner | slice +7.4 ps at sign-off; top +5.5 ps in the gate, TOPHOLD; flat -1.8 ps at the egress outputs, a listed miss | runs/grid_and_gates.rst |
+| Router violations | none | 0 at both levels | runs/grid_and_gates.rst |
 | Global-route overflow | none in macro channels | trial routes of the floorplans, unchanged: slice 0 tracks in the way channels (907 in all, 904 in the band), top 216, none at the pin edges | runs/slice_gaps.rst (7903af9), runs/top_closure.rst (82a2261) |
-| Placed timing | within 5% of the period | top -28.6 ps on global routes after placement repair, within the 35.6 ps | runs/pool_search.rst |
-| Cells | about 295,000 instances as placed | 42,807 per slice and 103,926 at the top at synthesis (the top's limit is 105,000); routed counts are of the slice of d080576 (57,581) and the top of cc53de6 (175,524) | runs/pool_pairs.rst, runs/pool_search.rst |
-| Slice utilization | 62% at first placement | 61.23% at the floorplan, 64.43% routed | runs/pool_search.rst |
+| Placed timing | within 5% of the period | top -14.9 ps on global routes after placement repair, within the 35.6 ps | runs/grid_and_gates.rst (a7eb201) |
+| Cells | about 295,000 instances as placed | 42,807 per slice and 102,954 at the top at synthesis (the top's limit is 105,000); routed, 54,860 per slice and 170,359 at the top | runs/grid_and_gates.rst |
+| Slice utilization | 62% at first placement | 61.23% at the floorplan, 64.22% routed | runs/grid_and_gates.rst |
 | Channel between slices | at most 12 um | 11.664 um | runs/trial_placement.rst |
-| Clock insertion | at most 650 ps, skew 120 ps | 646.1 ps, skew 110.5 ps (slow corner, flat, every flop and SRAM); 411.5 ps and 99.9 ps fast | runs/pool_search.rst (make clock-insertion) |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.69% (VDD) and 1.08% (VSS), the latter a listed miss; top 1.07% and 1.56%; both levels 1.75% and 2.64% | runs/pool_search.rst (make ir-sum) |
-| SLVT share | at most 25% | 15.86% of the routed instances (64,355 of 405,848) | runs/pool_search.rst (make slvt-share-final) |
-| Scan | every chain shifts | 20 chains pass in the routed netlists (11,234 shift cycles) | runs/pool_search.rst (make scan-shift) |
+| Clock insertion | at most 650 ps, skew 120 ps | 639.5 ps, skew 149.2 ps at the slow corner (flat, every flop and SRAM), a listed miss; 414.0 ps and 116.5 ps fast | runs/grid_and_gates.rst (make clock-insertion) |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.51% (VDD) and 0.57% (VSS); TOPIR | runs/grid_and_gates.rst (make ir-sum) |
+| SLVT share | at most 25% | 21.92% of the routed instances (85,461 of 389,799) | runs/grid_and_gates.rst (make slvt-share-final) |
+| Scan | every chain shifts | 20 chains pass in the routed netlists (11,342 shift cycles) | runs/grid_and_gates.rst (make scan-shift) |
 | Lane rate | 0.5 packets a cycle | 0.500 | bench, eb49840 |
 | Engine rate | 2.38 G packets/s | 5.625 (sustained), 3.215 (random sessions); 16 sequenced sessions with one packet in ten swapped: 8,800 packets offered at 1.69 a cycle leave in 6,636 cycles (1.33 a cycle, 1.86 G/s), none lost | bench, eb49840 |
-| Lane latency | at most 10 cycles | 12 for the fourth of four descriptors sent to an idle lane in consecutive cycles (9, 10, 11, 12), a listed miss; 9 in the sustained workload | bench run burst; slice sign-off of d080576 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.05% and 98.79% | slice sign-off of d080576; the sign-off command's sources in the CI replica of cc53de6 |
-| Mutants | 26 of 30 and 14 of 20 | slice 30 and 18, top 28 and 15; two of the top's survivors are caught by case D since df0ba44 (hand-made copies), survivors in runs/pool_search.rst | slice sign-off of d080576; the CI replica of cc53de6 |
+| Lane latency | at most 10 cycles | 12 for the fourth of four descriptors sent to an idle lane in consecutive cycles (9, 10, 11, 12), a listed miss; 9 in the sustained workload | bench run burst; slice sign-off of 2835a01 |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top COVTOP | slice sign-off of 2835a01; the sign-off command's sources at the top |
+| Mutants | 26 of 30 and 14 of 20 | slice 30 and 18, top MUTTOP | slice sign-off of 2835a01; the sign-off command's sources at the top, runs/bench_and_mutants.rst |
 
 ## Test command
 
@@ -88,12 +86,11 @@ needed tool) with `--only lock,design,bench,mutants,coverage` at both
 levels.
 `.ci/run` installs what it uses and calls it. On a clean checkout of
 commit cc53de6 it took 94 minutes, beside the top's sign-off in parts, and
-every part passed. The slice's eco stage (about 70 minutes) and, beside it,
-the sign-off command's mutants at the top (78 minutes) take most of it. Its
-gate read
-setup +5.7 ps and hold +10.0 ps at the slice, and at the top setup -37.4 ps
-(listed in signoff/pending as lns_engine-flow-setup) and hold +5.8 ps,
-equal to the builds named above.
+every part passed; the sign-off command's mutants at the top (78 minutes)
+take most of it. A clean checkout of the current commit has not been run.
+On the builds named above the gate reads setup +22.6 ps and hold +6.4 ps at
+the slice, and at the top setup -3.6 ps (listed in signoff/pending as
+lns_engine-flow-setup) and hold +5.5 ps.
 
 `make signoff` runs the whole sign-off at both levels from the routed GDS,
 then the project's own checks: flat timing of both levels' netlists with
@@ -150,27 +147,26 @@ this layout still runs, so no earlier ECO patch stands outside the build.
   their scope and the rules they settled are in the specification, section
   "Models".
 - Both levels route with no router violation, and the GDS of both is built.
-- The SLVT share is 15.86%, every scan chain shifts, and the flat clock
-  insertion and skew meet their limits (646.1 ps and 110.5 ps).
+- The slice is signed off on the current RTL (layout of 2835a01). Its VSS
+  drop, 1.09% on the layout of 51b43db, is 0.57% since the M5 straps sit
+  near the row ends of every channel (runs/grid_and_gates.rst).
+- The SLVT share is 21.92% and every scan chain shifts.
 - The trial floorplans' global routes, the slice's utilization and the
   channel between slices meet their targets (unchanged by this RTL).
 
 ## Open
 
-- Neither level is signed off on the current RTL. The slice's whole run
-  fails on one SRAM path into lane 0's context register (-7.6 ps, where the
-  flow's own extraction reads +7.9 ps, because sign-off's parasitics lump
-  the macro clock net's resistance at the SRAMs' clock pins) and on its VSS
-  drop (1.08% against 1%, an M1 rail at y = 48.6 um). A second eco stage
-  that repaired to 16 ps ended at +0.6 ps and went back
-  (runs/pool_search.rst).
-- The top reads -37.4 ps after its eco stage (TNS -3,506 ps), from the pool
-  scanner's state through the port claim into bank 2's comparator match
-  registers and from `egr0_ready` into bank 0's egress output register. Two
-  RTL changes that cut the first path took synthesis over the top's
-  105,000 cells. Flat timing misses by -63.8 ps (setup, slow) and -14.5 ps
-  (hold, fast) at the egress ports. The top's whole sign-off run, about
-  five hours alone, has not been made on this build.
+- The top is not signed off on the current RTL. After its eco stage it
+  reads -3.6 ps and -3.1 ps at the enables of the first two clock gates of
+  bank 2's near skid buffer, reached from the port skid buffer's ready
+  register at the east edge, and no other endpoint fails. Its whole
+  sign-off run, about five hours alone, has not been made on this build.
+  Flat timing misses by -30.8 ps (setup, slow, from `egr1_ready`) and
+  -1.8 ps (hold, fast) at the egress ports.
+- Flat clock skew is 149.2 ps at the slow corner against 120 ps: the top's
+  flops reach 490 to 572 ps after its eco stage, about 40 ps earlier than
+  on the build before, while the slices' registers stay near 575 ps. The
+  cause was not found.
 - The port budgets do not yet count the neighbours' 650 ps trees. With the
   difference on the input -max and output -min delays, the first attempt
   (c1c0987) read -398.2 ps from `egr*_ready` and hold -176.7 ps at the
@@ -185,13 +181,14 @@ this layout still runs, so no earlier ECO patch stands outside the build.
 - In the line-rate case with swaps the engine takes 1.33 descriptors a
   cycle of the 1.69 offered, because about half the packets pass through
   the pool after a swap; none is lost.
-- The clock trunk reached the slices' pins at 257.5 to 269.2 ps on the
-  routed top of fa10883 (the flow's own extraction), over its 250 ps budget
-  in the specification; it was not measured again on this build, whose
-  insertion is 646.1 ps against 650 ps.
+- The clock trunk reaches the slices' pins at 260.6 to 271.5 ps on the
+  routed top of a7eb201 (its eco stage's report), over its 250 ps budget
+  in the specification; the flat insertion is 639.5 ps against 650 ps.
 - Mutant survivors that no test catches are explained in
   runs/pool_fence.rst and runs/bench_and_mutants.rst, by reasoning and
-  port logs, not by a finished proof; the survivors of this RTL are listed
-  in runs/pool_search.rst, and five of them were not looked into.
+  port logs, not by a finished proof. Of the top's survivors on the RTL
+  of 19156e0, 26 and 28 are caught by bench case P since fd5cd0f; the
+  search's block fit (92), the scanner's stale flag (102) and the search's
+  first half flag (105) were not given a test.
 - `make signoff` from a clean checkout has not been run as one target; its
   parts were run one by one on the builds named above.
