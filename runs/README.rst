@@ -659,3 +659,47 @@ one whose RTL and scripts the run used.
      - 0
      - 175,524 cells, 76.36% utilization
      - ``pool_search.rst``
+
+   * - slice on sign-off's extraction (51b43db, RTL of d080576)
+     - lns_slice
+     - GDS, SIGNOFF FAIL (slack on a stale pending row, ir)
+     - -2.3 gate, +1.7 sign-off
+     - -2
+     - +9.5 fast
+     - -
+     - 0
+     - VSS drop 1.09%
+     - ``pool_pairs.rst``
+
+   * - top of the two-lane force RTL (19156e0, 946ffcb, slice of 51b43db)
+     - lns_engine
+     - eco stage
+     - -107.3 eco and gate
+     - -5,457
+     - +7.2 fast
+     - -
+     - 0
+     - 103,926 cells at synthesis
+     - ``grid_and_gates.rst``
+
+   * - slice with M5 straps near every channel's row ends (2835a01)
+     - lns_slice
+     - GDS, SIGNOFF PASS
+     - +22.6 gate, +24.0 sign-off
+     - 0
+     - +7.4 fast
+     - -
+     - 0
+     - 64.22% routed, VDD 0.51%, VSS 0.57%
+     - ``grid_and_gates.rst``
+
+   * - top with split near skid gates and sized scan flops (a7eb201, slice of 2835a01)
+     - lns_engine
+     - eco stage, GDS; sign-off in parts
+     - -3.6 eco and gate
+     - -6.7
+     - +5.5 fast
+     - -
+     - 0
+     - 170,359 cells, 76.42% utilization
+     - ``grid_and_gates.rst``
