@@ -72,6 +72,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
   drop_spare_hold_buffers $spare_hold_setup_target $hold_margin
   drop_path_hold_buffers $spare_hold_setup_target $hold_margin
+  swap_late_start_flops $late_start_cells $hold_margin
   restore_port_buffers $port_buffer
   strengthen_port_buffers $port_buffer_strong
   # The buffers of this round, port buffers included, can leave long wires

@@ -368,6 +368,48 @@ proc strengthen_port_buffers {strong_cell} {
   puts "ports: [llength $strengthened] port buffers before a clock gate strengthened: $strengthened"
 }
 
+# Start flops of the paths that still miss setup, each tried in the given
+# faster scan cells. A cell stays if the design's total negative setup slack
+# shrinks, its worst setup slack does not fall, and its worst hold slack keeps
+# the margin.
+proc swap_late_start_flops {cells hold_margin} {
+  if {[string trim [info body repair_trial_begin]] eq ""} {
+    return 0
+  }
+  set flops {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set inst [get_property [get_property $path_end startpoint] instance]
+    if {$inst ne "" && [string match SDFH* [get_property [get_property $inst liberty_cell] name]]} {
+      dict set flops [get_full_name $inst] 1
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $flops] {
+    set original [get_property [get_property [get_cells $name] liberty_cell] name]
+    foreach cell $cells {
+      set setup_before [sta::worst_slack -max]
+      set total_before [sta::total_negative_slack -max]
+      set hold_before [sta::worst_slack -min]
+      repair_trial_begin
+      replace_cell [get_cells $name] $cell
+      set setup [sta::worst_slack -max]
+      set total [sta::total_negative_slack -max]
+      set hold [sta::worst_slack -min]
+      set good [expr {$total > $total_before && $setup >= $setup_before && $hold >= min($hold_margin, $hold_before)}]
+      repair_trial_end $good
+      if {$good} {
+        puts [format "eco: %s %s to %s, setup %.1f to %.1f ps, total %.1f to %.1f ps, hold %.1f ps" \
+          $name $original $cell $setup_before $setup $total_before $total $hold]
+      }
+    }
+    if {[get_property [get_property [get_cells $name] liberty_cell] name] ne $original} {
+      incr swapped
+    }
+  }
+  puts "eco: $swapped of [dict size $flops] late start flops swapped"
+  return $swapped
+}
+
 # Setup slack of an endpoint named as a pin or as an output port.
 proc endpoint_setup_slack {endpoint} {
   set object [get_pins -quiet $endpoint]

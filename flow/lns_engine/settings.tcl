@@ -83,6 +83,8 @@ set eco_rounds 1
 # Pins this close to missing setup lose the hold buffers that they no longer
 # need. The sign-off timed the routed top up to 7 ps later than the layout.
 set spare_hold_setup_target 15
+# Faster scan cells tried at the start of the paths that still miss
+set late_start_cells {SDFHx1_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL SDFHx4_ASAP7_75t_SL}
 
 # detailed route and fill
 set detailed_route_iterations 64
