@@ -703,3 +703,14 @@ one whose RTL and scripts the run used.
      - 0
      - 170,359 cells, 76.42% utilization
      - ``grid_and_gates.rst``
+
+   * - top with the last late start flop in an SLVT cell (ec96bc4, slice of 2835a01)
+     - lns_engine
+     - eco stage, GDS; sign-off slack and electrical
+     - +4.6 eco and gate, +4.3 sign-off
+     - 0
+     - +5.3 fast
+     - -
+     - 0
+     - 170,359 cells, 76.42% utilization
+     - ``grid_and_gates.rst``

@@ -95,8 +95,59 @@ ended with ``SIGNOFF PASS lns_slice: 28 passed``. Its power figure is
 178.24 mW. The SLVT share comes from ``make slvt-share-final``: the top's
 routed netlist now holds 54,121 SLVT cells of 170,359.
 
-The top's two endpoints left are the enables of the first two split gates
-of bank 2's near skid buffer (-3.6 and -3.1 ps); the next gate has +3.3 ps,
-and the pool's comparator paths now pass. The top's whole sign-off run was
-not made in this pass; its slack, electrical, power and IR checks were run
-in parts (below).
+On this build (a7eb201) two endpoints were left, the enables of the first
+two split gates of bank 2's near skid buffer (-3.6 and -3.1 ps); the next
+gate had +3.3 ps, and the pool's comparator paths passed. The sign-off's
+slack check read the same (-3.6 ps, 2 of 72,958 endpoints, hold +6.0 ps
+at the fast corner).
+
+Last late start flop
+--------------------
+
+Both endpoints start at ``u_pool.g_bank[2].u_egress.u_skid.in_ready``, an
+SDFHx1 of the regular flavour with 94 ps from clock to output, which repair
+had left. The eco stage now tries the start flops of the paths still late
+in the SLVT scan cells, one at a time, and keeps a cell where the total
+negative slack shrinks and hold keeps its margin (ec96bc4)::
+
+   eco: u_pool.g_bank[2].u_egress.u_skid.in_ready$_DFF_P_ SDFHx1_ASAP7_75t_R
+        to SDFHx1_ASAP7_75t_SL, setup -4.4 to 4.6 ps, total -8.3 to 0.0 ps,
+        hold 5.9 ps
+
+The eco stage of ec96bc4 ends at setup +4.6 ps and hold +5.3 ps, with no
+router violations. It ran first from a copy of the routed database in a
+scratch build folder, where the sign-off's slack and electrical checks
+timed it, and its outputs were then taken into the main build, whose gate
+reads the same figures.
+
+Checks on the built levels
+--------------------------
+
+========================================  ====================================
+Check and build                           Result
+========================================  ====================================
+Top sign-off in parts, a7eb201            slack -3.6 ps (2 of 72,958
+(``--only slack,electrical,power,ir``)    endpoints), hold +6.0 ps fast;
+                                          electrical, power (860.1 mW) and
+                                          IR (VDD 0.99%, VSS 1.21%) pass
+Top slack and electrical, ec96bc4         setup +4.3 ps, hold +6.0 ps fast,
+                                          electrical passes; the run failed
+                                          only on the stale pending row of
+                                          its slack, since removed
+Flat timing, ec96bc4 with 2835a01         setup -30.8 ps (``egr1_ready`` into
+                                          bank 1's egress output register),
+                                          hold -1.7 ps at the egress outputs
+Flat clock insertion, ec96bc4             639.5 ps, skew 149.1 ps slow (FAIL);
+                                          414.0 ps, 116.5 ps fast
+Both levels' IR drop (``ir_sum.py``)      VDD 1.50%, VSS 1.78% of 3%
+SLVT share, ec96bc4                       21.92%
+Scan shift, a7eb201                       20 chains, 11,342 shift cycles
+========================================  ====================================
+
+The flat skew is new: after the eco stage the top's flops reach 490 to
+572 ps, about 40 ps earlier than on the build of 946ffcb (532 to 611 ps),
+while the slices' registers stay near 575 ps. At the clock tree stage they
+sat at 527 to 563 ps. The cause was not found in this pass, and
+the miss is listed. The flat setup and hold misses at the egress ports are
+those of the port budgets, which count from a slice register when timed
+flat (listed).

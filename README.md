@@ -9,7 +9,7 @@ and four placed copies of the hardened partition `lns_slice` (two lanes each,
 nine SRAMs a lane), with 8 pool SRAMs at the top. The design is described in
 doc/spec.rst and its ports and registers in doc/interface.rst.
 
-![Routed lns_engine after its eco stage, the build of a7eb201 with the slice of 2835a01 (make pictures-route): four slices around the spine, the pool in its east half, the ends beyond 60 um from the spine closed](doc/images/lns_engine_eco.png)
+![Routed lns_engine after its eco stage, the build of ec96bc4 with the slice of 2835a01 (make pictures-route): four slices around the spine, the pool in its east half, the ends beyond 60 um from the spine closed](doc/images/lns_engine_eco.png)
 
 The reorder pool changed after both levels were first signed off. Every
 query marks its entry due in the cycle it arrives, so none is dropped
@@ -22,11 +22,12 @@ fenced, so that the packets held for a removed session leave with reason 6
 
 The slice of this RTL, laid out at 2835a01 with its M5 straps moved so that
 every channel's rails end near a strap, is signed off (SIGNOFF PASS, 28
-checks). The top, laid out around it at a7eb201, reads -3.6 ps after its
-eco stage at two clock gate enables of one egress buffer (listed); its
-whole sign-off run has not been made, and its slack check in parts is
-given below. Flat timing still misses at the egress ports, and the flat
-clock skew misses its limit at the slow corner (both listed). Two sessions
+checks). The top, laid out around it at ec96bc4, meets setup (+4.6 ps)
+and hold (+5.3 ps) after its eco stage on the sign-off's extraction, and
+the sign-off's slack and electrical checks, run in parts, pass (setup
++4.3 ps, hold +6.0 ps). Its whole sign-off run has not been made. Flat
+timing still misses at the egress ports, and the flat clock skew misses
+its limit at the slow corner (both listed). Two sessions
 of one slice that lose packets at the same time at the lane rate can still
 fill their bank (`make bench-pairs`, listed, runs/pool_pairs.rst). The port
 budgets do not yet count the neighbours' 650 ps trees
@@ -37,32 +38,32 @@ signoff/pending.
 ## Targets and measured results
 
 Measured figures are from the builds of the current RTL: the slice laid out
-at 2835a01 and the top at a7eb201, unless a row names another run. SRAM
+at 2835a01 and the top at ec96bc4, unless a row names another run. SRAM
 paths rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS on the layout of 2835a01, 28 checks (setup +24.0 ps, hold +7.4 ps, VDD 0.51%, VSS 0.57%) | runs/grid_and_gates.rst (--record) |
-| Sign-off, top | SIGNOFF PASS | not signed off; the whole run of this build has not been made. In parts: TOPPARTS. SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/grid_and_gates.rst; runs/top_closure.rst (f4c36c1) |
+| Sign-off, top | SIGNOFF PASS | not signed off; the whole run of this build has not been made. In parts: slack and electrical pass on the build of ec96bc4 (`--only slack,electrical`), and power (860.1 mW) and IR drop pass on that of a7eb201, which differs from it in one flop. SIGNOFF PASS on the build of f4c36c1, 29 checks | runs/grid_and_gates.rst; runs/top_closure.rst (f4c36c1) |
 | Core clock, slice | 711.111 ps | +24.0 ps at sign-off, +22.6 ps in the gate | runs/grid_and_gates.rst (2835a01) |
-| Core clock, top | 711.111 ps | TOPSLACK; -3.6 ps after the eco stage and in the gate (TNS -6.7 ps, two clock gate enables, listed); flat -30.8 ps (listed) | runs/grid_and_gates.rst (a7eb201) |
+| Core clock, top | 711.111 ps | +4.3 ps at sign-off (slack check, ec96bc4); +4.6 ps after the eco stage and in the gate (-3.6 ps at a7eb201); flat -30.8 ps (listed) | runs/grid_and_gates.rst (ec96bc4) |
 | Port budgets | 285 ps ingress and 355 ps egress outside, against neighbours balanced to 650 ps | counted from the engine's own mean arrival, not from the neighbours' trees; a listed miss | runs/port_budgets.rst, runs/pool_due.rst |
-| Hold | met at the fast corner | slice +7.4 ps at sign-off; top +5.5 ps in the gate, TOPHOLD; flat -1.8 ps at the egress outputs, a listed miss | runs/grid_and_gates.rst |
+| Hold | met at the fast corner | slice +7.4 ps at sign-off; top +5.3 ps in the gate and +6.0 ps at sign-off (ec96bc4, in parts); flat -1.7 ps at the egress outputs, a listed miss | runs/grid_and_gates.rst |
 | Router violations | none | 0 at both levels | runs/grid_and_gates.rst |
 | Global-route overflow | none in macro channels | trial routes of the floorplans, unchanged: slice 0 tracks in the way channels (907 in all, 904 in the band), top 216, none at the pin edges | runs/slice_gaps.rst (7903af9), runs/top_closure.rst (82a2261) |
 | Placed timing | within 5% of the period | top -14.9 ps on global routes after placement repair, within the 35.6 ps | runs/grid_and_gates.rst (a7eb201) |
 | Cells | about 295,000 instances as placed | 42,807 per slice and 102,954 at the top at synthesis (the top's limit is 105,000); routed, 54,860 per slice and 170,359 at the top | runs/grid_and_gates.rst |
 | Slice utilization | 62% at first placement | 61.23% at the floorplan, 64.22% routed | runs/grid_and_gates.rst |
 | Channel between slices | at most 12 um | 11.664 um | runs/trial_placement.rst |
-| Clock insertion | at most 650 ps, skew 120 ps | 639.5 ps, skew 149.2 ps at the slow corner (flat, every flop and SRAM), a listed miss; 414.0 ps and 116.5 ps fast | runs/grid_and_gates.rst (make clock-insertion) |
-| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.51% (VDD) and 0.57% (VSS); TOPIR | runs/grid_and_gates.rst (make ir-sum) |
-| SLVT share | at most 25% | 21.92% of the routed instances (85,461 of 389,799) | runs/grid_and_gates.rst (make slvt-share-final) |
+| Clock insertion | at most 650 ps, skew 120 ps | 639.5 ps, skew 149.1 ps at the slow corner (flat, every flop and SRAM), a listed miss; 414.0 ps and 116.5 ps fast | runs/grid_and_gates.rst (make clock-insertion) |
+| Static IR drop | 3% per rail, 1% slice and 2% top | slice 0.51% (VDD) and 0.57% (VSS); top 0.99% and 1.21% (build of a7eb201, in parts); both levels 1.50% and 1.78% | runs/grid_and_gates.rst (make ir-sum) |
+| SLVT share | at most 25% | 21.92% of the routed instances (85,462 of 389,799) | runs/grid_and_gates.rst (make slvt-share-final) |
 | Scan | every chain shifts | 20 chains pass in the routed netlists (11,342 shift cycles) | runs/grid_and_gates.rst (make scan-shift) |
 | Lane rate | 0.5 packets a cycle | 0.500 | bench, eb49840 |
 | Engine rate | 2.38 G packets/s | 5.625 (sustained), 3.215 (random sessions); 16 sequenced sessions with one packet in ten swapped: 8,800 packets offered at 1.69 a cycle leave in 6,636 cycles (1.33 a cycle, 1.86 G/s), none lost | bench, eb49840 |
 | Lane latency | at most 10 cycles | 12 for the fourth of four descriptors sent to an idle lane in consecutive cycles (9, 10, 11, 12), a listed miss; 9 in the sustained workload | bench run burst; slice sign-off of 2835a01 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top COVTOP | slice sign-off of 2835a01; the sign-off command's sources at the top |
-| Mutants | 26 of 30 and 14 of 20 | slice 30 and 18, top MUTTOP | slice sign-off of 2835a01; the sign-off command's sources at the top, runs/bench_and_mutants.rst |
+| Coverage | 90% of lines and branches | slice 100% and 100%; top passed in the CI run of 5d00f65 (RTL of 19156e0), its figures not kept; the run on the current RTL had not finished | slice sign-off of 2835a01; CI of 5d00f65 |
+| Mutants | 26 of 30 and 14 of 20 | slice 30 and 18; top 28 and 15 in the CI run of 5d00f65 (RTL of 19156e0), whose survivors 26 and 28 bench case P catches since fd5cd0f; the run on the current RTL had not finished | slice sign-off of 2835a01; CI of 5d00f65, runs/bench_and_mutants.rst |
 
 ## Test command
 
@@ -89,8 +90,7 @@ commit cc53de6 it took 94 minutes, beside the top's sign-off in parts, and
 every part passed; the sign-off command's mutants at the top (78 minutes)
 take most of it. A clean checkout of the current commit has not been run.
 On the builds named above the gate reads setup +22.6 ps and hold +6.4 ps at
-the slice, and at the top setup -3.6 ps (listed in signoff/pending as
-lns_engine-flow-setup) and hold +5.5 ps.
+the slice, and setup +4.6 ps and hold +5.3 ps at the top.
 
 `make signoff` runs the whole sign-off at both levels from the routed GDS,
 then the project's own checks: flat timing of both levels' netlists with
@@ -115,7 +115,9 @@ recorded in runs/ or doc/design_review.rst. The pool changes of 4a26bb3 and
 8b75a32 have theirs in doc/design_review.rst (B1 and B2) and
 runs/pool_fence.rst, those of b9ea14c, faccbdf and fa10883 in
 doc/design_review.rst (B6 and B7) and runs/pool_due.rst, and that of
-eb49840 in doc/design_review.rst (B8) and runs/pool_search.rst. The timing changes
+eb49840 in doc/design_review.rst (B8) and runs/pool_search.rst, those of
+19156e0 and 946ffcb in runs/pool_pairs.rst, and that of 0a70ef3 in
+runs/grid_and_gates.rst. The timing changes
 of 1da7312, 7b1ae82 and 7edaaa1 have theirs in runs/port_budgets.rst.
 The ECO scripts of 34dde5b and f4c36c1 became the top's eco stage, which
 this layout still runs, so no earlier ECO patch stands outside the build.
@@ -156,14 +158,12 @@ this layout still runs, so no earlier ECO patch stands outside the build.
 
 ## Open
 
-- The top is not signed off on the current RTL. After its eco stage it
-  reads -3.6 ps and -3.1 ps at the enables of the first two clock gates of
-  bank 2's near skid buffer, reached from the port skid buffer's ready
-  register at the east edge, and no other endpoint fails. Its whole
-  sign-off run, about five hours alone, has not been made on this build.
+- The top is not signed off on the current RTL. Its whole sign-off run,
+  about five hours alone, has not been made on the build of ec96bc4, which
+  meets setup and hold after its eco stage. Its slack and electrical checks pass when run in parts (setup +4.3 ps, hold +6.0 ps), and its power and IR checks passed on the build of a7eb201, which differs from it in one flop.
   Flat timing misses by -30.8 ps (setup, slow, from `egr1_ready`) and
-  -1.8 ps (hold, fast) at the egress ports.
-- Flat clock skew is 149.2 ps at the slow corner against 120 ps: the top's
+  -1.7 ps (hold, fast) at the egress ports.
+- Flat clock skew is 149.1 ps at the slow corner against 120 ps: the top's
   flops reach 490 to 572 ps after its eco stage, about 40 ps earlier than
   on the build before, while the slices' registers stay near 575 ps. The
   cause was not found.
